@@ -1,0 +1,548 @@
+// In-order merge
+
+module dse_merge
+  import dse_pkg::*;
+(
+  input  logic                                    clk,
+  input  logic                                    rst_n,
+
+  input  logic                                    mt_write,
+  input  logic [SEQ_W-1:0]                        mt_seq,
+  input  logic [LANE_W-1:0]                       mt_lane,
+  input  logic [SLOT_W-1:0]                       mt_slot,
+  input  logic                                    mt_checked,
+  input  logic                                    start_valid,
+  input  logic [SEQ_W-1:0]                        start_seq,
+  output logic [SEQ_W-1:0]                        head_seq,
+  output logic [MERGE_DEPTH-1:0]                  entry_valid,
+
+  input  logic [NUM_LANES-1:0]                    slot_done_valid,
+  input  logic [NUM_LANES-1:0][SLOT_W-1:0]        slot_done_slot,
+
+  input  logic                                    check_valid,
+  input  logic                                    check_slotted,
+  input  logic [LANE_W-1:0]                       check_lane,
+  input  logic [SLOT_W-1:0]                       check_slot,
+  input  logic                                    check_fail,
+  input  logic                                    check_rebuilt,
+  input  logic [CRC_W-1:0]                        check_expected,
+  input  logic [CRC_W-1:0]                        check_computed,
+
+  output logic [NUM_LANES-1:0]                    emit_valid,
+  output logic [NUM_LANES-1:0][SLOT_W-1:0]        emit_slot,
+
+  input  logic [NUM_LANES-1:0]                    match_valid,
+  output logic [NUM_LANES-1:0]                    match_ready,
+  input  logic [NUM_LANES-1:0][DATA_W-1:0]        match_data,
+  input  logic [NUM_LANES-1:0][ROW_W-1:0]         match_row,
+  input  logic [NUM_LANES-1:0]                    match_half,
+  input  logic [NUM_LANES-1:0]                    match_row_valid,
+  input  logic [NUM_LANES-1:0]                    match_end,
+  input  logic [NUM_LANES-1:0][SLOT_W-1:0]        match_slot,
+
+  output logic                                    result_valid,
+  input  logic                                    result_ready,
+  output logic [DATA_W-1:0]                       result_data,
+  output logic [RESULT_USER_W-1:0]                result_user,
+  output logic                                    result_last,
+
+  output logic                                    slot_free_valid,
+  output logic [LANE_W-1:0]                       slot_free_lane,
+  output logic [SLOT_W-1:0]                       slot_free_slot,
+
+  output logic [NUM_LANES-1:0]                    emit_busy,
+  output logic [NUM_LANES-1:0][1:0]               emit_bank,
+
+  output logic                                    ev_row_sent,
+  output logic                                    ev_status_sent,
+  output logic [SEQ_W-1:0]                        ev_status_seq
+);
+
+  // Sizes
+  localparam int SLOTS = NUM_LANES * SLOTS_PER_LANE;
+  localparam int LANE_OPEN_MAX = 2;
+  localparam int OPEN_DEPTH = LANE_OPEN_MAX * NUM_LANES;
+  localparam int OUT_W = DATA_W + RESULT_USER_W + 1;
+  localparam int STATUS_W = 2 * CRC_W + 1;
+  localparam int USER_HALF = 22;
+  localparam int USER_STATUS = 23;
+
+  function automatic logic [SLOTS-1:0] slot_onehot(
+    input logic [LANE_W-1:0] lane,
+    input logic [SLOT_W-1:0] slot
+  );
+    logic [SLOTS-1:0] onehot;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      for (int s = 0; s < SLOTS_PER_LANE; s++) begin
+        onehot[l*SLOTS_PER_LANE+s] = (lane == LANE_W'(l)) && (slot == SLOT_W'(s));
+      end
+    end
+    return onehot;
+  endfunction
+
+  function automatic logic [NUM_LANES-1:0] lane_onehot(
+    input logic [LANE_W-1:0] lane
+  );
+    logic [NUM_LANES-1:0] onehot;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      onehot[l] = lane == LANE_W'(l);
+    end
+    return onehot;
+  endfunction
+
+  logic                          started;
+  logic                          start_take;
+  logic                          issue;
+  logic                          take;
+  logic                          end_take;
+  logic                          status_wait;
+  logic                          status_load;
+  logic                          page_done;
+
+  assign start_take = start_valid && !started;
+
+  // Write and clear the merge table
+  logic [LANE_W-1:0]             entry_lane [MERGE_DEPTH];
+  logic [SLOT_W-1:0]             entry_slot [MERGE_DEPTH];
+  logic [MERGE_DEPTH-1:0]        entry_checked;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+    end else begin
+      if (page_done) begin
+        entry_valid[head_seq[MERGE_W-1:0]] <= 1'b0;
+      end
+      if (mt_write) begin
+        entry_valid[mt_seq[MERGE_W-1:0]] <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mt_write) begin
+      entry_lane[mt_seq[MERGE_W-1:0]] <= mt_lane;
+      entry_slot[mt_seq[MERGE_W-1:0]] <= mt_slot;
+      entry_checked[mt_seq[MERGE_W-1:0]] <= mt_checked;
+    end
+  end
+
+  // Slot state
+  logic [SLOTS-1:0]              slot_complete;
+  logic [SLOTS-1:0]              slot_arrived;
+  logic [SLOTS-1:0]              slot_fail;
+  logic [SLOTS-1:0]              check_onehot;
+  logic [SLOTS-1:0]              done_onehot;
+  logic [SLOTS-1:0]              head_onehot;
+  logic [STATUS_W-1:0]           slot_status [SLOTS];
+
+  assign check_onehot = (check_valid && check_slotted) ? slot_onehot(check_lane, check_slot) : '0;
+
+  always_comb begin
+    done_onehot = '0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (slot_done_valid[l]) begin
+        done_onehot = done_onehot | slot_onehot(LANE_W'(l), slot_done_slot[l]);
+      end
+    end
+  end
+
+  // Set slot state on events and clear it when the slot is freed
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_complete <= '0;
+      slot_arrived <= '0;
+      slot_fail <= '0;
+    end else begin
+      slot_complete <= (slot_complete & ~(page_done ? head_onehot : '0)) | done_onehot;
+      slot_arrived <= (slot_arrived & ~(page_done ? head_onehot : '0)) | check_onehot;
+      slot_fail <= (slot_fail & ~(page_done ? head_onehot : '0)) | (check_fail ? check_onehot : '0);
+    end
+  end
+
+  // Keep check values only for failed pages
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (check_onehot[i] && check_fail) begin
+        slot_status[i] <= {check_rebuilt, check_computed, check_expected};
+      end
+    end
+  end
+
+  // Advance the request pointer
+  logic [MERGE_W-1:0]            request_index;
+  logic [MERGE_W-1:0]            request_next_index;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_index <= '0;
+      request_next_index <= MERGE_W'(1);
+    end else if (start_take) begin
+      request_index <= start_seq[MERGE_W-1:0];
+      request_next_index <= start_seq[MERGE_W-1:0] + MERGE_W'(1);
+    end else if (issue) begin
+      request_index <= request_next_index;
+      request_next_index <= request_next_index + MERGE_W'(1);
+    end
+  end
+
+  // Look up both the request entry and the one after it
+  logic                          look_valid;
+  logic                          look_next_valid;
+  logic [SLOTS-1:0]              look_onehot;
+  logic [SLOTS-1:0]              look_next_onehot;
+
+  assign look_valid = entry_valid[request_index];
+  assign look_next_valid = entry_valid[request_next_index];
+  assign look_onehot = look_valid ? slot_onehot(entry_lane[request_index], entry_slot[request_index]) : '0;
+  assign look_next_onehot = look_next_valid ? slot_onehot(entry_lane[request_next_index], entry_slot[request_next_index]) : '0;
+
+  // Request candidate
+  logic                          cand_valid;
+  logic [SLOTS-1:0]              cand_onehot;
+  logic [NUM_LANES-1:0]          cand_lane_onehot;
+  logic [LANE_W-1:0]             cand_lane;
+  logic [SLOT_W-1:0]             cand_slot;
+  logic                          cand_checked;
+
+  // Refresh the candidate every cycle, because its entry can be written after it was read
+  always_ff @(posedge clk) begin
+    if (!rst_n || !started) begin
+      cand_valid <= 1'b0;
+      cand_onehot <= '0;
+      cand_lane_onehot <= '0;
+    end else if (issue) begin
+      cand_valid <= look_next_valid;
+      cand_onehot <= look_next_onehot;
+      cand_lane_onehot <= look_next_valid ? lane_onehot(entry_lane[request_next_index]) : '0;
+    end else begin
+      cand_valid <= look_valid;
+      cand_onehot <= look_onehot;
+      cand_lane_onehot <= look_valid ? lane_onehot(entry_lane[request_index]) : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      cand_lane <= entry_lane[request_next_index];
+      cand_slot <= entry_slot[request_next_index];
+      cand_checked <= entry_checked[request_next_index];
+    end else begin
+      cand_lane <= entry_lane[request_index];
+      cand_slot <= entry_slot[request_index];
+      cand_checked <= entry_checked[request_index];
+    end
+  end
+
+  // Open requests per lane
+  logic [NUM_LANES-1:0][1:0]     lane_count;
+  logic [NUM_LANES-1:0][SLOT_W-1:0] lane_first_slot;
+  logic [NUM_LANES-1:0][SLOT_W-1:0] lane_second_slot;
+  logic [NUM_LANES-1:0]          lane_room;
+
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      lane_room[l] = lane_count[l] < 2'(LANE_OPEN_MAX);
+    end
+  end
+
+  // Open pages in sequence order, oldest first
+  logic [OPEN_DEPTH-1:0]         open_valid;
+  logic [LANE_W-1:0]             open_lane [OPEN_DEPTH];
+  logic [SLOT_W-1:0]             open_slot [OPEN_DEPTH];
+  logic [OPEN_DEPTH-1:0]         open_fail;
+
+  // Decide whether the candidate can be requested
+  logic                          cand_complete;
+  logic                          cand_arrived;
+  logic                          cand_fail;
+
+  assign cand_complete = |(cand_onehot & slot_complete);
+  assign cand_arrived = |(cand_onehot & slot_arrived);
+  assign cand_fail = |(cand_onehot & slot_fail);
+  assign issue = cand_valid && cand_complete && (!cand_checked || cand_arrived)
+               && |(cand_lane_onehot & lane_room) && !open_valid[OPEN_DEPTH-1];
+
+  // Send the emit request
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      emit_valid <= '0;
+      emit_slot <= '0;
+    end else begin
+      emit_valid <= issue ? cand_lane_onehot : '0;
+      for (int l = 0; l < NUM_LANES; l++) begin
+        if (issue && cand_lane_onehot[l]) begin
+          emit_slot[l] <= cand_slot;
+        end
+      end
+    end
+  end
+
+  // Shift the open queue on page end and append on request
+  logic [OPEN_DEPTH-1:0]         shift_valid;
+  logic [LANE_W-1:0]             shift_lane [OPEN_DEPTH];
+  logic [SLOT_W-1:0]             shift_slot [OPEN_DEPTH];
+  logic [OPEN_DEPTH-1:0]         shift_fail;
+
+  always_comb begin
+    for (int i = 0; i < OPEN_DEPTH; i++) begin
+      if (page_done && i < OPEN_DEPTH - 1) begin
+        shift_valid[i] = open_valid[i+1];
+        shift_lane[i] = open_lane[i+1];
+        shift_slot[i] = open_slot[i+1];
+        shift_fail[i] = open_fail[i+1];
+      end else if (page_done) begin
+        shift_valid[i] = 1'b0;
+        shift_lane[i] = open_lane[i];
+        shift_slot[i] = open_slot[i];
+        shift_fail[i] = open_fail[i];
+      end else begin
+        shift_valid[i] = open_valid[i];
+        shift_lane[i] = open_lane[i];
+        shift_slot[i] = open_slot[i];
+        shift_fail[i] = open_fail[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < OPEN_DEPTH; i++) begin
+      if (issue && !shift_valid[i] && (i == 0 || shift_valid[i-1])) begin
+        open_lane[i] <= cand_lane;
+        open_slot[i] <= cand_slot;
+        open_fail[i] <= cand_fail;
+      end else begin
+        open_lane[i] <= shift_lane[i];
+        open_slot[i] <= shift_slot[i];
+        open_fail[i] <= shift_fail[i];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_valid <= '0;
+    end else begin
+      for (int i = 0; i < OPEN_DEPTH; i++) begin
+        open_valid[i] <= shift_valid[i] || (issue && (i == 0 || shift_valid[i-1]));
+      end
+    end
+  end
+
+  // Forward from the head page's lane only
+  logic [NUM_LANES-1:0]          head_lane_onehot;
+  logic [NUM_LANES-1:0]          forward_select;
+  logic [STATUS_W-1:0]           head_status;
+  logic                          output_ready;
+
+  assign head_lane_onehot = open_valid[0] ? lane_onehot(open_lane[0]) : '0;
+  assign head_onehot = open_valid[0] ? slot_onehot(open_lane[0], open_slot[0]) : '0;
+  assign forward_select = status_wait ? '0 : head_lane_onehot;
+  assign match_ready = output_ready ? forward_select : '0;
+
+  // Register the head page's check values one cycle ahead of its status beat
+  logic [STATUS_W-1:0]           head_status_next;
+
+  always_comb begin
+    head_status_next = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      head_status_next = head_status_next | (head_onehot[i] ? slot_status[i] : '0);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    head_status <= head_status_next;
+  end
+
+  // Select the head lane's link beat
+  logic                          beat_valid;
+  logic [DATA_W-1:0]             beat_data;
+  logic [ROW_W-1:0]              beat_row;
+  logic                          beat_half;
+  logic                          beat_row_valid;
+  logic                          beat_end;
+
+  always_comb begin
+    beat_data = '0;
+    beat_row = '0;
+    beat_half = 1'b0;
+    beat_row_valid = 1'b0;
+    beat_end = 1'b0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      beat_data = beat_data | (forward_select[l] ? match_data[l] : '0);
+      beat_row = beat_row | (forward_select[l] ? match_row[l] : '0);
+      beat_half = beat_half | (forward_select[l] && match_half[l]);
+      beat_row_valid = beat_row_valid | (forward_select[l] && match_row_valid[l]);
+      beat_end = beat_end | (forward_select[l] && match_end[l]);
+    end
+  end
+
+  assign beat_valid = |(match_valid & forward_select);
+  assign take = beat_valid && output_ready;
+  assign end_take = take && beat_end;
+  assign status_load = status_wait && output_ready;
+  assign page_done = (end_take && !open_fail[0]) || status_load;
+
+  // Hold the page open for its status beat after a failed check
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      status_wait <= 1'b0;
+    end else if (end_take && open_fail[0]) begin
+      status_wait <= 1'b1;
+    end else if (status_load) begin
+      status_wait <= 1'b0;
+    end
+  end
+
+  // Track open requests per lane, closed by the end beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lane_count <= '0;
+      lane_first_slot <= '0;
+      lane_second_slot <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        if (issue && cand_lane_onehot[l] && !(end_take && head_lane_onehot[l])) begin
+          lane_count[l] <= lane_count[l] + 2'd1;
+          if (lane_count[l] == 2'd0) begin
+            lane_first_slot[l] <= cand_slot;
+          end else begin
+            lane_second_slot[l] <= cand_slot;
+          end
+        end else if (end_take && head_lane_onehot[l] && !(issue && cand_lane_onehot[l])) begin
+          lane_count[l] <= lane_count[l] - 2'd1;
+          lane_first_slot[l] <= lane_second_slot[l];
+        end else if (issue && cand_lane_onehot[l]) begin
+          if (lane_count[l] == 2'd1) begin
+            lane_first_slot[l] <= cand_slot;
+          end else begin
+            lane_first_slot[l] <= lane_second_slot[l];
+            lane_second_slot[l] <= cand_slot;
+          end
+        end
+      end
+    end
+  end
+
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_bank
+    assign emit_busy[l] = lane_count[l] != 2'd0;
+    assign emit_bank[l] = emit_busy[l] ? lane_first_slot[l][SLOT_W-1:1] : 2'd0;
+  end
+
+  // Start and advance the head
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      head_seq <= '0;
+    end else if (start_take) begin
+      started <= 1'b1;
+      head_seq <= start_seq;
+    end else if (page_done) begin
+      head_seq <= head_seq + SEQ_W'(1);
+    end
+  end
+
+  // Free the slot at the page's end
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_free_valid <= 1'b0;
+      slot_free_lane <= '0;
+      slot_free_slot <= '0;
+    end else begin
+      slot_free_valid <= page_done;
+      if (page_done) begin
+        slot_free_lane <= open_lane[0];
+        slot_free_slot <= open_slot[0];
+      end
+    end
+  end
+
+  // Build the output beat
+  logic                          output_valid;
+  logic [OUT_W-1:0]              output_beat;
+  logic [RESULT_USER_W-1:0]      output_user;
+  logic                          output_last;
+
+  assign output_valid = (take && beat_row_valid) || status_load;
+  assign output_last = status_wait || (take && beat_end && !open_fail[0]);
+  assign output_user = status_wait ? {1'b1, 1'b0, {ROW_W{1'b0}}, head_seq}
+                                   : {1'b0, take && beat_half, take ? beat_row : {ROW_W{1'b0}}, head_seq};
+  assign output_beat = status_wait ? {output_last, output_user, {(DATA_W-STATUS_W){1'b0}}, head_status}
+                                   : {output_last, output_user, beat_data};
+
+  // Keep a spare entry behind the result register, so result_ready reaches only local flops and never the match links
+  logic                          main_valid;
+  logic                          spare_valid;
+  logic [OUT_W-1:0]              main_beat;
+  logic [OUT_W-1:0]              spare_beat;
+
+  assign output_ready = !spare_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_valid <= 1'b0;
+      spare_valid <= 1'b0;
+    end else begin
+      if (!main_valid || result_ready) begin
+        main_valid <= spare_valid || output_valid;
+      end
+      if (main_valid && !result_ready && output_valid && !spare_valid) begin
+        spare_valid <= 1'b1;
+      end else if (result_ready) begin
+        spare_valid <= 1'b0;
+      end
+    end
+  end
+
+  // Load the data registers without looking at output_valid, to keep the far link's valid off their enables
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      main_beat[OUT_W-1:DATA_W] <= '0;
+    end else if (!main_valid || result_ready) begin
+      main_beat[OUT_W-1:DATA_W] <= spare_valid ? spare_beat[OUT_W-1:DATA_W] : output_beat[OUT_W-1:DATA_W];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!main_valid || result_ready) begin
+      main_beat[DATA_W-1:0] <= spare_valid ? spare_beat[DATA_W-1:0] : output_beat[DATA_W-1:0];
+    end
+    if (!spare_valid) begin
+      spare_beat <= output_beat;
+    end
+  end
+
+  assign result_valid = main_valid;
+  assign result_data = main_beat[DATA_W-1:0];
+  assign result_user = main_beat[DATA_W+:RESULT_USER_W];
+  assign result_last = main_beat[OUT_W-1];
+
+  // Count sent rows and status beats
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ev_row_sent <= 1'b0;
+      ev_status_sent <= 1'b0;
+      ev_status_seq <= '0;
+    end else begin
+      ev_row_sent <= result_valid && result_ready && result_user[USER_HALF] && !result_user[USER_STATUS];
+      ev_status_sent <= result_valid && result_ready && result_user[USER_STATUS];
+      if (result_valid && result_ready && result_user[USER_STATUS]) begin
+        ev_status_seq <= result_user[SEQ_W-1:0];
+      end
+    end
+  end
+
+  // Check link beats and table writes
+  always_ff @(posedge clk) begin
+    if (rst_n && take) begin
+      assert (open_slot[0] == match_slot[open_lane[0]]);
+    end
+    if (rst_n && mt_write) begin
+      assert (!entry_valid[mt_seq[MERGE_W-1:0]]);
+    end
+    if (rst_n && mt_write && started) begin
+      assert (SEQ_W'(mt_seq - head_seq) < SEQ_W'(MERGE_DEPTH));
+    end
+  end
+
+endmodule
