@@ -1,0 +1,202 @@
+// Slot allocator
+
+module dse_slot_allocator
+  import dse_pkg::*;
+(
+  input  logic                               clk,
+  input  logic                               rst_n,
+
+  input  logic                               page_take,
+  input  logic [LANE_W-1:0]                  page_lane,
+  input  logic [SLOT_W-1:0]                  page_slot,
+  input  logic                               miss_take,
+  input  logic [LANE_W-1:0]                  miss_lane,
+  input  logic [SLOT_W-1:0]                  miss_slot,
+  input  logic                               take_gen,
+  input  logic                               decided,
+
+  input  logic                               free_valid,
+  input  logic [LANE_W-1:0]                  free_lane,
+  input  logic [SLOT_W-1:0]                  free_slot,
+  input  logic [NUM_LANES-1:0]               done_valid,
+  input  logic [NUM_LANES-1:0][SLOT_W-1:0]   done_slot,
+  input  logic [NUM_LANES-1:0]               emit_busy,
+  input  logic [NUM_LANES-1:0][1:0]          emit_bank,
+
+  output logic                               single_ok,
+  output logic                               pair_ok,
+  output logic [LANE_W-1:0]                  first_lane,
+  output logic [SLOT_W-1:0]                  first_slot,
+  output logic [LANE_W-1:0]                  second_lane,
+  output logic [SLOT_W-1:0]                  second_slot,
+
+  output logic [1:0]                         gen_busy
+);
+
+  localparam int KEY_W = 6;
+
+  logic [NUM_LANES-1:0][SLOTS_PER_LANE-1:0] used;
+  logic [NUM_LANES-1:0][SLOTS_PER_LANE-1:0] filling;
+  logic [NUM_LANES-1:0][SLOTS_PER_LANE-1:0] fill_gen;
+  logic                                     avoid_valid;
+  logic [LANE_W-1:0]                        avoid_lane;
+
+  logic [NUM_LANES-1:0][SLOTS_PER_LANE-1:0] free;
+  logic [NUM_LANES-1:0][SLOTS_PER_LANE-1:0] preferred;
+  logic [NUM_LANES-1:0][2:0]                free_count;
+  logic [NUM_LANES-1:0][SLOT_W-1:0]         lane_first;
+  logic [NUM_LANES-1:0][SLOT_W-1:0]         lane_second;
+  logic [NUM_LANES-1:0]                     bank_clear;
+  logic [NUM_LANES-1:0]                     has_one;
+  logic [NUM_LANES-1:0]                     has_two;
+  logic [NUM_LANES-1:0][KEY_W-1:0]          key;
+  logic [NUM_LANES-1:0][1:0]                rank;
+  logic [LANE_W-1:0]                        best;
+  logic [LANE_W-1:0]                        runner;
+
+  function automatic logic [SLOT_W-1:0] lowest(input logic [SLOTS_PER_LANE-1:0] slots);
+    logic [SLOT_W-1:0] index;
+    index = '0;
+    for (int s = SLOTS_PER_LANE - 1; s >= 0; s--) begin
+      if (slots[s]) begin
+        index = SLOT_W'(s);
+      end
+    end
+    return index;
+  endfunction
+
+  // Track slots in use and pages still to be filtered
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+      filling <= '0;
+    end else begin
+      for (int l = 0; l < NUM_LANES; l++) begin
+        for (int s = 0; s < SLOTS_PER_LANE; s++) begin
+          logic take;
+          take = (page_take && (page_lane == LANE_W'(l)) && (page_slot == SLOT_W'(s)))
+                 || (miss_take && (miss_lane == LANE_W'(l)) && (miss_slot == SLOT_W'(s)));
+          if (take) begin
+            used[l][s] <= 1'b1;
+          end else if (free_valid && (free_lane == LANE_W'(l)) && (free_slot == SLOT_W'(s))) begin
+            used[l][s] <= 1'b0;
+          end
+          if (take) begin
+            filling[l][s] <= 1'b1;
+          end else if (done_valid[l] && (done_slot[l] == SLOT_W'(s))) begin
+            filling[l][s] <= 1'b0;
+          end
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      for (int s = 0; s < SLOTS_PER_LANE; s++) begin
+        if ((page_take && (page_lane == LANE_W'(l)) && (page_slot == SLOT_W'(s)))
+            || (miss_take && (miss_lane == LANE_W'(l)) && (miss_slot == SLOT_W'(s)))) begin
+          fill_gen[l][s] <= take_gen;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      gen_busy <= '0;
+    end else begin
+      gen_busy[0] <= |(filling & ~fill_gen);
+      gen_busy[1] <= |(filling & fill_gen);
+    end
+  end
+
+  // Keep the page after a rebuilt page out of the rebuilt page's lane
+  // The rebuilt page streams a few cycles behind its last survivor, and on a
+  // shared lane its beats would win the crossbar over the next page.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      avoid_valid <= 1'b0;
+      avoid_lane <= '0;
+    end else if (decided) begin
+      avoid_valid <= miss_take;
+      avoid_lane <= miss_lane;
+    end
+  end
+
+  // Rate each lane by its free slots
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      free[l] = ~used[l];
+      preferred[l] = free[l];
+      if (emit_busy[l]) begin
+        preferred[l] = free[l] & ~(SLOTS_PER_LANE'(2'b11) << (2 * emit_bank[l]));
+      end
+      bank_clear[l] = preferred[l] != '0;
+      if (!bank_clear[l]) begin
+        preferred[l] = free[l];
+      end
+      free_count[l] = '0;
+      for (int s = 0; s < SLOTS_PER_LANE; s++) begin
+        free_count[l] = free_count[l] + 3'(free[l][s]);
+      end
+      has_one[l] = free[l] != '0;
+      has_two[l] = free_count[l] > 3'd1;
+      lane_first[l] = lowest(preferred[l]);
+      lane_second[l] = lowest(free[l] & ~(SLOTS_PER_LANE'(1) << lane_first[l]));
+      key[l] = {has_one[l],
+                !(avoid_valid && (avoid_lane == LANE_W'(l))),
+                free_count[l],
+                bank_clear[l]};
+    end
+  end
+
+  // Rank the lanes, ties to the lower index
+  always_comb begin
+    for (int l = 0; l < NUM_LANES; l++) begin
+      rank[l] = '0;
+      for (int other = 0; other < NUM_LANES; other++) begin
+        if (other < l && key[other] >= key[l]) begin
+          rank[l] = rank[l] + 2'd1;
+        end else if (other > l && key[other] > key[l]) begin
+          rank[l] = rank[l] + 2'd1;
+        end
+      end
+    end
+    best = '0;
+    runner = '0;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      if (rank[l] == 2'd0) begin
+        best = LANE_W'(l);
+      end
+      if (rank[l] == 2'd1) begin
+        runner = LANE_W'(l);
+      end
+    end
+  end
+
+  // Register the candidates for the next first beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      single_ok <= 1'b0;
+      pair_ok <= 1'b0;
+    end else begin
+      single_ok <= has_one[best];
+      pair_ok <= has_one[runner] || has_two[best];
+    end
+  end
+
+  // The second slot is for a missing page, in another lane if one has room
+  always_ff @(posedge clk) begin
+    first_lane <= best;
+    first_slot <= lane_first[best];
+    if (has_one[runner]) begin
+      second_lane <= runner;
+      second_slot <= lane_first[runner];
+    end else begin
+      second_lane <= best;
+      second_slot <= lane_second[best];
+    end
+  end
+
+endmodule

@@ -1,0 +1,163 @@
+// Stripe table
+
+module dse_stripe_table
+  import dse_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      clear,
+
+  input  logic [STRIPE_W-1:0]       look_stripe,
+  input  logic [DIE_W-1:0]          look_die,
+  output logic                      hit,
+  output logic [ACC_W-1:0]          hit_acc,
+  output logic                      hit_failed,
+  output logic                      hit_degraded,
+  output logic                      hit_gen,
+  output logic                      hit_last,
+  output logic                      hit_miss_slot,
+  output logic                      hit_miss_far,
+  output logic [DIE_W-1:0]          hit_fdie,
+  output logic                      hit_fdie_valid,
+  output logic                      free_valid,
+  output logic [ACC_W-1:0]          free_acc,
+
+  input  logic                      update_valid,
+  input  logic                      update_opens,
+  input  logic                      update_counted,
+  input  logic                      update_data,
+  input  logic [ACC_W-1:0]          update_acc,
+  input  logic [STRIPE_W-1:0]       update_stripe,
+  input  logic [SEQ_W-1:0]          update_seq,
+  input  logic [DIE_W-1:0]          update_die,
+  input  logic [DIE_W-1:0]          update_fdie,
+  input  logic                      update_fdie_valid,
+  input  logic                      update_degraded,
+  input  logic                      update_gen,
+  output logic [SEQ_W-1:0]          update_miss_seq,
+
+  input  logic                      started,
+  input  logic [SEQ_W-1:0]          head_seq,
+  input  logic [MERGE_DEPTH-1:0]    entry_valid,
+
+  output logic [NUM_ACC-1:0]        open,
+  output logic [NUM_ACC-1:0]        entry_gen
+);
+
+  localparam int LAST_COUNT = NUM_DIES - 2;
+
+  logic [NUM_ACC-1:0][STRIPE_W-1:0] stripe;
+  logic [NUM_ACC-1:0][DIE_W-1:0]    fdie;
+  logic [NUM_ACC-1:0]               fdie_valid;
+  logic [NUM_ACC-1:0]               degraded;
+  logic [NUM_ACC-1:0][DIE_W-1:0]    count;
+  logic [NUM_ACC-1:0][SEQ_W-1:0]    miss_seq;
+  logic [NUM_ACC-1:0]               miss_slot;
+  logic [NUM_ACC-1:0]               miss_far;
+  logic [NUM_ACC-1:0]               match;
+
+  // Index of a die among the data dies of its stripe
+  function automatic logic [DIE_W-1:0] data_index(
+    input logic [DIE_W-1:0] die,
+    input logic [DIE_W-1:0] parity
+  );
+    return die - DIE_W'(die > parity);
+  endfunction
+
+  // Look up the open entry of a stripe
+  always_comb begin
+    hit_acc = '0;
+    hit_failed = 1'b0;
+    hit_degraded = 1'b0;
+    hit_gen = 1'b0;
+    hit_last = 1'b0;
+    hit_miss_slot = 1'b0;
+    hit_miss_far = 1'b0;
+    hit_fdie = '0;
+    hit_fdie_valid = 1'b0;
+    for (int e = 0; e < NUM_ACC; e++) begin
+      match[e] = open[e] && (stripe[e] == look_stripe);
+      if (match[e]) begin
+        hit_acc = hit_acc | ACC_W'(e);
+        hit_failed = hit_failed | (fdie_valid[e] && (fdie[e] == look_die));
+        hit_degraded = hit_degraded | degraded[e];
+        hit_gen = hit_gen | entry_gen[e];
+        hit_last = hit_last | (count[e] == DIE_W'(LAST_COUNT));
+        hit_miss_slot = hit_miss_slot | miss_slot[e];
+        hit_miss_far = hit_miss_far | miss_far[e];
+        hit_fdie = hit_fdie | fdie[e];
+        hit_fdie_valid = hit_fdie_valid | fdie_valid[e];
+      end
+    end
+  end
+
+  assign hit = |match;
+
+  // Pick the lowest closed entry for a new stripe
+  always_comb begin
+    free_valid = 1'b0;
+    free_acc = '0;
+    for (int e = NUM_ACC - 1; e >= 0; e--) begin
+      if (!open[e]) begin
+        free_valid = 1'b1;
+        free_acc = ACC_W'(e);
+      end
+    end
+  end
+
+  // Open, count and close entries
+  // The entry closes at its 15th page, so a later page of the same stripe
+  // number opens a new one. The accumulator is not yet free, but its next
+  // stripe's pages follow that 15th page on the copy bus in order.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      open <= '0;
+    end else if (update_valid && update_counted) begin
+      if (update_opens) begin
+        open[update_acc] <= 1'b1;
+      end else if (count[update_acc] == DIE_W'(LAST_COUNT)) begin
+        open[update_acc] <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (update_valid && update_counted) begin
+      if (update_opens) begin
+        stripe[update_acc] <= update_stripe;
+        fdie[update_acc] <= update_fdie;
+        fdie_valid[update_acc] <= update_fdie_valid;
+        degraded[update_acc] <= update_degraded;
+        entry_gen[update_acc] <= update_gen;
+        count[update_acc] <= DIE_W'(1);
+      end else begin
+        count[update_acc] <= count[update_acc] + DIE_W'(1);
+      end
+      if (update_data) begin
+        miss_seq[update_acc] <= update_seq
+                                - SEQ_W'(data_index(update_die, update_stripe[DIE_W-1:0]))
+                                + SEQ_W'(data_index(update_fdie, update_stripe[DIE_W-1:0]));
+      end
+    end
+  end
+
+  assign update_miss_seq = miss_seq[update_acc];
+
+  // Place each entry's missing page against the merge window
+  // Registered every cycle from the merge's head and table, so the last
+  // survivor's decision only selects the result. A stale result is at worst
+  // conservative, because the head only moves forward.
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < NUM_ACC; e++) begin
+      logic [SEQ_W-1:0] ahead;
+      logic             behind;
+      logic             in_window;
+      ahead = miss_seq[e] - head_seq;
+      behind = ahead[SEQ_W-1];
+      in_window = ahead[SEQ_W-1:MERGE_W] == '0;
+      miss_slot[e] <= !started || (in_window && !entry_valid[miss_seq[e][MERGE_W-1:0]]);
+      miss_far[e] <= started && !behind && !in_window;
+    end
+  end
+
+endmodule
