@@ -338,7 +338,12 @@ Beats of one page arrive in order, but beats of two pages can alternate on the
 bus. The top keeps at most two emit requests open in a lane. Requests are served
 in order. A page with no matching row answers with one beat that has
 ``match_row_valid`` 0 and ``match_end`` 1. When the end beat is taken, the slot
-is free in the lane. A write and an emit read that meet in one bank in one cycle
+is free in the lane.
+
+Because the lane registers ``match_ready`` at its port, the match link is timed
+one cycle apart: a beat is taken at an edge where ``match_valid`` is high and
+``match_ready`` was high in the cycle before. When the top raises
+``match_ready`` it must take every beat offered in the next cycle. A write and an emit read that meet in one bank in one cycle
 are resolved for the write, and the read waits.
 
 dse_rebuild
