@@ -216,7 +216,7 @@ module dse_tracker
     if (expect_first) begin
       in_ready = hold_free;
     end else if (!forward) begin
-      in_ready = 1'b1;
+      in_ready = !hold_undecided;
     end else begin
       in_ready = hold_free && (!page_copy || credit_ok);
     end
