@@ -1,0 +1,36 @@
+# Project checks outside sign-off
+
+PYTHON ?= python3
+CHECKS_WORK ?= build/checks
+
+.PHONY: checks fourstate fourstate-selftest vt-mix vt-mix-selftest
+
+checks: fourstate vt-mix
+
+# Four-state reset simulation of the top
+fourstate:
+	$(PYTHON) scripts/fourstate.py --work $(CHECKS_WORK)/fourstate
+
+# Expect exit status 1 (an unknown found), not 0 or a build failure
+fourstate-selftest:
+	@status=0; \
+	$(PYTHON) scripts/fourstate.py --work $(CHECKS_WORK)/fourstate_selftest \
+	  --replace rtl/dse_reset_sync.sv=tests/cases/dse_reset_sync_open_stage.sv || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "fourstate-selftest: pass, the reset synchronizer with an open stage was caught"; \
+	else \
+	  echo "fourstate-selftest: FAIL, expected exit status 1 from the open stage, got $$status"; exit 1; \
+	fi
+
+# Threshold-voltage mix of every level
+vt-mix:
+	$(PYTHON) scripts/vt_mix.py --work $(CHECKS_WORK)/netlists
+
+vt-mix-selftest:
+	@status=0; \
+	$(PYTHON) scripts/vt_mix.py --netlist tests/cases/vt_mix_slvt_heavy.v || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "vt-mix-selftest: pass, the SLVT-heavy netlist was caught"; \
+	else \
+	  echo "vt-mix-selftest: FAIL, expected exit status 1, got $$status"; exit 1; \
+	fi

@@ -1,0 +1,87 @@
+"""Netlists of each level for the project's own checks."""
+
+import re
+import subprocess
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+LEVELS = ["dse_lane", "dse_rebuild", "dse_top"]
+PARTITIONS = {"dse_lane": ["u_lane0", "u_lane1", "u_lane2", "u_lane3"], "dse_rebuild": ["u_rebuild"]}
+FLOW_STAGES = ["6_final", "5_3_fillcell", "5_2_route", "5_1_grt", "4_1_cts", "3_place",
+               "3_5_place_dp", "3_4_place_resized", "3_3_place_gp", "2_floorplan", "2_1_floorplan"]
+
+
+def results(level):
+    return ROOT / "build" / "flow" / "results" / "asap7" / level / "base"
+
+
+def signoff_netlist(level):
+    found = sorted((ROOT / "build" / "signoff" / level).glob("**/layout/final.v"))
+    return found[0] if found else None
+
+
+def best_source(level, latest=None, include_synthesis=True):
+    """Most finished netlist or database of a level, as (path, description).
+
+    latest names the last flow stage to consider (for example 3_place).
+    """
+    final = signoff_netlist(level)
+    if final and latest is None:
+        return final, "sign-off netlist"
+    stages = FLOW_STAGES
+    if latest is not None:
+        stages = stages[stages.index(latest):] if latest in stages else []
+    for stage in stages:
+        for suffix in (".v", ".odb"):
+            path = results(level) / (stage + suffix)
+            if path.is_file():
+                return path, f"flow stage {stage}"
+    synthesis = results(level) / "1_2_yosys.v"
+    if include_synthesis and synthesis.is_file():
+        return synthesis, "synthesis netlist"
+    return None, None
+
+
+def write_netlist(database, target):
+    """Verilog netlist of an OpenROAD database."""
+    target.parent.mkdir(parents=True, exist_ok=True)
+    if target.is_file() and target.stat().st_mtime > database.stat().st_mtime:
+        return target
+    script = target.with_suffix(".tcl")
+    script.write_text(f"read_db {database}\nwrite_verilog {target}\n")
+    result = subprocess.run(["openroad", "-exit", "-no_init", str(script)], capture_output=True, text=True)
+    if result.returncode != 0 or not target.is_file():
+        raise RuntimeError(f"openroad could not write a netlist from {database}:\n{result.stdout[-2000:]}{result.stderr[-2000:]}")
+    return target
+
+
+def netlist_of(level, work, latest=None, include_synthesis=True):
+    """Verilog netlist path and description, writing one from a database when needed."""
+    source, description = best_source(level, latest, include_synthesis)
+    if source is None:
+        return None, None
+    if source.suffix == ".odb":
+        return write_netlist(source, Path(work) / f"{level}_{source.stem}.v"), description + f" ({source.name})"
+    return source, description + f" ({source.name})"
+
+
+KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1",
+            "tri", "wand", "wor", "parameter", "localparam", "defparam", "always", "initial", "specify", "endspecify"}
+
+
+def read_modules(path):
+    """{module: {instance: master}} of a structural netlist."""
+    text = Path(path).read_text()
+    text = re.sub(r"/\*.*?\*/", "", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", "", text)
+    modules = {}
+    for match in re.finditer(r"\bmodule\s+(\\\S+|\w+)(.*?)\bendmodule\b", text, re.S):
+        name, body = match.group(1), match.group(2)
+        instances = {}
+        for statement in body.split(";"):
+            found = re.match(r"\s*(\\\S+|[A-Za-z_][\w$]*)\s+(?:#\s*\(.*?\)\s*)?(\\\S+|[A-Za-z_][\w$]*(?:\s*\[\d+\])?)\s*\(",
+                             statement, re.S)
+            if found and found.group(1) not in KEYWORDS:
+                instances[found.group(2)] = found.group(1)
+        modules[name] = instances
+    return modules
