@@ -55,9 +55,11 @@ The engine relies on these rules, and the testbench keeps to them.
 4. The failed-die map names at most one die. In a degraded stripe the back end
    sends the 14 surviving data pages and the parity page. It need not send the
    failed die's page, and the engine drops it if it comes.
-5. Before the host changes the failed-die map, it pauses the back end at a page
-   boundary and commits the map. The back end resumes once STATUS.COMMIT_BUSY
-   reads 0.
+5. Before the host commits a changed failed-die map, it pauses the back end at
+   a stripe boundary, once every stripe it has begun has been sent whole. With
+   ABORT a page boundary is enough. The back end resumes once
+   STATUS.COMMIT_BUSY reads 0. A map commit without ABORT while a stripe is
+   still open would wait for that stripe for ever.
 6. After a reset of ``rst_core_n`` the back end abandons its current stream and
    restarts at beat 0 of a whole stripe. After a commit with abort, it resends
    every stripe that was open, from the first page of each.
@@ -261,7 +263,12 @@ core discard every open stripe before it loads the held set. The pages of those
 stripes that are already in slots stay there. When the back end resends the
 stripes, a page that is already in a slot, or that the merge has already sent,
 feeds only the rebuild partition, and pages not seen before take slots as
-usual. This is how a die that fails while its stripe is open is rebuilt.
+usual. This is how a die that fails while its stripe is open is rebuilt. A page
+is taken as already sent when its sequence number lies 1 to 64 behind the
+merge's head. A resent stripe is stamped with the generation in force at its
+resend, and its pages that were already in slots keep the generation they were
+filtered with, so a host that needs one generation for the whole stripe commits
+new predicates separately from the ABORT.
 
 Resets
 ------
