@@ -37,7 +37,10 @@ module dse_stripe_table
   output logic [SEQ_W-1:0]          update_miss_seq,
 
   input  logic                      started,
-  input  logic [SEQ_W-1:0]          head_seq,
+  input  logic [MERGE_W-1:0]        head_low,
+  input  logic [SEQ_W-MERGE_W-1:0]  head_high,
+  input  logic [SEQ_W-MERGE_W-1:0]  head_high_next,
+  input  logic [SEQ_W-MERGE_W-1:0]  head_high_last,
   input  logic [MERGE_DEPTH-1:0]    entry_valid,
 
   output logic [NUM_ACC-1:0]        open,
@@ -55,14 +58,6 @@ module dse_stripe_table
   logic [NUM_ACC-1:0]               miss_slot;
   logic [NUM_ACC-1:0]               miss_far;
   logic [NUM_ACC-1:0]               match;
-
-  // Index of a die among the data dies of its stripe
-  function automatic logic [DIE_W-1:0] data_index(
-    input logic [DIE_W-1:0] die,
-    input logic [DIE_W-1:0] parity
-  );
-    return die - DIE_W'(die > parity);
-  endfunction
 
   // Look up the open entry of a stripe
   always_comb begin
@@ -105,6 +100,48 @@ module dse_stripe_table
     end
   end
 
+  // Index of a die among the data dies of its stripe
+  function automatic logic [DIE_W-1:0] data_index(
+    input logic [DIE_W-1:0] die,
+    input logic [DIE_W-1:0] parity
+  );
+    return die - DIE_W'(die > parity);
+  endfunction
+
+  // Find the missing page's distance from this page in the cycle after the update
+  // The update inputs hold until the next page is decided, many cycles later,
+  // so the sum can take a second cycle.
+  logic                         miss_update;
+  logic [DIE_W:0]               miss_shift;
+  logic [DIE_W+2:0]             miss_low;
+  logic [SEQ_W-DIE_W-2:0]       miss_high;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      miss_update <= 1'b0;
+    end else begin
+      miss_update <= update_valid && update_counted && update_data;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    miss_shift <= {1'b0, data_index(update_fdie, update_stripe[DIE_W-1:0])}
+                  - {1'b0, data_index(update_die, update_stripe[DIE_W-1:0])};
+  end
+
+  // Add the five low bits and step the upper bits by one at most
+  assign miss_low = {2'b00, update_seq[DIE_W:0]} + {{2{miss_shift[DIE_W]}}, miss_shift};
+
+  always_comb begin
+    if (miss_low[DIE_W+2]) begin
+      miss_high = update_seq[SEQ_W-1:DIE_W+1] - 1'b1;
+    end else if (miss_low[DIE_W+1]) begin
+      miss_high = update_seq[SEQ_W-1:DIE_W+1] + 1'b1;
+    end else begin
+      miss_high = update_seq[SEQ_W-1:DIE_W+1];
+    end
+  end
+
   // Open, count and close entries
   // The entry closes at its 15th page, so a later page of the same stripe
   // number opens a new one. The accumulator is not yet free, but its next
@@ -133,28 +170,32 @@ module dse_stripe_table
       end else begin
         count[update_acc] <= count[update_acc] + DIE_W'(1);
       end
-      if (update_data) begin
-        miss_seq[update_acc] <= update_seq
-                                - SEQ_W'(data_index(update_die, update_stripe[DIE_W-1:0]))
-                                + SEQ_W'(data_index(update_fdie, update_stripe[DIE_W-1:0]));
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (miss_update) begin
+      miss_seq[update_acc] <= {miss_high, miss_low[DIE_W:0]};
     end
   end
 
   assign update_miss_seq = miss_seq[update_acc];
 
   // Place each entry's missing page against the merge window
-  // Registered every cycle from the merge's head and table, so the last
-  // survivor's decision only selects the result. A stale result is at worst
-  // conservative, because the head only moves forward.
+  // Registered every cycle from the sampled head and table, so the last
+  // survivor's decision only selects the result. A missing page that is
+  // already held, or lies behind the head, takes no slot. One outside both
+  // windows makes the last survivor wait.
   always_ff @(posedge clk) begin
     for (int e = 0; e < NUM_ACC; e++) begin
-      logic [SEQ_W-1:0] ahead;
-      logic             behind;
-      logic             in_window;
-      ahead = miss_seq[e] - head_seq;
-      behind = ahead[SEQ_W-1];
-      in_window = ahead[SEQ_W-1:MERGE_W] == '0;
+      logic below_head;
+      logic in_window;
+      logic behind;
+      below_head = miss_seq[e][MERGE_W-1:0] < head_low;
+      in_window = below_head ? (miss_seq[e][SEQ_W-1:MERGE_W] == head_high_next)
+                             : (miss_seq[e][SEQ_W-1:MERGE_W] == head_high);
+      behind = below_head ? (miss_seq[e][SEQ_W-1:MERGE_W] == head_high)
+                          : (miss_seq[e][SEQ_W-1:MERGE_W] == head_high_last);
       miss_slot[e] <= !started || (in_window && !entry_valid[miss_seq[e][MERGE_W-1:0]]);
       miss_far[e] <= started && !behind && !in_window;
     end

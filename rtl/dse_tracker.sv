@@ -93,7 +93,7 @@ module dse_tracker
   logic                  hold_clk;
   logic [DATA_W-1:0]     hold_data;
   logic [BEAT_W-1:0]     hold_beat;
-  logic [TUSER_W-1:0]    hold_user;
+  logic [CRC_W-1:0]      hold_crc;
 
   // Page state, set when a page is decided
   logic                  page_discard;
@@ -111,7 +111,6 @@ module dse_tracker
 
   // Classification of the page under decision
   logic                  class_active;
-  logic [TUSER_CRC_LSB-1:0] class_user;
   logic [SEQ_W-1:0]      class_seq;
   logic [STRIPE_W-1:0]   class_stripe;
   logic [DIE_W-1:0]      class_die;
@@ -132,9 +131,16 @@ module dse_tracker
   logic                  class_copy;
   logic                  class_stall;
   logic                  decide;
-  logic [SEQ_W-1:0]      ahead;
-  logic                  behind;
+  logic                  below_head;
   logic                  in_window;
+  logic                  behind;
+
+  // Merge head, sampled together with the merge table
+  logic [MERGE_W-1:0]      head_low;
+  logic [SEQ_W-MERGE_W-1:0] head_high;
+  logic [SEQ_W-MERGE_W-1:0] head_high_next;
+  logic [SEQ_W-MERGE_W-1:0] head_high_last;
+  logic [MERGE_DEPTH-1:0]  entry_valid_q;
 
   // Stripe table and slot candidates
   logic                  table_hit;
@@ -193,6 +199,8 @@ module dse_tracker
   logic                  started;
   logic                  pipeline_empty;
   logic [CREDIT_W-1:0]   credits;
+  logic [CREDIT_W-1:0]   credits_kept;
+  logic [CREDIT_W-1:0]   credits_used;
   logic                  credit_ok;
   logic                  copy_load;
 
@@ -238,11 +246,26 @@ module dse_tracker
   end
 
   // Classify the page from its first beat or from the waiting one
+  // While a first beat waits in the tracker register, the ingest register
+  // holds either that beat still or a later beat of the same page, and every
+  // beat of a page carries the same tags. The classification therefore always
+  // reads the ingest register, with no select on its path.
   assign class_active = hold_undecided || (in_valid && expect_first && hold_free);
-  assign class_user = hold_undecided ? hold_user[TUSER_CRC_LSB-1:0] : in_user[TUSER_CRC_LSB-1:0];
-  assign class_seq = class_user[TUSER_SEQ_LSB +: SEQ_W];
-  assign class_stripe = class_user[TUSER_STRIPE_LSB +: STRIPE_W];
-  assign class_die = class_user[TUSER_DIE_LSB +: DIE_W];
+  assign class_seq = in_user[TUSER_SEQ_LSB +: SEQ_W];
+  assign class_stripe = in_user[TUSER_STRIPE_LSB +: STRIPE_W];
+  assign class_die = in_user[TUSER_DIE_LSB +: DIE_W];
+
+  // Sample the merge head and table together
+  // Both come from one edge of the merge, so a page that the merge has just
+  // sent is seen either in the table or behind the head, never as new. The
+  // sample is one cycle old, which only delays a page by a cycle.
+  always_ff @(posedge clk) begin
+    head_low <= head_seq[MERGE_W-1:0];
+    head_high <= head_seq[SEQ_W-1:MERGE_W];
+    head_high_next <= head_seq[SEQ_W-1:MERGE_W] + 1'b1;
+    head_high_last <= head_seq[SEQ_W-1:MERGE_W] - 1'b1;
+    entry_valid_q <= entry_valid;
+  end
 
   dse_stripe_table u_table (
     .clk               (clk),
@@ -276,8 +299,11 @@ module dse_tracker
     .update_gen        (decision_gen),
     .update_miss_seq   (table_miss_seq),
     .started           (started),
-    .head_seq          (head_seq),
-    .entry_valid       (entry_valid),
+    .head_low          (head_low),
+    .head_high         (head_high),
+    .head_high_next    (head_high_next),
+    .head_high_last    (head_high_last),
+    .entry_valid       (entry_valid_q),
     .open              (table_open),
     .entry_gen         (table_gen_of)
   );
@@ -308,9 +334,16 @@ module dse_tracker
   end
 
   // Place the page against the merge window
-  assign ahead = class_seq - head_seq;
-  assign behind = ahead[SEQ_W-1];
-  assign in_window = ahead[SEQ_W-1:MERGE_W] == '0;
+  // The window is [head, head+63] and a resent page lies in [head-64, head-1].
+  // Both are found by comparing the upper bits with the sampled head and its
+  // neighbours, so no subtraction sits on the decision path. Any other
+  // sequence number waits, which traffic that keeps the ordering contract
+  // never meets.
+  assign below_head = class_seq[MERGE_W-1:0] < head_low;
+  assign in_window = below_head ? (class_seq[SEQ_W-1:MERGE_W] == head_high_next)
+                                : (class_seq[SEQ_W-1:MERGE_W] == head_high);
+  assign behind = below_head ? (class_seq[SEQ_W-1:MERGE_W] == head_high)
+                             : (class_seq[SEQ_W-1:MERGE_W] == head_high_last);
 
   // Decide what the page takes
   // A data page already held in a slot, or already sent, is a resend after an
@@ -319,7 +352,7 @@ module dse_tracker
     class_drop = class_failed || (class_parity && !class_degraded);
     class_opens = !class_drop && !table_hit;
     class_last = table_hit && table_last;
-    class_resent = started && !class_parity && (behind || (in_window && entry_valid[class_seq[MERGE_W-1:0]]));
+    class_resent = started && !class_parity && (behind || (in_window && entry_valid_q[class_seq[MERGE_W-1:0]]));
     class_far = started && !class_parity && !behind && !in_window;
     class_slotted = !class_drop && !class_parity && !class_resent;
     class_missing = !class_drop && class_degraded && class_last && table_miss_slot;
@@ -386,17 +419,20 @@ module dse_tracker
 
   always_ff @(posedge clk) begin
     if (first_fire) begin
-      hold_user <= in_user;
+      hold_crc <= in_user[TUSER_CRC_LSB +: CRC_W];
     end
   end
 
   // Page state for the beats after the first
+  // It is loaded at every classification, also one that waits, so the late
+  // decision does not enable these flops. A waiting page lets no beat through
+  // and is classified again before any of them is used.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       page_discard <= 1'b1;
       page_slotted <= 1'b0;
       page_copy <= 1'b0;
-    end else if (decide) begin
+    end else if (class_active) begin
       page_discard <= !class_slotted && !class_copy;
       page_slotted <= class_slotted;
       page_copy <= class_copy;
@@ -404,7 +440,7 @@ module dse_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (decide) begin
+    if (class_active) begin
       page_lane <= choose_page_lane;
       page_slot <= choose_page_slot;
       page_gen <= class_gen;
@@ -430,7 +466,7 @@ module dse_tracker
   assign copy_acc = page_acc;
   assign copy_first = page_first;
   assign copy_last = page_last;
-  assign copy_crc = hold_user[TUSER_CRC_LSB +: CRC_W];
+  assign copy_crc = hold_crc;
   assign copy_page_slotted = page_slotted;
   assign copy_page_lane = page_lane;
   assign copy_page_slot = page_slot;
@@ -440,11 +476,15 @@ module dse_tracker
   assign copy_gen = page_gen;
 
   // Count rebuild credits
+  // Both sums are formed ahead of the late copy decision, which only selects.
+  assign credits_kept = credits + CREDIT_W'(copy_credit);
+  assign credits_used = credits_kept - 1'b1;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credits <= CREDIT_W'(COPY_CREDITS);
     end else begin
-      credits <= credits - CREDIT_W'(copy_load) + CREDIT_W'(copy_credit);
+      credits <= copy_load ? credits_used : credits_kept;
     end
   end
 
@@ -458,7 +498,7 @@ module dse_tracker
   end
 
   always_ff @(posedge clk) begin
-    if (decide) begin
+    if (class_active) begin
       decision_counted <= !class_drop;
       decision_drop <= class_drop;
       decision_opens <= class_opens;
