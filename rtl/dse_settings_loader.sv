@@ -178,8 +178,10 @@ module dse_settings_loader
           if (!load_req_sync) begin
             request_lost <= 1'b1;
           end
-          if (!abort_done) begin
-            state <= (load_req_sync && !request_lost) ? DRAIN : IDLE;
+          if (!abort_done && load_req_sync && !request_lost) begin
+            state <= DRAIN;
+          end else if (!abort_done) begin
+            state <= IDLE;
           end
         end
 
