@@ -62,18 +62,27 @@ def register_names(module):
     return names
 
 
-def cone(module):
-    """Flops and memories in the fan-in of the control outputs, through flops too."""
-    cells = module["cells"]
-    driver = {}
-    writers = collections.defaultdict(list)
+FLOPS = ("$dff", "$dffe", "$sdff", "$sdffe", "$sdffce")
+
+
+def drivers(cells):
+    found = {}
     for name, cell in cells.items():
         directions = cell.get("port_directions", {})
         for port, bits in cell["connections"].items():
             if directions.get(port) == "output":
                 for bit in bits:
                     if isinstance(bit, int):
-                        driver[bit] = (name, port)
+                        found[bit] = (name, port)
+    return found
+
+
+def cone(module, through_flops):
+    """Flop bits and memories in the fan-in of the control outputs."""
+    cells = module["cells"]
+    driver = drivers(cells)
+    writers = collections.defaultdict(list)
+    for cell in cells.values():
         if cell["type"].startswith("$memwr"):
             writers[cell["parameters"]["MEMID"]].append(cell)
 
@@ -90,8 +99,10 @@ def cone(module):
         cell = cells[name]
         kind = cell["type"]
         connections = cell["connections"]
-        if kind in ("$dff", "$dffe", "$sdff", "$sdffe", "$sdffce"):
+        if kind in FLOPS:
             flop_bits.add(bit)
+            if not through_flops:
+                continue
             position = connections["Q"].index(bit)
             inputs = [connections["D"][position]]
             inputs += [b for pin in ("EN", "SRST") if pin in connections for b in connections[pin]]
@@ -99,17 +110,76 @@ def cone(module):
             memory = cell["parameters"]["MEMID"]
             memories.add(memory)
             inputs = connections["ADDR"] + connections["EN"]
-            for writer in writers[memory]:
+            for writer in writers[memory] if through_flops else []:
                 inputs += writer["connections"]["ADDR"] + writer["connections"]["EN"] + writer["connections"]["DATA"]
         elif kind.startswith("$"):
             inputs = [b for pin, bits in connections.items()
                       if cell["port_directions"][pin] == "input" for b in bits]
-        else:
+        elif through_flops:
             # Macros and cells: follow their inputs, not their clocks
             inputs = [b for pin, bits in connections.items()
                       if cell["port_directions"].get(pin) == "input" and pin not in ("clk", "CLK") for b in bits]
+        else:
+            inputs = []
         waiting += [b for b in inputs if isinstance(b, int)]
     return flop_bits, memories
+
+
+SYNCHRONIZERS = {"core": "u_core_reset rst_n_out", "apb": "u_apb_reset rst_n_out"}
+
+
+def reset_domains(module):
+    """Reset net bits and reset flop bits of each domain.
+
+    A reset net is a synchronizer output or a registered copy of one. A reset
+    flop is one whose synchronous reset comes from a reset net through logic.
+    """
+    cells = module["cells"]
+    driver = drivers(cells)
+
+    # Reset nets, grown through registered copies
+    domain_of = {}
+    for name, net in module["netnames"].items():
+        hdl = net.get("attributes", {}).get("hdlname", "")
+        for domain, source in SYNCHRONIZERS.items():
+            if hdl == source:
+                domain_of.update((bit, domain) for bit in net["bits"] if isinstance(bit, int))
+    missing = set(SYNCHRONIZERS) - set(domain_of.values())
+    if missing:
+        cannot_run(f"no reset synchronizer output found for {', '.join(sorted(missing))} ({list(SYNCHRONIZERS.values())})")
+    grown = True
+    while grown:
+        grown = False
+        for cell in cells.values():
+            if cell["type"] in FLOPS:
+                for d, q in zip(cell["connections"]["D"], cell["connections"]["Q"]):
+                    if d in domain_of and q not in domain_of:
+                        domain_of[q] = domain_of[d]
+                        grown = True
+
+    # Flops whose reset input comes from a reset net through logic alone
+    flops = collections.defaultdict(set)
+    for cell in cells.values():
+        if "SRST" not in cell["connections"]:
+            continue
+        waiting = [b for b in cell["connections"]["SRST"] if isinstance(b, int)]
+        seen = set()
+        while waiting:
+            bit = waiting.pop()
+            if bit in domain_of:
+                flops[domain_of[bit]].update(b for b in cell["connections"]["Q"] if isinstance(b, int))
+                break
+            if bit in seen or bit not in driver:
+                continue
+            seen.add(bit)
+            source = cells[driver[bit][0]]
+            if source["type"].startswith("$") and source["type"] not in FLOPS and not source["type"].startswith("$mem"):
+                waiting += [b for pin, bits in source["connections"].items()
+                            if source["port_directions"][pin] == "input" for b in bits if isinstance(b, int)]
+    nets = collections.defaultdict(set)
+    for bit, domain in domain_of.items():
+        nets[domain].add(bit)
+    return nets, flops
 
 
 def reference(path):
@@ -123,36 +193,62 @@ def reference(path):
     return "dut." + ".".join(parts)
 
 
-def write_checks(module, flop_bits, memories, target):
-    names = register_names(module)
-    registers = collections.OrderedDict()
-    for bit in sorted(flop_bits):
-        if bit not in names:
-            cannot_run(f"flop bit {bit} has no readable name")
-        _, path, position, width = names[bit]
-        registers.setdefault(tuple(path), (width, set()))[1].add(position)
+class CheckWriter:
+    """Writes the bench's include file of flop checks."""
 
-    lines = []
-    calls = []
-    for index, (path, (width, positions)) in enumerate(registers.items()):
-        if width > WIDEST:
-            cannot_run(f"{'.'.join(path)} is wider than {WIDEST} bits")
-        mask = 0
-        for position in positions:
-            mask |= 1 << position
-        lines.append(f"  wire [{width - 1}:0] cone_{index} = {reference(path)};")
-        calls.append(f"    check_register(\"{'.'.join(path)}\", {WIDEST}'(cone_{index}), {WIDEST}'({width}'h{mask:x}));")
-    for memory in sorted(memories):
-        info = module["memories"][memory.lstrip("\\")]
-        path = info.get("attributes", {}).get("hdlname", memory.lstrip("\\")).split(" ")
-        first = info["start_offset"]
-        for word in range(first, first + info["size"]):
-            calls.append(f"    check_register(\"{'.'.join(path)}[{word}]\", {WIDEST}'({reference(path)}[{word}]), "
-                         f"{{{WIDEST}{{1'b1}}}});")
+    def __init__(self, module):
+        self.module = module
+        self.names = register_names(module)
+        self.probes = {}
+        self.lines = []
 
-    text = "\n".join(lines) + f"""
+    def probe(self, path, width):
+        if path not in self.probes:
+            if width > WIDEST:
+                cannot_run(f"{'.'.join(path)} is wider than {WIDEST} bits")
+            self.probes[path] = f"probe_{len(self.probes)}"
+            self.lines.append(f"  wire [{width - 1}:0] {self.probes[path]} = {reference(path)};")
+        return self.probes[path]
 
-  int flop_reports = 0;
+    def grouped(self, bits):
+        registers = collections.OrderedDict()
+        for bit in sorted(bits):
+            if bit not in self.names:
+                cannot_run(f"flop bit {bit} has no readable name")
+            _, path, position, width = self.names[bit]
+            registers.setdefault(tuple(path), (width, set()))[1].add(position)
+        return registers
+
+    def check_task(self, task, bits, memories=()):
+        calls = []
+        registers = self.grouped(bits)
+        for path, (width, positions) in registers.items():
+            mask = sum(1 << position for position in positions)
+            probe = self.probe(path, width)
+            calls.append(f"    check_register(\"{'.'.join(path)}\", {WIDEST}'({probe}), {WIDEST}'({width}'h{mask:x}));")
+        for memory in sorted(memories):
+            info = self.module["memories"][memory.lstrip("\\")]
+            path = info.get("attributes", {}).get("hdlname", memory.lstrip("\\")).split(" ")
+            first = info["start_offset"]
+            for word in range(first, first + info["size"]):
+                calls.append(f"    check_register(\"{'.'.join(path)}[{word}]\", {WIDEST}'({reference(path)}[{word}]), "
+                             f"{{{WIDEST}{{1'b1}}}});")
+        self.lines.append(f"\n  task automatic {task}();")
+        self.lines += calls or ["    ;"]
+        self.lines.append("  endtask")
+        return len(registers), len(bits)
+
+    def all_low(self, function, bits):
+        terms = []
+        for path, (width, positions) in self.grouped(bits).items():
+            probe = self.probe(path, width)
+            terms += [f"({probe}[{position}] === 1'b0)" for position in sorted(positions)]
+        self.lines.append(f"\n  function automatic bit {function}();")
+        self.lines.append("    return " + "\n        && ".join(terms) + ";")
+        self.lines.append("  endfunction")
+
+    def write(self, target):
+        header = f"""  int flop_reports = 0;
 
   task automatic check_register(input string name, input logic [{WIDEST - 1}:0] value, input logic [{WIDEST - 1}:0] mask);
     int unknown;
@@ -168,13 +264,8 @@ def write_checks(module, flop_bits, memories, target):
       end
     end
   endtask
-
-  task automatic check_flops();
-{chr(10).join(calls)}
-  endtask
 """
-    target.write_text(text + "\n")
-    return len(registers), sum(len(p) for _, p in registers.values())
+        target.write_text(header + "\n".join(self.lines) + "\n")
 
 
 def main():
@@ -200,14 +291,26 @@ def main():
     netlist = work / "dse_top.json"
     script = (f"read_verilog -lib {' '.join(str(p) for p in MODELS)}; "
               f"read_slang {' '.join(files)} --top dse_top; "
-              f"proc; flatten; opt_clean; write_json {netlist}")
+              f"proc; flatten; opt_expr; opt_clean; opt_dff -nodffe; opt_clean; write_json {netlist}")
     if run(["yosys", "-q", "-l", work / "yosys.log", "-p", script], work / "yosys.out") != 0:
         print((work / "yosys.out").read_text()[-3000:])
         cannot_run("Yosys could not elaborate the RTL")
     module = json.loads(netlist.read_text())["modules"]["dse_top"]
-    flop_bits, memories = cone(module)
-    registers, bits = write_checks(module, flop_bits, memories, work / "cone_checks.svh")
-    print(f"  {registers} registers ({bits} bits) and {len(memories)} memories feed the control outputs")
+    direct, memories = cone(module, through_flops=False)
+    behind, _ = cone(module, through_flops=True)
+    nets, flops = reset_domains(module)
+    writer = CheckWriter(module)
+    registers, bits = writer.check_task("check_output_flops", direct, memories)
+    print(f"  {bits} flop bits in {registers} registers drive the control outputs through logic")
+    for domain in ("core", "apb"):
+        held = behind & flops[domain]
+        registers, bits = writer.check_task(f"check_{domain}_reset_flops", held)
+        writer.all_low(f"{domain}_resets_low", nets[domain])
+        print(f"  {bits} flop bits in {registers} registers behind them take the {domain} reset "
+              f"({len(nets[domain])} reset nets)")
+    print(f"  {len(behind) - len(behind & (flops['core'] | flops['apb']))} flop bits behind them have no reset "
+          f"and are left to the output checks")
+    writer.write(work / "cone_checks.svh")
 
     # Build the simulation
     print("Compiling with Icarus Verilog")

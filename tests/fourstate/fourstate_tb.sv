@@ -57,6 +57,9 @@ module fourstate_tb;
   string phase = "power-up";
   int    unknown_outputs = 0;
   int    unknown_flops = 0;
+  int    reset_failures = 0;
+  int    traffic_failures = 0;
+  int    result_beats = 0;
   bit    core_ready_checked = 1'b0;
   bit    core_checked = 1'b0;
   bit    apb_ready_checked = 1'b0;
@@ -82,6 +85,10 @@ module fourstate_tb;
     end
   end
 
+  always @(posedge clk_core) begin
+    if (result_tvalid === 1'b1 && result_tready === 1'b1) result_beats++;
+  end
+
   always @(negedge clk_apb) begin
     if (apb_ready_checked || apb_checked) begin
       if ($isunknown(apb_pready)) report_output("apb_pready", apb_pready);
@@ -103,41 +110,142 @@ module fourstate_tb;
   // Reset pulses of the minimum length
   task automatic core_reset();
     rst_core_n = 1'b0;
-    repeat (3) @(posedge clk_core);
-    core_ready_checked = 1'b1;
-    repeat (RESET_CYCLES - 3) @(posedge clk_core);
-    #1 rst_core_n = 1'b1;
-    core_checked = 1'b1;
+    fork
+      begin
+        repeat (3) @(posedge clk_core);
+        core_ready_checked = 1'b1;
+        repeat (RESET_CYCLES - 3) @(posedge clk_core);
+        #1 rst_core_n = 1'b1;
+        core_checked = 1'b1;
+      end
+      watch_reset_flops("core");
+    join
   endtask
 
   task automatic apb_reset();
     rst_apb_n = 1'b0;
-    repeat (3) @(posedge clk_apb);
-    apb_ready_checked = 1'b1;
-    repeat (RESET_CYCLES - 3) @(posedge clk_apb);
-    #1 rst_apb_n = 1'b1;
-    apb_checked = 1'b1;
+    fork
+      begin
+        repeat (3) @(posedge clk_apb);
+        apb_ready_checked = 1'b1;
+        repeat (RESET_CYCLES - 3) @(posedge clk_apb);
+        #1 rst_apb_n = 1'b1;
+        apb_checked = 1'b1;
+      end
+      watch_reset_flops("apb");
+    join
   endtask
 
-  // APB read of one register
-  task automatic apb_read(input logic [11:0] address);
+  // Check a domain's reset flops once every one of its reset nets has been
+  // low across a clock edge, which also proves the reset long enough.
+  task automatic watch_reset_flops(input string domain);
+    bit low_before;
+    bit done;
+    low_before = 1'b0;
+    done = 1'b0;
+    for (int cycle = 0; cycle < 20 && !done; cycle++) begin
+      if (domain == "core") begin
+        @(negedge clk_core);
+        if (low_before) check_core_reset_flops();
+        done = low_before;
+        low_before = core_resets_low();
+      end else begin
+        @(negedge clk_apb);
+        if (low_before) check_apb_reset_flops();
+        done = low_before;
+        low_before = apb_resets_low();
+      end
+    end
+    if (!done) begin
+      reset_failures++;
+      $display("  the %s reset nets were never all low across an edge (%s)", domain, phase);
+    end
+  endtask
+
+  // APB transfer
+  task automatic apb_transfer(input logic write, input logic [11:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data);
     @(posedge clk_apb);
     #1;
     apb_psel = 1'b1;
-    apb_pwrite = 1'b0;
+    apb_pwrite = write;
     apb_paddr = address;
+    apb_pwdata = data;
     @(posedge clk_apb);
     #1;
     apb_penable = 1'b1;
     apb_access = 1'b1;
     do begin
       @(posedge clk_apb);
+      read_data = apb_prdata;
     end while (apb_pready !== 1'b1);
     #1;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
+    apb_pwrite = 1'b0;
     apb_access = 1'b0;
     apb_paddr = '0;
+    apb_pwdata = '0;
+  endtask
+
+  task automatic apb_read(input logic [11:0] address);
+    logic [31:0] ignored;
+    apb_transfer(1'b0, address, '0, ignored);
+  endtask
+
+  // Let every row match, commit, and wait for the core to take the settings
+  task automatic commit_match_all();
+    logic [31:0] status;
+    logic [31:0] ignored;
+    for (int w = 0; w < dse_pkg::TRUTH_WORDS; w++) begin
+      apb_transfer(1'b1, 12'(4 * w + 'h400), 32'hFFFF_FFFF, ignored);
+    end
+    apb_transfer(1'b1, 12'h010, 32'h1, ignored);
+    for (int poll = 0; poll < 200; poll++) begin
+      apb_transfer(1'b0, 12'h014, '0, status);
+      if (status[1:0] === 2'b10) begin
+        $display("  settings committed at %0t ps", $time);
+        return;
+      end
+    end
+    traffic_failures++;
+    $display("  the commit did not finish: STATUS = %h (%s)", status, phase);
+  endtask
+
+  // Page traffic
+  // A healthy stripe: the parity page is dropped and the 15 data pages are
+  // stored, filtered and sent on the result stream. Traffic stops when the
+  // core reset falls, as the back end does.
+  task automatic send_stripe(input int stripe);
+    int parity;
+    int page_sequence;
+    parity = stripe % 16;
+    for (int die = 0; die < 16 && rst_core_n; die++) begin
+      page_sequence = 15 * stripe + (die < parity ? die : die - 1);
+      for (int beat = 0; beat < 128 && rst_core_n; beat++) begin
+        @(posedge clk_core);
+        #1;
+        ingest_tvalid = 1'b1;
+        ingest_tdata = {16{16'(page_sequence), 8'(die), 8'(beat)}};
+        ingest_tuser = {32'h0, 4'(die), 16'(stripe), 16'(page_sequence)};
+        ingest_tlast = beat == 127;
+        do begin
+          @(posedge clk_core);
+        end while (ingest_tready !== 1'b1 && rst_core_n);
+        #1;
+        ingest_tvalid = 1'b0;
+        ingest_tlast = 1'b0;
+      end
+    end
+  endtask
+
+  task automatic wait_ingest_ready();
+    for (int cycle = 0; cycle < 2000; cycle++) begin
+      @(posedge clk_core);
+      if (ingest_tready === 1'b1) return;
+    end
+    traffic_failures++;
+    $display("  ingest_tready did not rise after the reset (%s)", phase);
   endtask
 
   // Read the whole low block, one unmapped word and every filter register
@@ -159,7 +267,7 @@ module fourstate_tb;
   task automatic end_phase();
     int previous;
     previous = unknown_flops;
-    check_flops();
+    check_output_flops();
     $display("  %s: %0d unknown output samples so far, %0d unknown flop bits in this phase",
              phase, unknown_outputs, unknown_flops - previous);
   endtask
@@ -181,35 +289,52 @@ module fourstate_tb;
       apb_reset();
     join
     apb_read(12'h000);
+    commit_match_all();
+    wait_ingest_ready();
+    send_stripe(0);
     repeat (400) @(posedge clk_core);
     read_registers();
     end_phase();
 
-    // Core reset alone, with the first access right after it
+    // Core reset alone in mid-stripe, then the stripe again
     phase = "core reset alone";
     $display("Phase %s", phase);
-    @(posedge clk_core);
-    #1 core_reset();
+    fork
+      send_stripe(1);
+      begin
+        repeat (700) @(posedge clk_core);
+        #1 core_reset();
+      end
+    join
     apb_read(12'h014);
+    wait_ingest_ready();
+    send_stripe(1);
     repeat (400) @(posedge clk_core);
     read_registers();
     end_phase();
 
-    // APB reset alone, with the first access right after it
+    // APB reset alone in mid-stripe
     phase = "APB reset alone";
     $display("Phase %s", phase);
-    @(posedge clk_apb);
-    #1 apb_reset();
-    apb_read(12'h000);
+    fork
+      send_stripe(2);
+      begin
+        repeat (700) @(posedge clk_core);
+        @(posedge clk_apb);
+        #1 apb_reset();
+        apb_read(12'h000);
+      end
+    join
     repeat (400) @(posedge clk_core);
     read_registers();
     end_phase();
+    $display("  %0d result beats taken in all", result_beats);
 
-    if (unknown_outputs == 0 && unknown_flops == 0) begin
+    if (unknown_outputs == 0 && unknown_flops == 0 && reset_failures == 0 && traffic_failures == 0) begin
       $display("FOURSTATE PASS: no unknown control output or flop after any reset");
     end else begin
-      $display("FOURSTATE FAIL: %0d unknown output samples, %0d unknown flop bits",
-               unknown_outputs, unknown_flops);
+      $display("FOURSTATE FAIL: %0d unknown output samples, %0d unknown flop bits, %0d resets that never took hold, %0d traffic stalls",
+               unknown_outputs, unknown_flops, reset_failures, traffic_failures);
     end
     $finish;
   end
