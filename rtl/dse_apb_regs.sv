@@ -87,6 +87,8 @@ module dse_apb_regs
   logic       view_clk;
 
   // Decode the address
+  // A byte address that is not word aligned is unmapped. CONTROL is
+  // write-only and reads as 0 without an error.
   assign counter_index = apb_paddr[4:2];
   assign pred_index = apb_paddr[7:4];
   assign pred_field = apb_paddr[3:2];
@@ -214,7 +216,9 @@ module dse_apb_regs
 
   // Request a load after a commit or a core reset
   // The request is not raised in the setup phase of a commit write, because
-  // the commit would then overwrite the held set under an open request.
+  // the commit would then overwrite the held set under an open request. The
+  // held ABORT is cleared once its load is acknowledged, so a reload after a
+  // core reset does not abort again.
   assign commit_busy = commit_pending || load_req || load_ack_sync;
   assign commit_setup = apb_psel && !apb_penable && apb_pwrite && commit_requested;
 
