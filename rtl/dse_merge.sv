@@ -198,7 +198,6 @@ module dse_merge
   assign look_next_onehot = look_next_valid ? slot_onehot(entry_lane[request_next_index], entry_slot[request_next_index]) : '0;
 
   // Request candidate
-  logic                          cand_valid;
   logic [SLOTS-1:0]              cand_onehot;
   logic [NUM_LANES-1:0]          cand_lane_onehot;
   logic [LANE_W-1:0]             cand_lane;
@@ -208,15 +207,12 @@ module dse_merge
   // Refresh the candidate every cycle, because its entry can be written after it was read
   always_ff @(posedge clk) begin
     if (!rst_n || !started) begin
-      cand_valid <= 1'b0;
       cand_onehot <= '0;
       cand_lane_onehot <= '0;
     end else if (issue) begin
-      cand_valid <= look_next_valid;
       cand_onehot <= look_next_onehot;
       cand_lane_onehot <= look_next_valid ? lane_onehot(entry_lane[request_next_index]) : '0;
     end else begin
-      cand_valid <= look_valid;
       cand_onehot <= look_onehot;
       cand_lane_onehot <= look_valid ? lane_onehot(entry_lane[request_index]) : '0;
     end
@@ -260,7 +256,7 @@ module dse_merge
   assign cand_complete = |(cand_onehot & slot_complete);
   assign cand_arrived = |(cand_onehot & slot_arrived);
   assign cand_fail = |(cand_onehot & slot_fail);
-  assign issue = cand_valid && cand_complete && (!cand_checked || cand_arrived)
+  assign issue = cand_complete && (!cand_checked || cand_arrived)
                && |(cand_lane_onehot & lane_room) && !open_valid[OPEN_DEPTH-1];
 
   // Send the emit request
