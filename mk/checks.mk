@@ -3,9 +3,9 @@
 PYTHON ?= python3
 CHECKS_WORK ?= build/checks
 
-.PHONY: checks fourstate fourstate-selftest vt-mix vt-mix-selftest
+.PHONY: checks fourstate fourstate-selftest vt-mix vt-mix-selftest scan-flush scan-flush-selftest
 
-checks: fourstate vt-mix
+checks: fourstate scan-flush vt-mix
 
 # Four-state reset simulation of the top
 fourstate:
@@ -33,4 +33,22 @@ vt-mix-selftest:
 	  echo "vt-mix-selftest: pass, the SLVT-heavy netlist was caught"; \
 	else \
 	  echo "vt-mix-selftest: FAIL, expected exit status 1, got $$status"; exit 1; \
+	fi
+
+# Scan shift through every chain of a level, or of every level
+scan-flush:
+	@status=0; \
+	for level in $(or $(LEVEL),dse_lane dse_rebuild dse_top); do \
+	  $(PYTHON) scripts/scan_flush.py --level $$level --work $(CHECKS_WORK)/scan || status=1; \
+	done; \
+	exit $$status
+
+# Expect exit status 1 from a lane netlist with one scan input tied low
+scan-flush-selftest:
+	@status=0; \
+	$(PYTHON) scripts/scan_flush.py --level dse_lane --cut 1:500 --work $(CHECKS_WORK)/scan_selftest || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "scan-flush-selftest: pass, the cut chain was caught"; \
+	else \
+	  echo "scan-flush-selftest: FAIL, expected exit status 1 from the cut chain, got $$status"; exit 1; \
 	fi
