@@ -3,9 +3,9 @@
 PYTHON ?= python3
 CHECKS_WORK ?= build/checks
 
-.PHONY: checks fourstate fourstate-selftest vt-mix vt-mix-selftest scan-flush scan-flush-selftest
+.PHONY: checks fourstate fourstate-selftest vt-mix vt-mix-selftest scan-flush scan-flush-selftest flat-timing
 
-checks: fourstate scan-flush vt-mix
+checks: fourstate scan-flush flat-timing vt-mix
 
 # Four-state reset simulation of the top
 fourstate:
@@ -52,3 +52,7 @@ scan-flush-selftest:
 	else \
 	  echo "scan-flush-selftest: FAIL, expected exit status 1 from the cut chain, got $$status"; exit 1; \
 	fi
+
+# Setup and hold of the top with the partitions' netlists and parasitics
+flat-timing:
+	$(PYTHON) scripts/flat_timing.py --work $(CHECKS_WORK)/flat_timing

@@ -1,14 +1,24 @@
 """Netlists of each level for the project's own checks."""
 
+import os
 import re
 import subprocess
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
+PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
+LIBRARY_GROUPS = [("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
+                  ("SIMPLE", "211120.lib.gz"), ("SEQ", "220123.lib")]
 LEVELS = ["dse_lane", "dse_rebuild", "dse_top"]
 PARTITIONS = {"dse_lane": ["u_lane0", "u_lane1", "u_lane2", "u_lane3"], "dse_rebuild": ["u_rebuild"]}
 FLOW_STAGES = ["6_final", "5_3_fillcell", "5_2_route", "5_1_grt", "4_1_cts", "3_place",
                "3_5_place_dp", "3_4_place_resized", "3_3_place_gp", "2_floorplan", "2_1_floorplan"]
+
+
+def liberty(corner):
+    """Standard-cell Liberty files of every Vt flavour at a corner (SS, TT or FF)."""
+    return [PLATFORM / "lib" / "NLDM" / f"asap7sc7p5t_{group}_{vt}_{corner}_nldm_{suffix}"
+            for vt in ("RVT", "LVT", "SLVT") for group, suffix in LIBRARY_GROUPS]
 
 
 def results(level):

@@ -17,9 +17,6 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlists  # noqa: E402
 
 ROOT = netlists.ROOT
-PLATFORM = Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms" / "asap7"
-LIBRARY_GROUPS = [("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "211120.lib.gz"),
-                  ("SIMPLE", "211120.lib.gz"), ("SEQ", "220123.lib")]
 MODELS = [ROOT / "tests" / "fourstate" / "fakeram_256x64.v", ROOT / "tests" / "fourstate" / "ICGx1_ASAP7_75t_R.v"]
 BENCH = ROOT / "tests" / "scan" / "scan_flush_tb.sv"
 # Stitching happens after global placement, so earlier databases have no chains
@@ -79,8 +76,7 @@ def cell_models(work):
     target = work / "cells.v"
     if target.is_file():
         return target
-    libraries = [PLATFORM / "lib" / "NLDM" / f"asap7sc7p5t_{group}_{vt}_TT_nldm_{suffix}"
-                 for vt in ("RVT", "LVT", "SLVT") for group, suffix in LIBRARY_GROUPS]
+    libraries = netlists.liberty("TT")
     missing = [str(path) for path in libraries if not path.is_file()]
     if missing:
         cannot_run(f"missing Liberty files: {', '.join(missing)}")

@@ -1,0 +1,156 @@
+#!/usr/bin/env python3
+"""Flat setup and hold timing of dse_top with the partitions' netlists in place.
+
+Exit status: 0 when every mode meets setup and hold at SS and FF with every
+level's parasitics read, 1 when slack is negative or parasitics are missing,
+2 when a netlist, Liberty file or constraint is missing or a session fails.
+"""
+
+import argparse
+import os
+import subprocess
+import sys
+import tomllib
+from pathlib import Path
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import netlists  # noqa: E402
+
+ROOT = netlists.ROOT
+CORNERS = {"SS": ["SS", "WC", "slow"], "FF": ["FF", "BC", "fast"]}
+POST_TREE = ("4_1_cts", "5_1_grt", "5_2_route", "5_3_fillcell", "6_final")
+SRAM_LIBERTY = netlists.PLATFORM / "lib" / "NLDM" / "fakeram_256x64.lib"
+
+
+def cannot_run(message):
+    print(f"FLAT TIMING ERROR: {message}")
+    sys.exit(2)
+
+
+def parasitics(level, netlist, corner):
+    """SPEF that belongs to the netlist in use, or None."""
+    signoff = netlists.signoff_netlist(level)
+    if signoff is not None and Path(netlist) == signoff:
+        folder = signoff.parent.parent / "parasitics"
+        for name in CORNERS[corner]:
+            for path in sorted(folder.glob("*.spef")):
+                if path.stem.lower() == name.lower():
+                    return path
+        return None
+    if Path(netlist).name.startswith("6_final"):
+        spef = netlists.results(level) / "6_final.spef"
+        return spef if spef.is_file() else None
+    return None
+
+
+def modes(level):
+    configuration = tomllib.loads((ROOT / "signoff" / f"{level}.toml").read_text())
+    found = [(mode["name"], mode["sdc"]) for mode in configuration.get("mode", [])]
+    if not found:
+        cannot_run(f"signoff/{level}.toml names no mode")
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", default="dse_top", choices=netlists.LEVELS,
+                        help="time one partition alone instead (to try the sessions before the top exists)")
+    parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "flat_timing"))
+    parser.add_argument("--threads", type=int, default=2)
+    options = parser.parse_args()
+
+    work = Path(options.work)
+    work.mkdir(parents=True, exist_ok=True)
+    print(f"Flat timing of {options.level}")
+
+    # Netlists of every level
+    levels = [options.level] + (list(netlists.PARTITIONS) if options.level == "dse_top" else [])
+    sources = {}
+    for level in levels:
+        try:
+            netlist, description = netlists.netlist_of(level, work / "netlists", include_synthesis=False)
+        except RuntimeError as error:
+            cannot_run(str(error))
+        if netlist is None:
+            cannot_run(f"no placed or final netlist of {level} under build/signoff or build/flow")
+        print(f"  {level}: {description}")
+        sources[level] = netlist
+    tree_built = any(stage in Path(sources[options.level]).name for stage in POST_TREE) \
+        or netlists.signoff_netlist(options.level) == sources[options.level]
+
+    # Sessions, one for each corner and mode
+    missing_parasitics = set()
+    rows = []
+    for corner in CORNERS:
+        libraries = netlists.liberty(corner) + [SRAM_LIBERTY]
+        absent = [str(path) for path in libraries if not path.is_file()]
+        if absent:
+            cannot_run(f"missing Liberty files: {', '.join(absent)}")
+
+        spef = []
+        for level in levels:
+            path = parasitics(level, sources[level], corner)
+            if path is None:
+                missing_parasitics.add(level)
+                continue
+            instances = netlists.PARTITIONS.get(level, ["-"]) if level != options.level else ["-"]
+            for instance in instances:
+                spef += [instance, str(path)]
+
+        for mode, sdc in modes(options.level):
+            for path in sdc:
+                if not (ROOT / path).is_file():
+                    cannot_run(f"missing constraints {path}")
+            reports = work / f"{mode}_{corner}"
+            environment = dict(os.environ, DSE_FLAT_TOP=options.level, DSE_FLAT_CORNER=corner, DSE_FLAT_MODE=mode, DSE_FLAT_REPORTS=str(reports),
+                               DSE_FLAT_LIBS=" ".join(str(path) for path in libraries),
+                               DSE_FLAT_NETLISTS=" ".join(str(sources[level]) for level in reversed(levels)),
+                               DSE_FLAT_SPEF=" ".join(spef), DSE_FLAT_SDC=" ".join(sdc),
+                               DSE_FLAT_TREE_BUILT="1" if tree_built else "0")
+            environment.pop("DSE_SCAN_FREE", None)
+            log = work / f"{mode}_{corner}.log"
+            print(f"Session {mode} at {corner}, log in {log}")
+            with open(log, "w") as handle:
+                status = subprocess.run(["sta", "-no_init", "-no_splash", "-threads", str(options.threads), "-exit",
+                                         str(ROOT / "scripts" / "flat_timing.tcl")],
+                                        cwd=ROOT, env=environment, stdout=handle, stderr=subprocess.STDOUT).returncode
+            text = log.read_text()
+            for line in text.splitlines():
+                if line.startswith("  ") or "Error" in line:
+                    print(line)
+            summary = reports / "summary.txt"
+            if status != 0 or not summary.is_file() or "Error" in text:
+                print(text[-3000:])
+                cannot_run(f"the {mode} session at {corner} failed")
+            rows.append(summary.read_text().split())
+
+    # Summary table
+    print()
+    print(f"{'mode':6s} {'corner':6s} {'setup WNS':>10s} {'setup TNS':>11s} {'failing':>8s} "
+          f"{'hold WNS':>10s} {'hold TNS':>11s} {'failing':>8s}")
+    failing = 0
+    for corner, mode, _, setup_wns, setup_tns, setup_count, hold_wns, hold_tns, hold_count in rows:
+        print(f"{mode:6s} {corner:6s} {setup_wns:>10s} {setup_tns:>11s} {setup_count:>8s} "
+              f"{hold_wns:>10s} {hold_tns:>11s} {hold_count:>8s}")
+        if float(setup_wns) < 0 or float(hold_wns) < 0:
+            failing += 1
+    print("(ps; setup WNS counts at both corners, as sign-off does)")
+
+    if missing_parasitics:
+        print(f"FLAT TIMING FAIL: no parasitics for {', '.join(sorted(missing_parasitics))}, "
+              f"so the figures above leave out wire delay")
+        return 1
+    if failing:
+        print(f"FLAT TIMING FAIL: negative slack in {failing} of {len(rows)} sessions")
+        return 1
+    print(f"FLAT TIMING PASS: {len(rows)} sessions")
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except SystemExit:
+        raise
+    except BaseException as error:
+        cannot_run(f"the check script failed: {error!r}")
