@@ -129,16 +129,23 @@ def main():
     print(f"{'mode':6s} {'corner':6s} {'setup WNS':>10s} {'setup TNS':>11s} {'failing':>8s} "
           f"{'hold WNS':>10s} {'hold TNS':>11s} {'failing':>8s}")
     failing = 0
-    for corner, mode, _, setup_wns, setup_tns, setup_count, hold_wns, hold_tns, hold_count in rows:
+    incomplete = 0
+    for corner, mode, _, unannotated, partial, setup_wns, setup_tns, setup_count, hold_wns, hold_tns, hold_count in rows:
+        if int(unannotated) + int(partial) > 0:
+            incomplete += 1
         print(f"{mode:6s} {corner:6s} {setup_wns:>10s} {setup_tns:>11s} {setup_count:>8s} "
               f"{hold_wns:>10s} {hold_tns:>11s} {hold_count:>8s}")
         if float(setup_wns) < 0 or float(hold_wns) < 0:
             failing += 1
-    print("(ps; setup WNS counts at both corners, as sign-off does)")
+    print("Times are in ps.")
 
     if missing_parasitics:
         print(f"FLAT TIMING FAIL: no parasitics for {', '.join(sorted(missing_parasitics))}, "
               f"so the figures above leave out wire delay")
+        return 1
+    if incomplete:
+        print(f"FLAT TIMING FAIL: {incomplete} sessions have drivers whose nets the SPEF files leave out "
+              f"(see annotation.rpt)")
         return 1
     if failing:
         print(f"FLAT TIMING FAIL: negative slack in {failing} of {len(rows)} sessions")

@@ -38,6 +38,17 @@ if {$annotated == 0} {
   puts "  no parasitics: wire delays are left out"
 }
 
+# Count drivers that the SPEF files leave out, for example a partition copy
+# whose -path did not match or a boundary net missing from the top's SPEF
+report_parasitic_annotation -report_unannotated > $report_dir/annotation.rpt
+set annotation [read [set handle [open $report_dir/annotation.rpt]]]
+close $handle
+set unannotated 0
+set partial 0
+regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
+regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
+puts "  $unannotated drivers without parasitics, $partial with part of their net missing"
+
 # Constraints of the mode
 # The flow's own variable would free scan_enable in the functional mode.
 if {[info exists ::env(DSE_SCAN_FREE)]} {
@@ -86,7 +97,7 @@ set setup_failing [sta::endpoint_violation_count max]
 set hold_failing [sta::endpoint_violation_count min]
 
 set summary [open $report_dir/summary.txt w]
-puts $summary "$corner $mode $annotated $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing"
+puts $summary "$corner $mode $annotated $unannotated $partial $setup_wns $setup_tns $setup_failing $hold_wns $hold_tns $hold_failing"
 close $summary
 puts "  setup: worst $setup_wns ps, total $setup_tns ps, $setup_failing endpoints failing"
 puts "  hold:  worst $hold_wns ps, total $hold_tns ps, $hold_failing endpoints failing"
