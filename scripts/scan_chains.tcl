@@ -74,6 +74,36 @@ proc ::scan_next {net} {
   return $found
 }
 
+# Clock port that reaches a register, through buffers and clock gates
+proc ::scan_clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net != "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == ""} {
+      return "undriven"
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return "logic ($master)"
+    }
+  }
+  return "unknown"
+}
+
 # Follow each chain from its input port
 set report [open $::env(DSE_SCAN_REPORT) w]
 set failures 0
@@ -88,6 +118,8 @@ foreach index [lsort -integer $inputs] {
   set flops {}
   set segments {}
   set inversions 0
+  set clocks {}
+  set last ""
   set end ""
   set problem ""
   set limit [expr {[llength [$block getInsts]] + 10}]
@@ -99,6 +131,9 @@ foreach index [lsort -integer $inputs] {
     }
     lassign [lindex $next 0] kind object passed
     incr inversions $passed
+    if {$kind != "port"} {
+      set last $kind
+    }
     switch $kind {
       port {
         set end [$object getName]
@@ -106,6 +141,7 @@ foreach index [lsort -integer $inputs] {
       flop {
         set inst [$object getInst]
         lappend flops [$inst getName]
+        dict incr clocks [::scan_clock_port [[$inst findITerm CLK] getNet]]
         set output [$inst findITerm QN]
         if {$output != "NULL"} {
           incr inversions
@@ -137,14 +173,23 @@ foreach index [lsort -integer $inputs] {
   if {$net == "NULL" && $problem == "" && $end == ""} {
     set problem "the chain stops on an unconnected pin"
   }
+
+  # One clock per chain, and no synchronizer first stage at its end
+  if {$problem == "" && [dict size $clocks] > 1} {
+    set problem "the chain mixes clocks ([join [lmap {clock count} $clocks {expr {"$count on $clock"}}] {, }])"
+  }
+  if {$problem == "" && $last == "flop"
+      && [regexp {(^|[./])stage1(\\?\[\d+\\?\])?(\$|_reg|$)} [lindex $flops end]]} {
+    set problem "the chain ends on a synchronizer's first stage, [lindex $flops end]"
+  }
   if {$problem != ""} {
     incr failures
     puts $report "chain $index broken [llength $flops] $inversions {$problem}"
     utl::warn FLW 921 "Scan chain $index: $problem, after [llength $flops] flops."
   } else {
     puts $report "chain $index $end [llength $flops] $inversions"
-    utl::info FLW 922 "Scan chain $index: [llength $flops] flops and [llength $segments] partition chains\
-      to $end, [expr {$inversions % 2 ? "inverting" : "not inverting"}]."
+    utl::info FLW 922 "Scan chain $index: [llength $flops] flops on [join [dict keys $clocks] {, }] and\
+      [llength $segments] partition chains to $end, [expr {$inversions % 2 ? "inverting" : "not inverting"}]."
   }
   foreach segment $segments {
     puts $report "segment $index $segment"
