@@ -37,7 +37,7 @@ def parasitics(level, netlist, corner):
                 if path.stem.lower() == name.lower():
                     return path
         return None
-    if Path(netlist).name.startswith("6_final"):
+    if Path(netlist).stem.endswith("6_final"):
         spef = netlists.results(level) / "6_final.spef"
         return spef if spef.is_file() else None
     return None

@@ -1,0 +1,141 @@
+Project checks
+==============
+
+The ``signoff`` command judges every level, but it does not simulate the reset
+from an unknown state, shift the scan chains, time the top flat across the
+partitions or count threshold-voltage flavours. Four short checks of the
+project cover these. You run them from the repository root with ``make``. Each
+prints its progress, ends with a verdict line and leaves its logs and reports
+under ``build/checks/``.
+
+==================  =====================================  ========================================
+target              checks                                 reads
+==================  =====================================  ========================================
+``fourstate``       no control output or reset flop of     RTL of ``dse_top`` (Icarus Verilog)
+                    ``dse_top`` is unknown after a reset
+``scan-flush``      a pattern leaves every chain after     stitched database of each level
+                    exactly its traced length              (Verilator, Liberty cell models)
+``flat-timing``     setup and hold of the top with the     final netlists and SPEF of every level
+                    partitions' netlists, SS and FF, both  (OpenSTA)
+                    modes
+``vt-mix``          SLVT at most 28% of the standard       most finished netlist of each level
+                    cells at each level
+==================  =====================================  ========================================
+
+``make checks`` runs all four. ``make scan-flush LEVEL=dse_lane`` limits the
+scan check to one level. Every script exits with one of these codes, and a check
+that cannot run fails:
+
+======  ==============================================================
+status  meaning
+======  ==============================================================
+0       pass
+1       the design fails the check
+2       the check could not run (missing input, tool error, crash)
+======  ==============================================================
+
+Each check except flat timing has a self-test target that runs it on a known
+bad input and passes only when the check fails with status 1.
+
+Four-state reset simulation
+---------------------------
+
+``scripts/fourstate.py`` elaborates the RTL with Yosys to find the flops behind
+the control outputs (``ingest_tready``, ``result_tvalid``, ``result_tlast``,
+``result_tuser``, ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and
+``scan_out``), writes checks for them and runs ``tests/fourstate/fourstate_tb.sv``
+in Icarus Verilog. Every flop starts unknown. Every input other than the clocks
+and resets is held at a known value, the SRAM model returns unknown read data
+after a cycle without a read, and an unknown enable or address spoils the whole
+array.
+
+The run has three phases:
+
+1. Both resets fall together at power-up, each low for 4 cycles of its own
+   clock. All filter words are set to match every row, a commit is made, and a
+   healthy stripe is sent.
+2. ``rst_core_n`` alone is pulsed in the middle of a stripe. The stripe is sent
+   again once ``ingest_tready`` rises.
+3. ``rst_apb_n`` alone is pulsed in the middle of the next stripe.
+
+``ingest_tready``, ``result_tvalid`` and ``apb_pready`` are checked from the
+third edge of their clock after the reset falls. The other outputs of a domain
+are checked from the release of its reset to the end of the run, and
+``apb_prdata`` and ``apb_pslverr`` in every access phase. Every register is
+read after each phase.
+
+A reset flop is a flop whose synchronous reset comes, through logic alone, from
+a reset synchronizer's output or a registered copy of it. Each domain's reset
+flops are checked once every reset net of that domain has been low across a
+clock edge. If that never happens within 20 cycles, the reset is reported as
+never taking hold, which also catches a minimum length that no longer reaches
+the partitions. The flops that drive the control outputs through logic alone
+are checked at the end of each phase. Flops without a reset are data registers
+under the RTL rules, so they may stay unknown, and the traffic after each reset
+shows any of them that a control output depends on.
+
+Icarus Verilog 13 rejects a select into an element of a multi-dimensional
+packed array when the element index is a variable (``used[l][s]``,
+``miss_seq[e][5:0]``). Such code must select the element into a temporary
+first, or this check cannot run.
+
+``make fourstate-selftest`` compiles ``tests/cases/dse_reset_sync_open_stage.sv``
+in place of the reset synchronizer. Its last stage keeps its power-up value
+through the reset, so the readies are unknown and the reset never takes hold.
+
+Scan shift simulation
+---------------------
+
+``scripts/scan_chains.tcl`` reads the most finished stitched database of the
+level (``6_final`` back to ``3_3_place_gp``, since chains are stitched after
+global placement), writes its netlist and follows every chain from
+``scan_in[i]`` through buffers, inverters and, at the top, the partitions'
+chains, to ``scan_out[i]``. It counts the flops and inversions of each chain and
+fails a chain that forks, stops, mixes clocks or ends on a synchronizer's first
+stage. ASAP7's scan flop has only ``QN``, so each flop inverts.
+
+``scripts/scan_flush.py`` then runs the netlist in Verilator with cell models
+that Yosys writes from the TT Liberty files, the clock gate model from
+``tests/fourstate`` and empty modules for tap cells. The bench
+``tests/scan/scan_flush_tb.sv`` holds ``scan_enable``, ``scan_mode`` and the
+resets at 1 and every other input at 0, clocks both clocks at 10 ns, fills the
+chains with zeros, shifts in a 256-bit pseudo-random pattern and checks that
+each chain returns it, with the traced polarity, after exactly its traced
+length. A chain that fails is reported with the delay at which the pattern did
+come out, if it did.
+
+``make scan-flush-selftest`` ties the scan input of flop 500 of lane chain 1
+low in a copy of the netlist and expects that chain to fail.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.py`` links ``dse_top`` with the netlists of
+``dse_lane`` and ``dse_rebuild`` in place of their abstracts and runs one
+``sta`` session (``scripts/flat_timing.tcl``) for each corner (SS, FF) and each
+mode of ``signoff/dse_top.toml``, with that mode's SDC. Each level's netlist and
+SPEF come from its sign-off run under ``build/signoff`` when one exists, else
+from the flow's ``6_final``. Every partition copy reads its SPEF with
+``-path`` and its instance name. The SRAM arcs inside the partitions get the
+same 10% derate as in the partitions' own constraints, which the top's
+constraints cannot apply to abstracts.
+
+The check fails when a level has no netlist, when a level has no parasitics
+(the sessions still run, without wire delay, so that you can see the paths),
+when any driver is left unannotated by the SPEF files, or when any session has
+negative setup or hold slack. Reports of each session are in
+``build/checks/flat_timing/MODE_CORNER/``. Before the top exists,
+``scripts/flat_timing.py --level dse_lane`` runs the same sessions on a
+partition alone.
+
+Vt mix
+------
+
+``scripts/vt_mix.py`` counts the standard cells of each level by the suffix of
+their name (``_R``, ``_L``, ``_SL``, ``_SRAM``), through any hierarchy in the
+netlist. Tap, filler and decap cells are set aside, as are SRAMs and
+partitions, which the top counts as macros. The netlist is the sign-off run's,
+else the most finished flow stage's (written from the database when only a
+database exists), else the synthesis netlist, and the output names the one that
+was used. ``make vt-mix-selftest`` runs ``tests/cases/vt_mix_slvt_heavy.v``,
+which has 40% SLVT cells.
