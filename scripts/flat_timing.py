@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Flat setup and hold timing of dse_top with the partitions' netlists in place.
-
-Exit status: 0 when every mode meets setup and hold at SS and FF with every
-level's parasitics read, 1 when slack is negative or parasitics are missing,
-2 when a netlist, Liberty file or constraint is missing or a session fails.
-"""
+"""Flat timing of dse_top with the partitions' netlists in place."""
 
 import argparse
 import os
@@ -79,6 +74,8 @@ def main():
         or netlists.signoff_netlist(options.level) == sources[options.level]
 
     # Sessions, one for each corner and mode
+    # Latencies read with several corners loaded mix them, so each session
+    # loads one corner, as sign-off does.
     missing_parasitics = set()
     rows = []
     for corner in CORNERS:

@@ -1,8 +1,4 @@
 # Flat timing session across the hierarchy
-#
-# One corner and one mode per session, because a generated view or a
-# latency read with several corners loaded mixes them. scripts/flat_timing.py
-# sets the DSE_FLAT_* variables and runs one sta session for each pair.
 
 set corner $::env(DSE_FLAT_CORNER)
 set mode $::env(DSE_FLAT_MODE)

@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Four-state reset simulation of dse_top in Icarus Verilog.
-
-Exit status: 0 when every checked output and flop is known, 1 when something
-is unknown, 2 when the simulation could not be built or run.
-"""
+"""Four-state reset simulation of dse_top in Icarus Verilog."""
 
 import argparse
 import collections

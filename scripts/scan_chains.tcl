@@ -1,7 +1,4 @@
 # Scan chain trace of a stitched database
-#
-# Usage: openroad -exit -no_init scan_chains.tcl with DSE_SCAN_DB, DSE_SCAN_NETLIST
-# and DSE_SCAN_REPORT set in the environment.
 
 read_db $::env(DSE_SCAN_DB)
 set block [ord::get_db_block]

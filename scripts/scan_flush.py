@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Scan shift simulation of a level's stitched netlist in Verilator.
-
-Exit status: 0 when every chain passes its pattern after exactly the traced
-number of shifts, 1 when a chain is broken or its length differs, 2 when the
-check could not be built or run.
-"""
+"""Scan shift simulation of a level's stitched netlist in Verilator."""
 
 import argparse
 import os

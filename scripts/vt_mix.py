@@ -1,9 +1,5 @@
 #!/usr/bin/env python3
-"""Share of each threshold-voltage flavour among the standard cells of a level.
-
-Exit status: 0 when SLVT stays within the limit at every level, 1 when it does
-not, 2 when a netlist is missing or has no standard cell.
-"""
+"""Threshold-voltage mix of each level's standard cells."""
 
 import argparse
 import collections
