@@ -1,0 +1,34 @@
+// SRAM macro model with write probe
+
+`timescale 1ns/1ps
+
+module fakeram_256x64 (
+  input  logic        clk,
+  input  logic        ce_in,
+  input  logic        we_in,
+  input  logic [7:0]  addr_in,
+  input  logic [63:0] wd_in,
+  output logic [63:0] rd_out
+);
+
+  logic [63:0] mem [0:255];
+  int lane;
+
+  initial lane = dse_tb_probe_pkg::lane_of_path($sformatf("%m"));
+
+  // Write replaces the word, and a read during a write returns the old word.
+  // Read data is unknown after a cycle without ce_in, as in the kit model.
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+        if (dse_tb_probe_pkg::enable && lane >= 0)
+          dse_tb_probe_pkg::record(lane, addr_in, wd_in, $realtime);
+      end
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
