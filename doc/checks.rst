@@ -92,7 +92,9 @@ global placement), writes its netlist and follows every chain from
 ``scan_in[i]`` through buffers, inverters and, at the top, the partitions'
 chains, to ``scan_out[i]``. It counts the flops and inversions of each chain and
 fails a chain that forks, stops, mixes clocks or ends on a synchronizer's first
-stage. ASAP7's scan flop has only ``QN``, so each flop inverts.
+stage. ASAP7's scan flop has only ``QN``, so each flop inverts. The traced
+lengths must also equal those that the stitching step wrote to its log
+(``3_3_place_gp.log``).
 
 ``scripts/scan_flush.py`` then runs the netlist in Verilator with cell models
 that Yosys writes from the TT Liberty files, the clock gate model from

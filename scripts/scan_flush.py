@@ -66,6 +66,15 @@ def trace(level, database, work):
     return work / "netlist.v", chains
 
 
+def stitched_lengths(level):
+    """Chain lengths that the stitching step logged, or None without a log."""
+    log = ROOT / "build" / "flow" / "logs" / "asap7" / level / "base" / "3_3_place_gp.log"
+    if not log.is_file():
+        return None
+    found = re.findall(r"Scan chain (\d+) \(\S+\): (\d+) flops", log.read_text())
+    return {int(index): int(count) for index, count in found} or None
+
+
 def cell_models(work):
     """Verilog models of the standard cells, from Liberty."""
     target = work / "cells.v"
@@ -194,6 +203,18 @@ def main():
                        f"in {netlists.results(level)})")
         traced[level] = trace(level, database, work / level)
 
+    # Hold the trace to what the stitching step logged
+    mismatches = 0
+    for level in levels:
+        logged = stitched_lengths(level)
+        if logged is None:
+            print(f"  {level}: no stitching log, so lengths rest on the trace alone")
+            continue
+        for index, chain in sorted(traced[level][1].items()):
+            if chain["end"] != "broken" and logged.get(index) != chain["flops"]:
+                print(f"  {level} chain {index}: {chain['flops']} flops traced, {logged.get(index)} logged by stitching")
+                mismatches += 1
+
     # Add up each chain through the partitions it passes
     netlist, chains = traced[options.level]
     problems = 0
@@ -222,8 +243,8 @@ def main():
             print(f"  chain {index} holds no flop")
             problems += 1
         print(f"  chain {index}: {total} flops, {len(chain['segments'])} partition chains")
-    if problems:
-        print(f"SCAN FLUSH FAIL: {problems} chains are broken in the database")
+    if problems or mismatches:
+        print(f"SCAN FLUSH FAIL: {problems} chains broken in the database, {mismatches} differ from the stitching log")
         return 1
 
     # Simulation sources
