@@ -193,6 +193,9 @@ module dse_top
   );
 
   // Give each partition its own registered copy of the core reset
+  // The copies share one input, so they are kept apart from synthesis, which
+  // would merge them into one flop far from most of the partitions.
+  (* keep *)
   always_ff @(posedge clk_core) begin
     lane_rst_n <= {NUM_LANES{core_rst_n}};
     rebuild_rst_n <= core_rst_n;
@@ -313,6 +316,7 @@ module dse_top
   dse_station u_station0 (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .scan_enable          (scan_enable),
     .hub_wr_valid         (hub_wr_valid[0]),
     .hub_wr_slot          (hub_wr_slot[0]),
     .hub_wr_beat          (hub_wr_beat[0]),
@@ -362,6 +366,7 @@ module dse_top
   dse_station u_station1 (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .scan_enable          (scan_enable),
     .hub_wr_valid         (hub_wr_valid[1]),
     .hub_wr_slot          (hub_wr_slot[1]),
     .hub_wr_beat          (hub_wr_beat[1]),
@@ -411,6 +416,7 @@ module dse_top
   dse_station u_station2 (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .scan_enable          (scan_enable),
     .hub_wr_valid         (hub_wr_valid[2]),
     .hub_wr_slot          (hub_wr_slot[2]),
     .hub_wr_beat          (hub_wr_beat[2]),
@@ -460,6 +466,7 @@ module dse_top
   dse_station u_station3 (
     .clk                  (clk_core),
     .rst_n                (core_rst_n),
+    .scan_enable          (scan_enable),
     .hub_wr_valid         (hub_wr_valid[3]),
     .hub_wr_slot          (hub_wr_slot[3]),
     .hub_wr_beat          (hub_wr_beat[3]),
