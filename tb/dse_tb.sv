@@ -162,6 +162,8 @@ module dse_tb;
   entry_t    entry_of_seq[int];
   bit        seen_seq[int];
   int        page_progress[int];
+  realtime   data_first_time[int];
+  realtime   data_last_time[int];
   int        slotted_data[$];
   logic [15:0] seq_of_data[int];
 
@@ -198,6 +200,9 @@ module dse_tb;
   logic [15:0] head_seq = '0;
   logic [15:0] current_seq = '0;
   int          current_data = -1;
+  int          current_set = 0;
+  bit          broken_page = 1'b0;
+  string       broken_rows = "";
   int          current_beat_index = 0;
   int          entries_created = 0;
   int          entries_consumed = 0;
@@ -248,6 +253,7 @@ module dse_tb;
 
   // Generation read before a commit
   bit commit_generation = 1'b0;
+  realtime commit_time = 0.0;
 
   // Sending plans
   int plan_carry = -1;
@@ -630,9 +636,12 @@ module dse_tb;
       if (beat == 0) begin
         drive_action = classify_page(id);
         page_progress[id] = 1;
+        data_first_time[pages[id].data] = $realtime;
       end
-      if (beat == BEATS_PER_PAGE - 1)
+      if (beat == BEATS_PER_PAGE - 1) begin
         page_progress[id] = 2;
+        data_last_time[pages[id].data] = $realtime;
+      end
       index = pages[id].data + beat;
       if (drive_action == ACTION_SLOTTED) begin
         accept_time[index] = $realtime;
@@ -689,6 +698,7 @@ module dse_tb;
         build_expected(head_seq, entry);
         current_seq = head_seq;
         current_data = entry.data;
+        current_set = entry.set_id;
         current_beat_index = 0;
         if (expected_beats.size() == 0)
           page_consumed(head_seq);
@@ -696,13 +706,67 @@ module dse_tb;
       end
     endfunction
 
+    // Settings sets under which the current page's first match so far is this row
+    function string sets_with_first_row(int row);
+      string text;
+      if (current_beat_index != 0 || current_data < 0)
+        return "";
+      text = "";
+      for (int set_id = 0; set_id < settings_list.size(); set_id++) begin
+        int first;
+        first = -1;
+        for (int r = 0; r < ROWS_PER_PAGE && first < 0; r++)
+          if (data_row_matches(current_data, set_id, r))
+            first = r;
+        if (first == row)
+          text = {text, $sformatf(" %0d", set_id)};
+      end
+      return text == "" ? "" : {"; the first row fits settings set(s)", text};
+    endfunction
+
     function string describe_user(logic [RESULT_USER_W-1:0] user, bit last);
       return $sformatf("seq %h row %0d half %0d status %0d last %0d", user[15:0], user[21:16], user[22],
                        user[23], last);
     endfunction
 
+    // Rows of the current page as a list, from the bench model
+    function string expected_rows();
+      string text;
+      text = "";
+      for (int row = 0; row < ROWS_PER_PAGE; row++)
+        if (data_row_matches(current_data, current_set, row))
+          text = {text, $sformatf(" %0d", row)};
+      return text == "" ? " none" : text;
+    endfunction
+
+    // Report a page that went wrong once, with the rows seen, then move on
+    function void close_broken_page();
+      string arrival;
+      arrival = "";
+      if (data_first_time.exists(current_data))
+        arrival = $sformatf(" (page accepted from %0.1f to %0.1f ns)", data_first_time[current_data],
+                            data_last_time.exists(current_data) ? data_last_time[current_data] : -1.0);
+      else
+        arrival = " (rebuilt page)";
+      fail($sformatf("page seq %h%s, settings set %0d: expected rows%s, got%s", current_seq, arrival, current_set,
+                     expected_rows(), broken_rows));
+      broken_page = 1'b0;
+      expected_beats.delete();
+      page_consumed(current_seq);
+    endfunction
+
     function void check_result_beat(beat_t data, logic [RESULT_USER_W-1:0] user, bit last);
       result_t expected;
+      if (broken_page) begin
+        if (user[15:0] == current_seq) begin
+          if (!user[22])
+            broken_rows = {broken_rows, user[23] ? " status" : $sformatf(" %0d", user[21:16])};
+          if (last)
+            close_broken_page();
+          return;
+        end
+        close_broken_page();
+      end
       if (expected_beats.size() == 0)
         load_head();
       if (expected_beats.size() == 0) begin
@@ -713,8 +777,19 @@ module dse_tb;
       end
       expected = expected_beats.pop_front();
       if (user != expected.user || last != expected.last) begin
-        fail($sformatf("result beat %0d of page seq %h: expected %s, got %s", current_beat_index, current_seq,
-                       describe_user(expected.user, expected.last), describe_user(user, last)));
+        if (user[15:0] == current_seq && !expected.user[23] && !user[23]) begin
+          broken_page = 1'b1;
+          broken_rows = user[22] ? "" : $sformatf(" %0d", user[21:16]);
+          progress($sformatf("result beat %0d of page seq %h: expected %s, got %s%s", current_beat_index,
+                             current_seq, describe_user(expected.user, expected.last), describe_user(user, last),
+                             sets_with_first_row(int'(user[21:16]))));
+          if (last)
+            close_broken_page();
+          return;
+        end
+        fail($sformatf("result beat %0d of page seq %h (settings set %0d): expected %s, got %s", current_beat_index,
+                       current_seq, current_set, describe_user(expected.user, expected.last),
+                       describe_user(user, last)));
       end else if (data != expected.data) begin
         for (int word = 0; word < DATA_W / 32; word++) begin
           if (data[32 * word +: 32] != expected.data[32 * word +: 32]) begin
@@ -855,6 +930,7 @@ module dse_tb;
       model_set = set_id;
       model_map = map;
       apb_write(REG_CONTROL, abort ? CONTROL_COMMIT | CONTROL_ABORT : CONTROL_COMMIT);
+      commit_time = $realtime;
       if (abort)
         discard_open_stripes();
     endtask
@@ -862,6 +938,7 @@ module dse_tb;
     task commit_finish();
       logic [31:0] status;
       wait_status_bit(STATUS_COMMIT_BUSY, 1'b0, 40000.0, "commit did not complete");
+      progress($sformatf("commit complete, COMMIT_BUSY read 0 after %0.1f ns", $realtime - commit_time));
       read_status(status);
       if (status[STATUS_GENERATION] == commit_generation)
         fail($sformatf("STATUS.GENERATION stayed %0d over a commit", commit_generation));
@@ -1227,6 +1304,8 @@ module dse_tb;
         next_number++;
     endfunction
 
+    // The window counts both end cycles, so a stream without a stall gives
+    // exactly 1.000, and the ratio is truncated rather than rounded.
     function void print_figures();
       int whole;
       int cycles;
@@ -1254,9 +1333,7 @@ module dse_tb;
           fail($sformatf("lane %0d never stored a beat", lane));
     endfunction
 
-    //--------------------------------------------------------------------------
     // Tests
-    //--------------------------------------------------------------------------
 
     // Sustained degraded traffic at one beat per cycle
     task test_workload();
@@ -1497,7 +1574,7 @@ module dse_tb;
       list.insert(position, quiet_page);
       plan_append(list, 3);
       for (int k = 1; k < 4; k++) begin
-        stripe_pages(first + k, 15, 1'b1, 1'b0, list);
+        stripe_pages(first + k, 15, 1'b1, k == 2, list);
         plan_append(list, 3);
       end
       plan_flush();
@@ -1508,6 +1585,9 @@ module dse_tb;
       progress("four stripes with failed die 15 and four corrupted pages");
       begin_stream(stripes[first].base);
       wait_results_done();
+      // Six failed checks: the quiet survivor and its rebuilt page, the parity
+      // page (counted, but with no status beat since it holds no slot) and its
+      // rebuilt page, and the survivor with the wrong stored CRC and its rebuilt page
       if (model_crc_errors != 6)
         fail($sformatf("bench model counts %0d CRC errors, 6 planned", model_crc_errors));
       if (!model_first_valid || model_first_seq != pages[quiet_page].seq)
@@ -1938,7 +2018,6 @@ module dse_tb;
       begin_stream(stripes[restart].base);
       progress($sformatf("restart at stripe %h, merge expected from seq %h", stripes[restart].number,
                          stripes[restart].base));
-      wait_page(list[0], 0);
       while (first_accept_time < 0.0)
         @(posedge clk_core);
       if (first_accept_time != first_ready_time)
@@ -2097,8 +2176,9 @@ module dse_tb;
         recovery(1'b0, set_id, failed);
       end
 
-      // Sweep the reset across the cycles of a commit handshake
-      for (int step = 0; step < 12; step++) begin
+      // Sweep the reset across the cycles of a commit handshake, which takes
+      // about 16 clk_apb cycles, one step per cycle with the reset kind rotating
+      for (int step = 0; step < 18; step++) begin
         int kind;
         bit core_hit;
         kind = (step + seed) % 3;
@@ -2111,8 +2191,12 @@ module dse_tb;
         repeat (step) @(posedge clk_apb);
         #(0.3 + rand_below(4000) / 1000.0);
         core_hit = kind != 1;
-        progress($sformatf("%s %0d clk_apb cycles into a commit",
-                           kind == 0 ? "rst_core_n" : kind == 1 ? "rst_apb_n" : "both resets", step));
+        if (kind == 0)
+          progress($sformatf("rst_core_n %0d clk_apb cycles into a commit", step));
+        else if (kind == 1)
+          progress($sformatf("rst_apb_n %0d clk_apb cycles into a commit", step));
+        else
+          progress($sformatf("both resets %0d clk_apb cycles into a commit", step));
         if (kind == 0)
           pulse_core_reset();
         else if (kind == 1)
@@ -2275,9 +2359,7 @@ module dse_tb;
     end
   end
 
-  //--------------------------------------------------------------------------
   // Main
-  //--------------------------------------------------------------------------
 
   initial begin : main
     int hash;
