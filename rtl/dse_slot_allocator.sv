@@ -102,14 +102,11 @@ module dse_slot_allocator
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      gen_busy <= '0;
-    end else begin
-      gen_busy[0] <= |(filling & ~fill_gen);
-      gen_busy[1] <= |(filling & fill_gen);
-    end
-  end
+  // Report generations straight from the slot state
+  // The tracker registers this together with its open stripes, which change
+  // on the same edge, so a generation never looks idle between the two.
+  assign gen_busy[0] = |(filling & ~fill_gen);
+  assign gen_busy[1] = |(filling & fill_gen);
 
   // Keep the page after a rebuilt page out of the rebuilt page's lane
   // The rebuilt page streams a few cycles behind its last survivor, and on a
