@@ -41,12 +41,8 @@ module dse_slot_allocator
   logic                                     avoid_valid;
   logic [LANE_W-1:0]                        avoid_lane;
 
-  logic [NUM_LANES-1:0][SLOTS_PER_LANE-1:0] free;
-  logic [NUM_LANES-1:0][SLOTS_PER_LANE-1:0] preferred;
-  logic [NUM_LANES-1:0][2:0]                free_count;
   logic [NUM_LANES-1:0][SLOT_W-1:0]         lane_first;
   logic [NUM_LANES-1:0][SLOT_W-1:0]         lane_second;
-  logic [NUM_LANES-1:0]                     bank_clear;
   logic [NUM_LANES-1:0]                     has_one;
   logic [NUM_LANES-1:0]                     has_two;
   logic [NUM_LANES-1:0][KEY_W-1:0]          key;
@@ -66,16 +62,18 @@ module dse_slot_allocator
   endfunction
 
   // Track slots in use and pages still to be filtered
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      used <= '0;
-      filling <= '0;
-    end else begin
-      for (int l = 0; l < NUM_LANES; l++) begin
-        for (int s = 0; s < SLOTS_PER_LANE; s++) begin
-          logic take;
-          take = (page_take && (page_lane == LANE_W'(l)) && (page_slot == SLOT_W'(s)))
-                 || (miss_take && (miss_lane == LANE_W'(l)) && (miss_slot == SLOT_W'(s)));
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane_state
+    for (genvar s = 0; s < SLOTS_PER_LANE; s++) begin : g_slot
+      logic take;
+
+      assign take = (page_take && (page_lane == LANE_W'(l)) && (page_slot == SLOT_W'(s)))
+                    || (miss_take && (miss_lane == LANE_W'(l)) && (miss_slot == SLOT_W'(s)));
+
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          used[l][s] <= 1'b0;
+          filling[l][s] <= 1'b0;
+        end else begin
           if (take) begin
             used[l][s] <= 1'b1;
           end else if (free_valid && (free_lane == LANE_W'(l)) && (free_slot == SLOT_W'(s))) begin
@@ -88,14 +86,9 @@ module dse_slot_allocator
           end
         end
       end
-    end
-  end
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < NUM_LANES; l++) begin
-      for (int s = 0; s < SLOTS_PER_LANE; s++) begin
-        if ((page_take && (page_lane == LANE_W'(l)) && (page_slot == SLOT_W'(s)))
-            || (miss_take && (miss_lane == LANE_W'(l)) && (miss_slot == SLOT_W'(s)))) begin
+      always_ff @(posedge clk) begin
+        if (take) begin
           fill_gen[l][s] <= take_gen;
         end
       end
@@ -122,30 +115,31 @@ module dse_slot_allocator
   end
 
   // Rate each lane by its free slots
-  always_comb begin
-    for (int l = 0; l < NUM_LANES; l++) begin
-      free[l] = ~used[l];
-      preferred[l] = free[l];
-      if (emit_busy[l]) begin
-        preferred[l] = free[l] & ~(SLOTS_PER_LANE'(2'b11) << (2 * emit_bank[l]));
-      end
-      bank_clear[l] = preferred[l] != '0;
-      if (!bank_clear[l]) begin
-        preferred[l] = free[l];
-      end
-      free_count[l] = '0;
+  for (genvar l = 0; l < NUM_LANES; l++) begin : g_rate
+    logic [SLOTS_PER_LANE-1:0] lane_free;
+    logic [SLOTS_PER_LANE-1:0] emit_clear;
+    logic [SLOTS_PER_LANE-1:0] lane_preferred;
+    logic [2:0]                lane_count;
+
+    assign lane_free = ~used[l];
+    assign emit_clear = emit_busy[l] ? (lane_free & ~(SLOTS_PER_LANE'(2'b11) << (2 * emit_bank[l]))) : lane_free;
+    assign lane_preferred = (emit_clear != '0) ? emit_clear : lane_free;
+
+    always_comb begin
+      lane_count = '0;
       for (int s = 0; s < SLOTS_PER_LANE; s++) begin
-        free_count[l] = free_count[l] + 3'(free[l][s]);
+        lane_count = lane_count + 3'(lane_free[s]);
       end
-      has_one[l] = free[l] != '0;
-      has_two[l] = free_count[l] > 3'd1;
-      lane_first[l] = lowest(preferred[l]);
-      lane_second[l] = lowest(free[l] & ~(SLOTS_PER_LANE'(1) << lane_first[l]));
-      key[l] = {has_one[l],
-                !(avoid_valid && (avoid_lane == LANE_W'(l))),
-                free_count[l],
-                bank_clear[l]};
     end
+
+    assign has_one[l] = lane_free != '0;
+    assign has_two[l] = lane_count > 3'd1;
+    assign lane_first[l] = lowest(lane_preferred);
+    assign lane_second[l] = lowest(lane_free & ~(SLOTS_PER_LANE'(1) << lowest(lane_preferred)));
+    assign key[l] = {lane_free != '0,
+                     !(avoid_valid && (avoid_lane == LANE_W'(l))),
+                     lane_count,
+                     emit_clear != '0};
   end
 
   // Rank the lanes, ties to the lower index

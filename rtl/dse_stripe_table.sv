@@ -186,17 +186,21 @@ module dse_stripe_table
   // survivor's decision only selects the result. A missing page that is
   // already held, or lies behind the head, takes no slot. One outside both
   // windows makes the last survivor wait.
-  always_ff @(posedge clk) begin
-    for (int e = 0; e < NUM_ACC; e++) begin
-      logic below_head;
-      logic in_window;
-      logic behind;
-      below_head = miss_seq[e][MERGE_W-1:0] < head_low;
-      in_window = below_head ? (miss_seq[e][SEQ_W-1:MERGE_W] == head_high_next)
-                             : (miss_seq[e][SEQ_W-1:MERGE_W] == head_high);
-      behind = below_head ? (miss_seq[e][SEQ_W-1:MERGE_W] == head_high)
-                          : (miss_seq[e][SEQ_W-1:MERGE_W] == head_high_last);
-      miss_slot[e] <= !started || (in_window && !entry_valid[miss_seq[e][MERGE_W-1:0]]);
+  for (genvar e = 0; e < NUM_ACC; e++) begin : g_miss
+    logic [MERGE_W-1:0]       miss_low_bits;
+    logic [SEQ_W-MERGE_W-1:0] miss_high_bits;
+    logic                     below_head;
+    logic                     in_window;
+    logic                     behind;
+
+    assign miss_low_bits = miss_seq[e][MERGE_W-1:0];
+    assign miss_high_bits = miss_seq[e][SEQ_W-1:MERGE_W];
+    assign below_head = miss_low_bits < head_low;
+    assign in_window = below_head ? (miss_high_bits == head_high_next) : (miss_high_bits == head_high);
+    assign behind = below_head ? (miss_high_bits == head_high) : (miss_high_bits == head_high_last);
+
+    always_ff @(posedge clk) begin
+      miss_slot[e] <= !started || (in_window && !entry_valid[miss_low_bits]);
       miss_far[e] <= started && !behind && !in_window;
     end
   end
