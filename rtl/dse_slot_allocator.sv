@@ -115,6 +115,10 @@ module dse_slot_allocator
   end
 
   // Rate each lane by its free slots
+  // The ratings are registered and ranked in the next cycle, so the
+  // candidates lag the slot state by two cycles. A slot taken by a page is
+  // therefore not offered again before the third cycle, and the next first
+  // beat comes at least 128 cycles later.
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_rate
     logic [SLOTS_PER_LANE-1:0] lane_free;
     logic [SLOTS_PER_LANE-1:0] emit_clear;
@@ -132,14 +136,24 @@ module dse_slot_allocator
       end
     end
 
-    assign has_one[l] = lane_free != '0;
-    assign has_two[l] = lane_count > 3'd1;
-    assign lane_first[l] = lowest(lane_preferred);
-    assign lane_second[l] = lowest(lane_free & ~(SLOTS_PER_LANE'(1) << lowest(lane_preferred)));
-    assign key[l] = {lane_free != '0,
-                     !(avoid_valid && (avoid_lane == LANE_W'(l))),
-                     lane_count,
-                     emit_clear != '0};
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        has_one[l] <= 1'b0;
+        has_two[l] <= 1'b0;
+      end else begin
+        has_one[l] <= lane_free != '0;
+        has_two[l] <= lane_count > 3'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      lane_first[l] <= lowest(lane_preferred);
+      lane_second[l] <= lowest(lane_free & ~(SLOTS_PER_LANE'(1) << lowest(lane_preferred)));
+      key[l] <= {lane_free != '0,
+                 !(avoid_valid && (avoid_lane == LANE_W'(l))),
+                 lane_count,
+                 emit_clear != '0};
+    end
   end
 
   // Rank the lanes, ties to the lower index
