@@ -6,7 +6,8 @@ SIGNOFF ?= signoff
 export DSE_ROOT := $(abspath .)
 
 include mk/flow.mk
--include mk/model.mk
+include mk/model.mk
+include mk/checks.mk
 
 .PHONY: test model-test bench-ci early-ci
 

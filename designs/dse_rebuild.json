@@ -47,16 +47,14 @@
       "rtl/dse_reset_sync.sv",
       "rtl/dse_settings.sv",
       "rtl/dse_settings_loader.sv",
-      "rtl/dse_skid.sv",
       "rtl/dse_slot_allocator.sv",
       "rtl/dse_station.sv",
       "rtl/dse_stripe_table.sv",
       "rtl/dse_sync.sv",
       "rtl/dse_top.sv",
       "rtl/dse_tracker.sv",
-      "tb/dse_tb_probe_pkg.sv",
-      "tb/dse_tb_model_pkg.sv",
       "tb/fakeram_256x64.sv",
+      "tb/dse_tb_model_pkg.sv",
       "tb/ICGx1_ASAP7_75t_R.sv",
       "tb/dse_tb.sv"
     ],

@@ -22,7 +22,6 @@
     "rtl/dse_reset_sync.sv",
     "rtl/dse_settings.sv",
     "rtl/dse_settings_loader.sv",
-    "rtl/dse_skid.sv",
     "rtl/dse_slot_allocator.sv",
     "rtl/dse_sram_bank.sv",
     "rtl/dse_station.sv",
@@ -77,9 +76,8 @@
       "+test=wrap"
     ],
     "files": [
-      "tb/dse_tb_probe_pkg.sv",
-      "tb/dse_tb_model_pkg.sv",
       "tb/fakeram_256x64.sv",
+      "tb/dse_tb_model_pkg.sv",
       "tb/ICGx1_ASAP7_75t_R.sv",
       "tb/dse_tb.sv"
     ]

@@ -20,7 +20,7 @@ TOP_RUNS = [
     "+test=core_reset", "+test=apb_reset", "+test=resets +seed=5", "+test=wrap",
 ]
 BENCH_FILES = [
-    "tb/dse_tb_probe_pkg.sv", "tb/dse_tb_model_pkg.sv", "tb/fakeram_256x64.sv",
+    "tb/fakeram_256x64.sv", "tb/dse_tb_model_pkg.sv",
     "tb/ICGx1_ASAP7_75t_R.sv", "tb/dse_tb.sv",
 ]
 LEVELS = {
