@@ -41,7 +41,7 @@ module dse_tb;
   localparam int ACTION_SLOTTED = 1;
   localparam int ACTION_REBUILD_ONLY = 2;
 
-  // Result stream pacing
+  // Result ready modes
   localparam int READY_ALWAYS = 0;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
@@ -104,7 +104,7 @@ module dse_tb;
     .scan_out      (scan_out)
   );
 
-  // Core clock from +period_ns
+  // Core clock period
   realtime core_period = 0.889;
   realtime core_high = 0.444;
   realtime core_low = 0.445;
@@ -1990,11 +1990,11 @@ module dse_tb;
       apb_write(REG_TRUTH_BASE, rand32());
       apb_write(pred_address(1, 0), {25'd0, OP_TRUE, 4'd3});
 
-      // Reset in the middle of a page
-      while (drive_page < 0 || drive_beat < 40)
+      // Reset in the middle of a page, while a result beat is offered
+      while (drive_page < 0 || drive_beat < 40 || !result_tvalid)
         @(posedge clk_core);
       stage = "core reset";
-      progress("rst_core_n for 4 cycles with die 0 failed");
+      progress($sformatf("rst_core_n for 4 cycles with die 0 failed, in beat %0d of a page", drive_beat));
       #0.1;
       pulse_core_reset();
 
@@ -2236,6 +2236,7 @@ module dse_tb;
 
   bench_steps steps = new();
 
+  // Core clock from +period_ns
   initial begin : core_clock
     real period_arg;
     clk_core = 1'b0;
@@ -2258,11 +2259,13 @@ module dse_tb;
     end
   end
 
+  // Slot writes seen by the SRAM models
   always @(posedge clk_core) begin : probe_monitor
     while (dse_tb_probe_pkg::writes.size() > 0)
       steps.handle_write(dse_tb_probe_pkg::writes.pop_front());
   end
 
+  // Ingest stream
   always @(posedge clk_core) begin : ingest_driver
     if (count_stalls && ingest_tvalid && !ingest_tready)
       model_stalls++;
@@ -2295,6 +2298,7 @@ module dse_tb;
     end
   end
 
+  // Result stream pacing
   always @(posedge clk_core) begin : ready_driver
     if (ready_mode == READY_CREDITS && result_tvalid && result_tready && ready_credits > 0)
       ready_credits--;
@@ -2306,6 +2310,7 @@ module dse_tb;
     endcase
   end
 
+  // Result stream checks
   always @(posedge clk_core) begin : result_monitor
     if (monitor_on) begin
       if (waiting_valid) begin
@@ -2331,6 +2336,7 @@ module dse_tb;
     end
   end
 
+  // APB bus
   initial begin : apb_server
     forever begin
       @(posedge clk_apb);
@@ -2360,7 +2366,6 @@ module dse_tb;
   end
 
   // Main
-
   initial begin : main
     int hash;
     void'($value$plusargs("test=%s", test_name));
