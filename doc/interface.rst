@@ -167,7 +167,9 @@ status         23      1 on a status beat
 
 A status beat carries the expected CRC in ``tdata[31:0]``, the computed CRC in
 ``tdata[63:32]`` and a 1 in ``tdata[64]`` when the page was rebuilt. Its other
-bits are 0.
+bits are 0. When more than four failed pages wait for their status beats at
+once, a page whose values could not be kept sends 0 in ``tdata[64:0]`` and a 1
+in ``tdata[65]``.
 
 ``result_tvalid`` stays high until the beat is taken, and the beat does not
 change meanwhile. The engine never waits for ``result_tready`` to rise before it

@@ -85,6 +85,8 @@ module dse_apb_regs
   logic       held_clk;
   logic       view_enable;
   logic       view_clk;
+  logic       view_valid;
+  logic [31:0] write_data;
 
   // Decode the address
   // A byte address that is not word aligned is unmapped. CONTROL is
@@ -120,7 +122,7 @@ module dse_apb_regs
     read_word |= {32{hit_status}} & {29'd0, generation_sync, ready_sync, commit_busy};
     read_word |= {32{hit_map}} & 32'(map);
     for (int c = 0; c < COUNTERS; c++) begin
-      read_word |= {32{hit_counter && counter_index == 3'(c)}} & counter_view[c];
+      read_word |= {32{hit_counter && view_valid && counter_index == 3'(c)}} & counter_view[c];
     end
     for (int p = 0; p < NUM_PREDICATES; p++) begin
       read_word |= {32{hit_pred && pred_index == 4'(p) && pred_field == 2'd0}} & 32'(pred_select[p]);
@@ -147,34 +149,100 @@ module dse_apb_regs
   assign write_strobe = apb_psel && apb_penable && apb_pwrite && !apb_pslverr;
   assign commit_write = write_strobe && commit_requested;
 
-  always_ff @(posedge clk_apb) begin
-    if (!rst_apb_n) begin
-      pred_select <= '0;
-      pred_mask <= '0;
-      pred_value <= '0;
-      truth <= '0;
-      map <= '0;
-    end else if (write_strobe) begin
-      if (hit_map) begin
-        map <= apb_pwdata[NUM_DIES-1:0];
-      end
-      for (int p = 0; p < NUM_PREDICATES; p++) begin
-        if (hit_pred && pred_index == 4'(p) && pred_field == 2'd0) begin
-          pred_select[p] <= apb_pwdata[SELECT_W-1:0];
-        end
-        if (hit_pred && pred_index == 4'(p) && pred_field == 2'd1) begin
-          pred_mask[p] <= apb_pwdata;
-        end
-        if (hit_pred && pred_index == 4'(p) && pred_field == 2'd2) begin
-          pred_value[p] <= apb_pwdata;
-        end
-      end
-      for (int w = 0; w < TRUTH_WORDS; w++) begin
-        if (hit_truth && truth_index == 8'(w)) begin
-          truth[w] <= apb_pwdata;
-        end
-      end
+  // Every working word sits behind its own clock gate, so its flops need no
+  // hold multiplexer. The gates are also open in reset, when the write data
+  // is forced to zero.
+  assign write_data = rst_apb_n ? apb_pwdata : '0;
+
+  for (genvar p = 0; p < NUM_PREDICATES; p++) begin : g_pred
+    logic                select_enable;
+    logic                mask_enable;
+    logic                value_enable;
+    logic                select_clk;
+    logic                mask_clk;
+    logic                value_clk;
+    logic [SELECT_W-1:0] select_q;
+    logic [31:0]         mask_q;
+    logic [31:0]         value_q;
+
+    assign select_enable = !rst_apb_n || (write_strobe && hit_pred && pred_index == 4'(p) && pred_field == 2'd0);
+    assign mask_enable = !rst_apb_n || (write_strobe && hit_pred && pred_index == 4'(p) && pred_field == 2'd1);
+    assign value_enable = !rst_apb_n || (write_strobe && hit_pred && pred_index == 4'(p) && pred_field == 2'd2);
+
+    dse_clock_gate u_select_gate (
+      .clk         (clk_apb),
+      .enable      (select_enable),
+      .test_enable (scan_enable),
+      .gated_clk   (select_clk)
+    );
+
+    dse_clock_gate u_mask_gate (
+      .clk         (clk_apb),
+      .enable      (mask_enable),
+      .test_enable (scan_enable),
+      .gated_clk   (mask_clk)
+    );
+
+    dse_clock_gate u_value_gate (
+      .clk         (clk_apb),
+      .enable      (value_enable),
+      .test_enable (scan_enable),
+      .gated_clk   (value_clk)
+    );
+
+    always_ff @(posedge select_clk) begin
+      select_q <= write_data[SELECT_W-1:0];
     end
+
+    always_ff @(posedge mask_clk) begin
+      mask_q <= write_data;
+    end
+
+    always_ff @(posedge value_clk) begin
+      value_q <= write_data;
+    end
+
+    assign pred_select[p] = select_q;
+    assign pred_mask[p] = mask_q;
+    assign pred_value[p] = value_q;
+  end
+
+  for (genvar w = 0; w < TRUTH_WORDS; w++) begin : g_truth
+    logic        truth_enable;
+    logic        truth_clk;
+    logic [31:0] truth_q;
+
+    assign truth_enable = !rst_apb_n || (write_strobe && hit_truth && truth_index == 8'(w));
+
+    dse_clock_gate u_truth_gate (
+      .clk         (clk_apb),
+      .enable      (truth_enable),
+      .test_enable (scan_enable),
+      .gated_clk   (truth_clk)
+    );
+
+    always_ff @(posedge truth_clk) begin
+      truth_q <= write_data;
+    end
+
+    assign truth[w] = truth_q;
+  end
+
+  // Write the failed-die map
+  logic map_enable;
+  logic map_clk;
+
+  assign map_enable = !rst_apb_n || (write_strobe && hit_map);
+
+  dse_clock_gate u_map_gate (
+    .clk         (clk_apb),
+    .enable      (map_enable),
+    .test_enable (scan_enable),
+    .gated_clk   (map_clk)
+  );
+
+  always_ff @(posedge map_clk) begin
+    map <= write_data[NUM_DIES-1:0];
   end
 
   // Wait for the synchronizers to refill after reset
@@ -189,6 +257,9 @@ module dse_apb_regs
   assign settled = settle_count == 2'd2;
 
   // Copy the working set at a commit
+  // The held set is cleared by copying the working set in reset, which is zero
+  // from the first reset cycle on. A reset must therefore last two cycles at
+  // these flops, which its minimum length covers.
   assign held_enable = commit_write || !rst_apb_n;
 
   dse_clock_gate u_held_gate (
@@ -199,19 +270,11 @@ module dse_apb_regs
   );
 
   always_ff @(posedge held_clk) begin
-    if (!rst_apb_n) begin
-      held_select <= '0;
-      held_mask <= '0;
-      held_value <= '0;
-      held_truth <= '0;
-      held_map <= '0;
-    end else begin
-      held_select <= pred_select;
-      held_mask <= pred_mask;
-      held_value <= pred_value;
-      held_truth <= truth;
-      held_map <= map;
-    end
+    held_select <= pred_select;
+    held_mask <= pred_mask;
+    held_value <= pred_value;
+    held_truth <= truth;
+    held_map <= map;
   end
 
   // Request a load after a commit or a core reset
@@ -259,7 +322,9 @@ module dse_apb_regs
   end
 
   // Copy the snapshot when the core acknowledges
-  assign view_enable = snapshot_copy || !rst_apb_n;
+  // The copy has no reset. Counter reads return 0 instead until the first
+  // copy after reset, so the flops need no clear multiplexer.
+  assign view_enable = snapshot_copy;
 
   dse_clock_gate u_view_gate (
     .clk         (clk_apb),
@@ -269,10 +334,14 @@ module dse_apb_regs
   );
 
   always_ff @(posedge view_clk) begin
+    counter_view <= snapshot;
+  end
+
+  always_ff @(posedge clk_apb) begin
     if (!rst_apb_n) begin
-      counter_view <= '0;
-    end else begin
-      counter_view <= snapshot;
+      view_valid <= 1'b0;
+    end else if (snapshot_copy) begin
+      view_valid <= 1'b1;
     end
   end
 

@@ -5,6 +5,7 @@ module dse_merge
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    scan_enable,
 
   input  logic                                    mt_write,
   input  logic [SEQ_W-1:0]                        mt_seq,
@@ -63,7 +64,10 @@ module dse_merge
   localparam int LANE_OPEN_MAX = 2;
   localparam int OPEN_DEPTH = LANE_OPEN_MAX * NUM_LANES;
   localparam int OUT_W = DATA_W + RESULT_USER_W + 1;
-  localparam int STATUS_W = 2 * CRC_W + 1;
+  localparam int ENTRY_W = SLOT_W + LANE_W + 1;
+  localparam int RECORDS = 4;
+  localparam int RECORD_W = 2 * CRC_W + 1;
+  localparam int STATUS_W = RECORD_W + 1;
   localparam int USER_HALF = 22;
   localparam int USER_STATUS = 23;
 
@@ -102,9 +106,7 @@ module dse_merge
   assign start_take = start_valid && !started;
 
   // Write and clear the merge table
-  logic [LANE_W-1:0]             entry_lane [MERGE_DEPTH];
-  logic [SLOT_W-1:0]             entry_slot [MERGE_DEPTH];
-  logic [MERGE_DEPTH-1:0]        entry_checked;
+  logic [ENTRY_W-1:0]            entry_word [MERGE_DEPTH];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,12 +121,26 @@ module dse_merge
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (mt_write) begin
-      entry_lane[mt_seq[MERGE_W-1:0]] <= mt_lane;
-      entry_slot[mt_seq[MERGE_W-1:0]] <= mt_slot;
-      entry_checked[mt_seq[MERGE_W-1:0]] <= mt_checked;
+  // Gate the clock of each entry, so that its flops need no hold multiplexer
+  for (genvar e = 0; e < MERGE_DEPTH; e++) begin : g_entry
+    logic               entry_write;
+    logic               entry_clk;
+    logic [ENTRY_W-1:0] word_q;
+
+    assign entry_write = mt_write && (mt_seq[MERGE_W-1:0] == MERGE_W'(e));
+
+    dse_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (entry_write),
+      .test_enable (scan_enable),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      word_q <= {mt_checked, mt_lane, mt_slot};
     end
+
+    assign entry_word[e] = word_q;
   end
 
   // Slot state
@@ -134,7 +150,6 @@ module dse_merge
   logic [SLOTS-1:0]              check_onehot;
   logic [SLOTS-1:0]              done_onehot;
   logic [SLOTS-1:0]              head_onehot;
-  logic [STATUS_W-1:0]           slot_status [SLOTS];
 
   assign check_onehot = (check_valid && check_slotted) ? slot_onehot(check_lane, check_slot) : '0;
 
@@ -160,15 +175,6 @@ module dse_merge
     end
   end
 
-  // Keep check values only for failed pages
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < SLOTS; i++) begin
-      if (check_onehot[i] && check_fail) begin
-        slot_status[i] <= {check_rebuilt, check_computed, check_expected};
-      end
-    end
-  end
-
   // Advance the request pointer
   logic [MERGE_W-1:0]            request_index;
   logic [MERGE_W-1:0]            request_next_index;
@@ -187,15 +193,32 @@ module dse_merge
   end
 
   // Look up both the request entry and the one after it
-  logic                          look_valid;
-  logic                          look_next_valid;
-  logic [SLOTS-1:0]              look_onehot;
-  logic [SLOTS-1:0]              look_next_onehot;
+  // The two indices differ only by one, so one of them is even and the other
+  // odd, and each reads a 32-entry half of the table.
+  logic [ENTRY_W-1:0]            even_word [MERGE_DEPTH/2];
+  logic [ENTRY_W-1:0]            odd_word [MERGE_DEPTH/2];
+  logic [MERGE_W-2:0]            even_index;
+  logic [MERGE_W-2:0]            odd_index;
+  logic                          pick_even;
+  logic                          pick_valid;
+  logic [ENTRY_W-1:0]            pick_word;
+  logic [LANE_W-1:0]             pick_lane;
+  logic [SLOT_W-1:0]             pick_slot;
 
-  assign look_valid = entry_valid[request_index];
-  assign look_next_valid = entry_valid[request_next_index];
-  assign look_onehot = look_valid ? slot_onehot(entry_lane[request_index], entry_slot[request_index]) : '0;
-  assign look_next_onehot = look_next_valid ? slot_onehot(entry_lane[request_next_index], entry_slot[request_next_index]) : '0;
+  for (genvar k = 0; k < MERGE_DEPTH / 2; k++) begin : g_half
+    assign even_word[k] = entry_word[2*k];
+    assign odd_word[k] = entry_word[2*k+1];
+  end
+
+  assign even_index = request_index[0] ? request_next_index[MERGE_W-1:1] : request_index[MERGE_W-1:1];
+  assign odd_index = request_index[0] ? request_index[MERGE_W-1:1] : request_next_index[MERGE_W-1:1];
+
+  // Pick the entry after the request when it is issued
+  assign pick_even = issue == request_index[0];
+  assign pick_valid = issue ? entry_valid[request_next_index] : entry_valid[request_index];
+  assign pick_word = pick_even ? even_word[even_index] : odd_word[odd_index];
+  assign pick_lane = pick_word[SLOT_W +: LANE_W];
+  assign pick_slot = pick_word[SLOT_W-1:0];
 
   // Request candidate
   logic [SLOTS-1:0]              cand_onehot;
@@ -206,28 +229,19 @@ module dse_merge
 
   // Refresh the candidate every cycle, because its entry can be written after it was read
   always_ff @(posedge clk) begin
-    if (!rst_n || !started) begin
+    if (!rst_n || !started || !pick_valid) begin
       cand_onehot <= '0;
       cand_lane_onehot <= '0;
-    end else if (issue) begin
-      cand_onehot <= look_next_onehot;
-      cand_lane_onehot <= look_next_valid ? lane_onehot(entry_lane[request_next_index]) : '0;
     end else begin
-      cand_onehot <= look_onehot;
-      cand_lane_onehot <= look_valid ? lane_onehot(entry_lane[request_index]) : '0;
+      cand_onehot <= slot_onehot(pick_lane, pick_slot);
+      cand_lane_onehot <= lane_onehot(pick_lane);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue) begin
-      cand_lane <= entry_lane[request_next_index];
-      cand_slot <= entry_slot[request_next_index];
-      cand_checked <= entry_checked[request_next_index];
-    end else begin
-      cand_lane <= entry_lane[request_index];
-      cand_slot <= entry_slot[request_index];
-      cand_checked <= entry_checked[request_index];
-    end
+    cand_lane <= pick_lane;
+    cand_slot <= pick_slot;
+    cand_checked <= pick_word[ENTRY_W-1];
   end
 
   // Open requests per lane
@@ -336,15 +350,62 @@ module dse_merge
   assign forward_select = status_wait ? '0 : head_lane_onehot;
   assign match_ready = output_ready ? forward_select : '0;
 
+  // Keep the check values of failed pages in a small pool of records
+  // A failed page that finds every record in use keeps only its slot_fail bit,
+  // and its status beat then reports the values as lost.
+  logic                          record_write;
+  logic [RECORDS-1:0]            record_valid;
+  logic [RECORDS-1:0]            record_take;
+  logic [RECORDS-1:0]            record_hit;
+  logic [RECORD_W-1:0]           record_status [RECORDS];
+
+  assign record_write = check_valid && check_slotted && check_fail;
+  assign record_take = record_write ? (~record_valid & (record_valid + RECORDS'(1))) : '0;
+
+  for (genvar r = 0; r < RECORDS; r++) begin : g_record
+    logic                record_clk;
+    logic [LANE_W-1:0]   lane_q;
+    logic [SLOT_W-1:0]   slot_q;
+    logic [RECORD_W-1:0] values_q;
+
+    dse_clock_gate u_record_gate (
+      .clk         (clk),
+      .enable      (record_take[r]),
+      .test_enable (scan_enable),
+      .gated_clk   (record_clk)
+    );
+
+    always_ff @(posedge record_clk) begin
+      lane_q <= check_lane;
+      slot_q <= check_slot;
+      values_q <= {check_rebuilt, check_computed, check_expected};
+    end
+
+    assign record_hit[r] = record_valid[r] && open_valid[0] && (lane_q == open_lane[0]) && (slot_q == open_slot[0]);
+    assign record_status[r] = record_hit[r] ? values_q : '0;
+  end
+
+  // Free a record with its page's status beat
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      record_valid <= '0;
+    end else begin
+      record_valid <= (record_valid & ~(status_load ? record_hit : '0)) | record_take;
+    end
+  end
+
   // Register the head page's check values one cycle ahead of its status beat
+  logic [RECORD_W-1:0]           head_values;
   logic [STATUS_W-1:0]           head_status_next;
 
   always_comb begin
-    head_status_next = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      head_status_next = head_status_next | (head_onehot[i] ? slot_status[i] : '0);
+    head_values = '0;
+    for (int r = 0; r < RECORDS; r++) begin
+      head_values = head_values | record_status[r];
     end
   end
+
+  assign head_status_next = {!(|record_hit), head_values};
 
   always_ff @(posedge clk) begin
     head_status <= head_status_next;
@@ -491,21 +552,43 @@ module dse_merge
   end
 
   // Load the data registers without looking at output_valid, to keep the far link's valid off their enables
-  always_ff @(posedge clk) begin
+  // Gate the clocks of both entries, so that their flops need no hold multiplexer
+  logic                          main_load;
+  logic                          main_clk;
+  logic                          spare_load;
+  logic                          spare_clk;
+
+  assign main_load = !main_valid || result_ready || !rst_n;
+  assign spare_load = !spare_valid;
+
+  dse_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_load),
+    .test_enable (scan_enable),
+    .gated_clk   (main_clk)
+  );
+
+  dse_clock_gate u_spare_gate (
+    .clk         (clk),
+    .enable      (spare_load),
+    .test_enable (scan_enable),
+    .gated_clk   (spare_clk)
+  );
+
+  always_ff @(posedge main_clk) begin
     if (!rst_n) begin
       main_beat[OUT_W-1:DATA_W] <= '0;
-    end else if (!main_valid || result_ready) begin
+    end else begin
       main_beat[OUT_W-1:DATA_W] <= spare_valid ? spare_beat[OUT_W-1:DATA_W] : output_beat[OUT_W-1:DATA_W];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!main_valid || result_ready) begin
-      main_beat[DATA_W-1:0] <= spare_valid ? spare_beat[DATA_W-1:0] : output_beat[DATA_W-1:0];
-    end
-    if (!spare_valid) begin
-      spare_beat <= output_beat;
-    end
+  always_ff @(posedge main_clk) begin
+    main_beat[DATA_W-1:0] <= spare_valid ? spare_beat[DATA_W-1:0] : output_beat[DATA_W-1:0];
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare_beat <= output_beat;
   end
 
   assign result_valid = main_valid;

@@ -107,16 +107,19 @@ module dse_settings_loader
   always_ff @(posedge clk_core) begin
     if (!core_rst_n) begin
       cfg_valid <= 1'b0;
-      cfg_gen <= 1'b0;
-      cfg_addr <= '0;
-      cfg_data <= '0;
     end else begin
       cfg_valid <= capture;
-      if (capture) begin
-        cfg_gen <= !current_gen;
-        cfg_addr <= load_addr;
-        cfg_data <= held_word;
-      end
+    end
+  end
+
+  // Register the word, which the lanes look at only with cfg_valid
+  // The address and generation are loaded in every cycle. The data is held
+  // data from clk_apb, so it is loaded only under the synchronized request.
+  always_ff @(posedge clk_core) begin
+    cfg_gen <= !current_gen;
+    cfg_addr <= load_addr;
+    if (capture) begin
+      cfg_data <= held_word;
     end
   end
 

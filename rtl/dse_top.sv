@@ -681,6 +681,7 @@ module dse_top
   dse_merge u_merge (
     .clk             (clk_core),
     .rst_n           (core_rst_n),
+    .scan_enable     (scan_enable),
     .mt_write        (mt_write),
     .mt_seq          (mt_seq),
     .mt_lane         (mt_lane),
