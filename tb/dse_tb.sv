@@ -1306,7 +1306,7 @@ module dse_tb;
 
     // The window counts both end cycles, so a stream without a stall gives
     // exactly 1.000, and the ratio is truncated rather than rounded.
-    function void print_figures();
+    function int print_figures();
       int whole;
       int cycles;
       cycles = int'($floor((window_last - window_first) / core_period + 0.5)) + 1;
@@ -1317,6 +1317,7 @@ module dse_tb;
       progress($sformatf("%0d beats accepted in %0d cycles, %0d stall cycles; beats stored per lane %0d %0d %0d %0d",
                          window_beats, cycles, model_stalls, lane_beats[0], lane_beats[1], lane_beats[2],
                          lane_beats[3]));
+      return cycles - window_beats;
     endfunction
 
     function void check_all_stored();
@@ -1339,6 +1340,7 @@ module dse_tb;
     task test_workload();
       int set_id;
       int first;
+      int lost;
       stage = "setup";
       set_id = new_settings(25, 40);
       commit(set_id, die_mask(0), 1'b0, 1'b0);
@@ -1358,7 +1360,13 @@ module dse_tb;
       begin_stream(stripes[first].base);
       wait_results_done();
       stage = "figures";
-      print_figures();
+      lost = print_figures();
+      if (lost != 0)
+        fail($sformatf("ingest lost %0d cycles in the measured window, one beat per cycle is required", lost));
+      for (int lane = 0; lane < NUM_LANES; lane++)
+        if (lane_latency[lane] > 6)
+          fail($sformatf("lane %0d stored a beat %0d cycles after it was accepted, 6 is the limit", lane,
+                         lane_latency[lane]));
       check_all_stored();
       check_counters(1'b1);
     endtask
