@@ -287,7 +287,8 @@ rst_core_n    4 clk_core cycles     Clears the tracker, crossbar, merge, counter
                                     lost and a partly sent result page is cut off
                                     without result_tlast. From the third clk_core
                                     edge after the fall, ingest_tready and
-                                    result_tvalid are 0. After release the core
+                                    result_tvalid are 0, and every other output
+                                    is known from the fifth. After release the core
                                     reloads the held settings and map from the APB
                                     domain, then raises ingest_tready. The merge
                                     starts at the first sequence number of the

@@ -5,6 +5,7 @@ module dse_ingest_port
 (
   input  logic               clk,
   input  logic               rst_n,
+  input  logic               port_rst_n,
   input  logic               scan_enable,
 
   input  logic [DATA_W-1:0]  ingest_tdata,
@@ -41,7 +42,7 @@ module dse_ingest_port
   logic [BEAT_ENTRY_W-1:0] spare_beat;
 
   // Gate the port ready with the synchronized reset
-  assign ingest_tready = ready_q && rst_n;
+  assign ingest_tready = ready_q && port_rst_n;
   assign take = ingest_tvalid && ingest_tready;
   assign pin_beat = {ingest_tlast, ingest_tuser, ingest_tdata};
 

@@ -42,6 +42,12 @@ module dse_top
   logic                                apb_rst_n;
   logic [NUM_LANES-1:0]                lane_rst_n;
   logic                                rebuild_rst_n;
+  logic                                ingest_rst_n;
+  logic                                tracker_rst_n;
+  logic                                crossbar_rst_n;
+  logic [NUM_LANES-1:0]                station_rst_n;
+  logic                                merge_rst_n;
+  logic                                settings_rst_n;
 
   // Ingest port to tracker
   logic                                beat_valid;
@@ -201,10 +207,26 @@ module dse_top
     rebuild_rst_n <= core_rst_n;
   end
 
+  // Give each hub unit its own registered copy too
+  // One reset net into every top register crossed the die with a fanout of
+  // about 12,000 and missed the cycle. The port handshakes stay gated by the
+  // synchronizer's own output, so they close one cycle before the logic
+  // behind them is reset and open only once that logic raises them.
+  (* keep *)
+  always_ff @(posedge clk_core) begin
+    ingest_rst_n <= core_rst_n;
+    tracker_rst_n <= core_rst_n;
+    crossbar_rst_n <= core_rst_n;
+    station_rst_n <= {NUM_LANES{core_rst_n}};
+    merge_rst_n <= core_rst_n;
+    settings_rst_n <= core_rst_n;
+  end
+
   // Ingest
   dse_ingest_port u_ingest (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (ingest_rst_n),
+    .port_rst_n    (core_rst_n),
     .scan_enable   (scan_enable),
     .ingest_tdata  (ingest_tdata),
     .ingest_tuser  (ingest_tuser),
@@ -223,7 +245,7 @@ module dse_top
 
   dse_tracker u_tracker (
     .clk                (clk_core),
-    .rst_n              (core_rst_n),
+    .rst_n              (tracker_rst_n),
     .scan_enable        (scan_enable),
     .in_valid           (beat_valid),
     .in_ready           (beat_ready),
@@ -290,7 +312,7 @@ module dse_top
   // Crossbar and stations
   dse_crossbar u_crossbar (
     .clk           (clk_core),
-    .rst_n         (core_rst_n),
+    .rst_n         (crossbar_rst_n),
     .scan_enable   (scan_enable),
     .ingest_valid  (lane_beat_valid),
     .ingest_ready  (lane_beat_ready),
@@ -315,7 +337,7 @@ module dse_top
 
   dse_station u_station0 (
     .clk                  (clk_core),
-    .rst_n                (core_rst_n),
+    .rst_n                (station_rst_n[0]),
     .scan_enable          (scan_enable),
     .hub_wr_valid         (hub_wr_valid[0]),
     .hub_wr_slot          (hub_wr_slot[0]),
@@ -365,7 +387,7 @@ module dse_top
 
   dse_station u_station1 (
     .clk                  (clk_core),
-    .rst_n                (core_rst_n),
+    .rst_n                (station_rst_n[1]),
     .scan_enable          (scan_enable),
     .hub_wr_valid         (hub_wr_valid[1]),
     .hub_wr_slot          (hub_wr_slot[1]),
@@ -415,7 +437,7 @@ module dse_top
 
   dse_station u_station2 (
     .clk                  (clk_core),
-    .rst_n                (core_rst_n),
+    .rst_n                (station_rst_n[2]),
     .scan_enable          (scan_enable),
     .hub_wr_valid         (hub_wr_valid[2]),
     .hub_wr_slot          (hub_wr_slot[2]),
@@ -465,7 +487,7 @@ module dse_top
 
   dse_station u_station3 (
     .clk                  (clk_core),
-    .rst_n                (core_rst_n),
+    .rst_n                (station_rst_n[3]),
     .scan_enable          (scan_enable),
     .hub_wr_valid         (hub_wr_valid[3]),
     .hub_wr_slot          (hub_wr_slot[3]),
@@ -680,7 +702,7 @@ module dse_top
   // In-order merge and result port
   dse_merge u_merge (
     .clk             (clk_core),
-    .rst_n           (core_rst_n),
+    .rst_n           (merge_rst_n),
     .scan_enable     (scan_enable),
     .mt_write        (mt_write),
     .mt_seq          (mt_seq),
@@ -741,7 +763,7 @@ module dse_top
     .apb_pready         (apb_pready),
     .apb_pslverr        (apb_pslverr),
     .clk_core           (clk_core),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n         (settings_rst_n),
     .scan_enable        (scan_enable),
     .cfg_valid          (cfg_valid),
     .cfg_gen            (cfg_gen),

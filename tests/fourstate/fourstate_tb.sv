@@ -53,7 +53,9 @@ module fourstate_tb;
 
   // Check state
   // Each domain's ready is checked from the third edge of its clock after
-  // its reset falls, and all of its outputs once the reset is released.
+  // its reset falls, and all of its outputs once the reset is released. The
+  // hub units take one more registered copy of the core reset, so the core
+  // outputs are checked from the first clk_core edge after the release.
   string phase = "power-up";
   int    unknown_outputs = 0;
   int    unknown_flops = 0;
@@ -116,7 +118,8 @@ module fourstate_tb;
         core_ready_checked = 1'b1;
         repeat (RESET_CYCLES - 3) @(posedge clk_core);
         #1 rst_core_n = 1'b1;
-        core_checked = 1'b1;
+        @(posedge clk_core);
+        #1 core_checked = 1'b1;
       end
       watch_reset_flops("core");
     join
