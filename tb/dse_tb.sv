@@ -915,11 +915,16 @@ module dse_tb;
     endtask
 
     task commit_start(int set_id, logic [15:0] map, bit abort, bit hold);
-      logic [31:0] status;
       wait_status_bit(STATUS_COMMIT_BUSY, 1'b0, 20000.0, "commit waiting for an idle handshake");
+      write_settings(set_id, map);
+      commit_request(set_id, map, abort, hold);
+    endtask
+
+    // Request the load of registers already written
+    task commit_request(int set_id, logic [15:0] map, bit abort, bit hold);
+      logic [31:0] status;
       read_status(status);
       commit_generation = status[STATUS_GENERATION];
-      write_settings(set_id, map);
       if (hold) begin
         hold_new_stripes = 1'b1;
         while (drive_page >= 0 && drive_beat == 0 && drive_opens)
@@ -1681,10 +1686,14 @@ module dse_tb;
       stripe_pages(stripe_f, 7, 1'b0, 1'b0, list);
       for (int i = 0; i < 3; i++)
         send_queue.push_back(list[i]);
+
+      // The new map is written ahead, so that the abort follows the last beat at once
+      write_settings(set_id, die_mask(7));
       wait_all_sent();
       ingest_pause = 1'b1;
       progress("die 7 fails with stripes E and F open, commit with abort");
-      commit(set_id, die_mask(7), 1'b1, 1'b0);
+      commit_request(set_id, die_mask(7), 1'b1, 1'b0);
+      commit_finish();
       stage = "resend after abort";
       stripe_pages(stripe_e, 7, 1'b0, 1'b0, list);
       plan_append(list, 0);
