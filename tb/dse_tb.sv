@@ -1919,7 +1919,7 @@ module dse_tb;
           end
         end
 
-        // Last survivor: shared lane if found, else just complete the stripe
+        // Send the last survivor, into the shared lane if one was found
         if (shared_lane_found >= 0) begin
           int rebuilt_data;
           int changes;
@@ -1961,7 +1961,7 @@ module dse_tb;
       if (shared_lane_found < 0)
         fail("the free-slot pattern that makes a last survivor share its lane was not reached");
 
-      // Drain: remaining pages of the open stripes
+      // Send the remaining pages of the open stripes
       stage = "drain";
       ready_mode = READY_ALWAYS;
       for (int index = first; index < stripes.size(); index++) begin
@@ -2392,7 +2392,7 @@ module dse_tb;
       hash = hash * 31 + test_name[k];
     rng_seed(longint'(seed) * 1000003 + longint'(hash));
 
-    // Idle inputs; the resets test starts without a reset
+    // Idle inputs, with no reset at the start of the resets test
     rst_core_n = test_name == "resets";
     rst_apb_n = test_name == "resets";
     ingest_tdata = '0;
