@@ -270,7 +270,10 @@ is taken as already sent when its sequence number lies 1 to 64 behind the
 merge's head. A resent stripe is stamped with the generation in force at its
 resend, and its pages that were already in slots keep the generation they were
 filtered with, so a host that needs one generation for the whole stripe commits
-new predicates separately from the ABORT.
+new predicates separately from the ABORT. A resent page that feeds only the
+rebuild partition is still checked, and a failure is counted in CRC_ERRORS, but
+it gives no status beat, because the page on the result stream is the copy
+already held in its slot.
 
 Resets
 ------
