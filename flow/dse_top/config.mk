@@ -1,0 +1,29 @@
+# Top level flow settings
+
+DSE_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+export DESIGN_NAME = dse_top
+export DESIGN_NICKNAME = dse_top
+include $(DSE_ROOT)/flow/common.mk
+
+# Partitions enter as abstracts of their placed databases
+DSE_PARTITIONS = dse_lane dse_rebuild
+DSE_VIEW = $(WORK_HOME)/results/asap7/$(part)/base/$(part)
+export ADDITIONAL_LEFS = $(foreach part,$(DSE_PARTITIONS),$(DSE_VIEW).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach part,$(DSE_PARTITIONS),$(DSE_VIEW)_slow.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach part,$(DSE_PARTITIONS),$(DSE_VIEW)_fast.lib)
+
+# Synthesis takes the partitions from their slow views, not from their
+# sources: slang passes a black box's local parameters on to the instance,
+# and the view has none.
+export VERILOG_FILES = $(filter-out $(foreach part,$(DSE_PARTITIONS),%/$(part).sv %/$(part)_%.sv),\
+  $(sort $(wildcard $(DSE_ROOT)/rtl/*.sv)))
+export ADDITIONAL_LIBS = $(DSE_SRAM_LIB) $(ADDITIONAL_SLOW_LIBS)
+
+# Power grid and routing
+export PDN_TCL = $(DSE_ROOT)/flow/scripts/pdn_top.tcl
+export MAX_ROUTING_LAYER = M7
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+
+# Placement
+export PLACE_DENSITY = 0.45

@@ -1,0 +1,186 @@
+# Scan chain stitching by location
+
+set block [ord::get_db_block]
+
+# Clock root of a register, through buffers and clock gates
+proc ::scan_clock_root {net} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] == "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[string match BUF* $master] || [string match HB* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+# Net that a port's chain starts from, past any port buffer
+proc ::scan_head_net {bterm} {
+  set net [$bterm getNet]
+  while {[llength [$net getITerms]] == 1} {
+    set iterm [lindex [$net getITerms] 0]
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $net
+}
+
+# Input pin behind a port's output buffers that a tie cell holds, if any
+proc ::scan_tied_input {bterm} {
+  set net [$bterm getNet]
+  set sink ""
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match TIE* $master]} {
+      return [list $sink $inst]
+    }
+    if {![string match BUF* $master]} {
+      return ""
+    }
+    set sink [$inst findITerm A]
+    set net [$sink getNet]
+  }
+  return ""
+}
+
+# Collect scan flops by clock
+set domains {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set root [::scan_clock_root [[$inst findITerm CLK] getNet]]
+  if {$root == ""} {
+    utl::error FLW 911 "[$inst getName] has a clock that no clock port drives"
+  }
+  dict lappend domains $root $inst
+}
+
+# Chains of each clock, from the port names
+# On the top, chains 0 to 3 carry clk_core and 4 and 5 clk_apb.
+set inputs {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
+    lappend inputs $index
+  }
+}
+if {[dict size $domains] == 1} {
+  set chains [dict create [lindex [dict keys $domains] 0] [lsort -integer $inputs]]
+} else {
+  set chains [dict create clk_core {0 1 2 3} clk_apb {4 5}]
+}
+
+# Stitch each clock's flops along a serpentine
+# Bands 10 um tall, run east and west in turn, give short links, and
+# cutting the path into equal runs keeps the chains within one flop.
+set dbu [$block getDbUnitsPerMicron]
+set band [expr {10 * $dbu}]
+dict for {clock flops} $domains {
+  if {![dict exists $chains $clock]} {
+    utl::error FLW 912 "No scan chain is planned for clock $clock"
+  }
+  set keyed {}
+  foreach inst $flops {
+    lassign [$inst getLocation] x y
+    set row [expr {$y / $band}]
+    set along [expr {$row % 2 ? -$x : $x}]
+    lappend keyed [list $row $along $inst]
+  }
+  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
+
+  set indices [dict get $chains $clock]
+  set count [llength $indices]
+  set total [llength $ordered]
+  for {set k 0} {$k < $count} {incr k} {
+    set index [lindex $indices $k]
+    set first [expr {($total * $k) / $count}]
+    set last [expr {($total * ($k + 1)) / $count - 1}]
+    set members [lrange $ordered $first $last]
+
+    # Link each flop's output to the next one's scan input
+    for {set i 1} {$i < [llength $members]} {incr i} {
+      set previous [lindex $members [expr {$i - 1}]]
+      set qn [[$previous findITerm QN] getNet]
+      if {$qn == "NULL"} {
+        set qn [odb::dbNet_create $block "scan_link_${index}_$i"]
+        [$previous findITerm QN] connect $qn
+      }
+      [[lindex $members $i] findITerm SI] connect $qn
+    }
+
+    # Start the chain at its input port and move what the port fed to the chain's end
+    set head [::scan_head_net [$block findBTerm "scan_in\[$index\]"]]
+    set moved {}
+    foreach iterm [$head getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend moved $iterm
+      }
+    }
+    set tail_inst [lindex $members end]
+    set tail [[$tail_inst findITerm QN] getNet]
+    if {$tail == "NULL"} {
+      set tail [odb::dbNet_create $block "scan_tail_$index"]
+      [$tail_inst findITerm QN] connect $tail
+    }
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $tail
+    }
+    [[lindex $members 0] findITerm SI] connect $head
+
+    # Drive a tied scan output from the chain's end
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    set tied [::scan_tied_input $out_port]
+    if {$tied != ""} {
+      lassign $tied sink tie
+      set tie_net [[$tie findITerm [expr {[string match TIEHI* [[$tie getMaster] getName]] ? "H" : "L"}]] getNet]
+      if {$sink == ""} {
+        $out_port disconnect
+        $out_port connect $tail
+      } else {
+        $sink disconnect
+        $sink connect $tail
+      }
+      if {[llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+      }
+    }
+    utl::info FLW 913 "Scan chain $index ($clock): [llength $members] flops, from scan_in\[$index\]\
+      [expr {[llength $moved] ? "into [llength $moved] existing chain input(s)" : "to scan_out\[$index\]"}]."
+  }
+}
+
+# Connect the supplies of the port buffers added before this hook
+global_connect

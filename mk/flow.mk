@@ -1,0 +1,94 @@
+# Implementation flow through placement
+
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_CORES ?= 4
+OPENROAD ?= openroad
+
+# The platform overwrites DONT_USE_CELLS, so it goes on make's command line.
+# DFFHQx4 has no scan twin, and the scan swap needs every flop as DFFHQN.
+# SDF* stays usable so that repair can size the scan flops; synthesis maps
+# no flop to them, since their function has the scan mux.
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+  DONT_USE_CELLS='$(FLOW_DONT_USE)'
+flow_floorplan = cd $(FLOW_ROOT) && $(OPENROAD) -python -exit flow/scripts/floorplan.py \
+  --level $(1) --work $(FLOW_WORK)
+flow_place_report = cd $(FLOW_ROOT) && DSE_LEVEL=$(1) DSE_MODE=$(2) DSE_WORK=$(FLOW_WORK) \
+  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/report_place.tcl
+flow_setup_check = cd $(FLOW_ROOT) && DSE_LEVEL=$(1) DSE_STAGE=$(2) DSE_MODE=$(3) DSE_WORK=$(FLOW_WORK) \
+  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/check_setup.tcl
+flow_floorplan_check = cd $(FLOW_ROOT) && $(OPENROAD) -python -exit scripts/check_floorplan.py \
+  $(1) --stage $(2) --work $(FLOW_WORK)
+
+.PHONY: lane-synth rebuild-synth top-synth
+.PHONY: lane-floorplan rebuild-floorplan top-floorplan
+.PHONY: lane-place rebuild-place top-place top-grt
+.PHONY: lane-views rebuild-views flow-check flow-ci
+
+# Synthesis
+lane-synth:
+	$(call flow_orfs,dse_lane) synth
+rebuild-synth:
+	$(call flow_orfs,dse_rebuild) synth
+top-synth: lane-views rebuild-views
+	$(call flow_orfs,dse_top) synth
+
+# Floorplan from the frozen outline and the synthesized netlist
+lane-floorplan: lane-synth
+	$(call flow_floorplan,dse_lane)
+	$(call flow_orfs,dse_lane) floorplan
+rebuild-floorplan: rebuild-synth
+	$(call flow_floorplan,dse_rebuild)
+	$(call flow_orfs,dse_rebuild) floorplan
+top-floorplan: top-synth
+	$(call flow_floorplan,dse_top)
+	$(call flow_orfs,dse_top) floorplan
+
+# Placement, then timing in both modes at the slow corner
+lane-place: lane-floorplan
+	$(call flow_orfs,dse_lane) place
+	$(call flow_place_report,dse_lane,func)
+	$(call flow_place_report,dse_lane,shift)
+rebuild-place: rebuild-floorplan
+	$(call flow_orfs,dse_rebuild) place
+	$(call flow_place_report,dse_rebuild,func)
+	$(call flow_place_report,dse_rebuild,shift)
+top-place: top-floorplan
+	$(call flow_orfs,dse_top) place
+	$(call flow_place_report,dse_top,func)
+	$(call flow_place_report,dse_top,shift)
+
+# Partition views for the top, one session per corner
+# With both corners loaded, the fast view would get the slow clock-to-output.
+lane-views: lane-place
+	$(call flow_orfs,dse_lane) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(call flow_orfs,dse_lane) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+rebuild-views: rebuild-place
+	$(call flow_orfs,dse_rebuild) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	$(call flow_orfs,dse_rebuild) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+
+# Global route of the placed top, with its congestion map
+top-grt: top-place
+	cd $(FLOW_ROOT) && QT_QPA_PLATFORM=offscreen DSE_WORK=$(FLOW_WORK) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/route_check.tcl
+
+# Floorplan, scan, constraint and supply checks on every placed level
+flow-check:
+	$(foreach level,dse_lane dse_rebuild dse_top,\
+	  $(call flow_floorplan_check,$(level),3_place) && \
+	  $(call flow_setup_check,$(level),3_place,func) && \
+	  $(call flow_setup_check,$(level),3_place,shift) &&) true
+
+# CI: the lane through global placement
+flow-ci:
+	$(call flow_orfs,dse_lane) synth
+	$(call flow_floorplan,dse_lane)
+	$(call flow_orfs,dse_lane) 3_3_place_gp
+	$(call flow_setup_check,dse_lane,3_3_place_gp,func)
+	$(call flow_setup_check,dse_lane,3_3_place_gp,shift)
+	$(call flow_floorplan_check,dse_lane,3_3_place_gp)
