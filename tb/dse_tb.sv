@@ -46,6 +46,7 @@ module dse_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_LOW = 2;
   localparam int READY_CREDITS = 3;
+  localparam int READY_BURSTS = 4;
 
   // Ports of the design
   logic                     clk_core;
@@ -230,8 +231,13 @@ module dse_tb;
   int ready_mode = READY_ALWAYS;
   int ready_percent = 100;
   int ready_credits = 0;
+  int ready_run = 0;
+  bit ready_level = 1'b0;
 
   bit      monitor_on = 1'b0;
+  bit      gap_check = 1'b0;
+  bit      page_in_output = 1'b0;
+  int      page_gaps = 0;
   bit      waiting_valid = 1'b0;
   result_t waiting_beat;
 
@@ -811,6 +817,20 @@ module dse_tb;
         page_consumed(current_seq);
     endfunction
 
+    // Count idle cycles inside a page's output while result_tready is high
+    function void track_gaps();
+      if (result_tvalid && result_tready) begin
+        page_in_output = !result_tlast;
+        if (result_tlast && gap_check && page_gaps > 0)
+          fail($sformatf("page seq %h left with %0d idle cycles between its beats although result_tready stayed high",
+                         result_tuser[15:0], page_gaps));
+        if (result_tlast)
+          page_gaps = 0;
+      end else if (page_in_output && result_tready) begin
+        page_gaps++;
+      end
+    endfunction
+
     task apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                               output logic [31:0] rdata, output bit error);
       apb_request_t request;
@@ -1037,6 +1057,16 @@ module dse_tb;
       while (pages[list[last]].parity || pages[list[last]].die == failed);
       list.push_back(list[last]);
       list.delete(last);
+    endfunction
+
+    // Move one page of a list to a position
+    function void move_page(ref int list[$], input int id, input int position);
+      foreach (list[i])
+        if (list[i] == id) begin
+          list.delete(i);
+          break;
+        end
+      list.insert(position, id);
     endfunction
 
     // Queue a stripe, with up to overlap of its pages ahead of the previous stripe's last page
@@ -1473,6 +1503,7 @@ module dse_tb;
       int list_d[$];
       int head_c[$];
       int high_page;
+      int dense_id;
       stage = "setup";
       set_id = new_settings(30, 60);
       commit(set_id, die_mask(0), 1'b0, 1'b0);
@@ -1538,6 +1569,36 @@ module dse_tb;
       end
       ready_mode = READY_ALWAYS;
       wait_results_done();
+      check_counters(1'b1);
+
+      // Every row matches from here on
+      stage = "dense rows";
+      dense_id = add_settings(every_row_settings());
+      commit(dense_id, die_mask(0), 1'b0, 1'b1);
+      first = stripes.size();
+      for (int k = 0; k < 3; k++)
+        void'(next_stripe(dense_id, ROWS_PER_PAGE, ROWS_PER_PAGE));
+
+      // Store a whole stripe behind a held result stream, then drain it with
+      // ingest idle. No slot write then takes a bank from an emit read, so
+      // every page must leave on consecutive cycles.
+      ready_mode = READY_LOW;
+      plan_stripes(first, 1, 0, 0, 0, 0);
+      wait_all_sent();
+      wait_cycles(100);
+      progress("stripe with every row matching stored, drained with result_tready high");
+      gap_check = 1'b1;
+      ready_mode = READY_ALWAYS;
+      wait_results_done();
+      gap_check = 1'b0;
+
+      // Two more with ingest running and result_tready in short bursts and single pulses
+      stage = "dense bursts";
+      plan_stripes(first + 1, 2, 0, 6, 0, 0);
+      ready_mode = READY_BURSTS;
+      progress("2 stripes with every row matching, result_tready in random bursts");
+      wait_results_done();
+      ready_mode = READY_ALWAYS;
       check_counters(1'b1);
     endtask
 
@@ -1647,8 +1708,12 @@ module dse_tb;
       commit(set_id, die_mask(6), 1'b0, 1'b1);
       progress("die 6 failed between stripes");
       stripe_pages(stripe_b, 6, 1'b0, 1'b1, list);
+      move_page(list, page_of(stripe_b, 6), 7);
       plan_append(list, 0);
-      stripe_pages(stripe_c, 6, 1'b0, 1'b0, list);
+
+      // The page of die 6 in stripe C comes late, while the commit below waits
+      stripe_pages(stripe_c, 6, 1'b0, 1'b1, list);
+      move_page(list, page_of(stripe_c, 6), list.size() - 2);
       plan_append(list, 6);
 
       // Commit a new map while stripe C is open
@@ -1666,6 +1731,8 @@ module dse_tb;
           fail("COMMIT_BUSY is 0 while a map change waits for an open stripe");
         apb_write_refused(REG_CONTROL, CONTROL_COMMIT);
         progress("commit waits for the open stripe, a second commit was refused");
+        if (progress_of(page_of(stripe_c, 6)) != 0)
+          fail("the page of die 6 in stripe C was accepted before the commit began to wait");
       end else begin
         fail("stripe C closed before the waiting commit could be checked");
       end
@@ -2323,6 +2390,14 @@ module dse_tb;
       READY_ALWAYS:  result_tready <= 1'b1;
       READY_RANDOM:  result_tready <= rand_below(100) < ready_percent;
       READY_CREDITS: result_tready <= ready_credits > 0;
+      READY_BURSTS: begin
+        if (ready_run == 0) begin
+          ready_level = !ready_level;
+          ready_run = rand_below(3) == 0 ? 1 : 1 + rand_below(ready_level ? 12 : 8);
+        end
+        ready_run--;
+        result_tready <= ready_level;
+      end
       default:       result_tready <= 1'b0;
     endcase
   end
@@ -2342,6 +2417,7 @@ module dse_tb;
       end
       if (result_tvalid && result_tready)
         steps.check_result_beat(result_tdata, result_tuser, result_tlast);
+      steps.track_gaps();
       waiting_valid = result_tvalid && !result_tready;
       waiting_beat.data = result_tdata;
       waiting_beat.user = result_tuser;
@@ -2350,6 +2426,8 @@ module dse_tb;
         steps.load_head();
     end else begin
       waiting_valid = 1'b0;
+      page_in_output = 1'b0;
+      page_gaps = 0;
     end
   end
 

@@ -142,6 +142,16 @@ package dse_tb_model_pkg;
     return settings;
   endfunction
 
+  // Random predicates over a truth table of ones, so every row matches
+  function automatic settings_t every_row_settings();
+    settings_t settings;
+    settings = zero_settings();
+    for (int p = 0; p < NUM_PREDICATES; p++)
+      random_predicate(settings, p);
+    settings.truth = '1;
+    return settings;
+  endfunction
+
   // Settings that match when the top bit of one column is 0
   function automatic settings_t top_bit_settings(int column);
     settings_t settings;
