@@ -8,6 +8,7 @@ export DSE_ROOT := $(abspath .)
 include mk/flow.mk
 include mk/model.mk
 include mk/checks.mk
+include mk/ci.mk
 
 .PHONY: test model-test bench-ci early-ci
 
@@ -18,4 +19,4 @@ model-test:
 	$(PYTHON) -m pytest -q tests
 
 bench-ci:
-	$(SIGNOFF) run signoff/dse_top.toml --only lock,design,bench --out build/signoff/ci_bench
+	$(SIGNOFF) run signoff/dse_top.toml --only lock,design,bench,mutants --out build/signoff/ci_bench

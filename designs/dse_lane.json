@@ -69,8 +69,7 @@
   "flow": {
     "config": "flow/dse_lane/config.mk",
     "sdc": [
-      "flow/constraints/dse_lane_func.sdc",
-      "flow/constraints/dse_lane_shift.sdc"
+      "flow/constraints/dse_lane_func.sdc"
     ]
   },
   "goal": {

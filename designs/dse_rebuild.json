@@ -69,8 +69,7 @@
   "flow": {
     "config": "flow/dse_rebuild/config.mk",
     "sdc": [
-      "flow/constraints/dse_rebuild_func.sdc",
-      "flow/constraints/dse_rebuild_shift.sdc"
+      "flow/constraints/dse_rebuild_func.sdc"
     ]
   },
   "goal": {

@@ -93,8 +93,7 @@
   "flow": {
     "config": "flow/dse_top/config.mk",
     "sdc": [
-      "flow/constraints/dse_top_func.sdc",
-      "flow/constraints/dse_top_shift.sdc"
+      "flow/constraints/dse_top_func.sdc"
     ]
   },
   "goal": {

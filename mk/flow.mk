@@ -66,11 +66,11 @@ top-place: top-floorplan
 # Partition views for the top, one session per corner
 # With both corners loaded, the fast view would get the slow clock-to-output.
 lane-views: lane-place
-	$(call flow_orfs,dse_lane) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(call flow_orfs,dse_lane) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	DSE_WRITE_VIEWS=1 $(call flow_orfs,dse_lane) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	DSE_WRITE_VIEWS=1 $(call flow_orfs,dse_lane) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
 rebuild-views: rebuild-place
-	$(call flow_orfs,dse_rebuild) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	$(call flow_orfs,dse_rebuild) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	DSE_WRITE_VIEWS=1 $(call flow_orfs,dse_rebuild) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
+	DSE_WRITE_VIEWS=1 $(call flow_orfs,dse_rebuild) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
 
 # Global route of the placed top, with its congestion map
 top-grt: top-place

@@ -71,7 +71,7 @@ def design(level, table):
         "bench": bench,
         "spec": "doc/interface.rst", "model": "model/dse_model.py", "macros": config["macros"], "platform": "asap7",
         "flow": {"config": f"flow/{level}/config.mk",
-                 "sdc": [f"flow/constraints/{level}_func.sdc", f"flow/constraints/{level}_shift.sdc"]},
+                 "sdc": [f"flow/constraints/{level}_func.sdc"]},
         "goal": {"figure": "bench_ingest_beats_per_cycle" if level == "dse_top" else "setup_slack_ns", "claimed": None},
         "lineage": {"kind": "own", "documents": []},
     }

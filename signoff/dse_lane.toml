@@ -19,6 +19,24 @@ sdc = ["flow/constraints/dse_lane_shift.sdc"]
 name = "fakeram_256x64"
 model = ["tb/fakeram_256x64.sv"]
 
+# Port budgets from the top floorplan (Cornerstone-DSE port budgets and
+# floorplan figures), and the tester's 4.0 ns in shift mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.237]
+output_ns = [0.0, 0.215]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
 [[inserted]]
 hold = { scan_enable = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -21,8 +21,14 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Port drive and load
-set_input_transition 30 [get_ports clk_core]
-set_input_transition 40 [all_inputs -no_clocks]
+# The views are written with transitions alone, because write_timing_model
+# would count a clock driving cell into every arc.
+if {[info exists ::env(DSE_WRITE_VIEWS)]} {
+  set_input_transition 30 [get_ports clk_core]
+  set_input_transition 40 [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Budgets

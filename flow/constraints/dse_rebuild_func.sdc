@@ -28,8 +28,14 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x64]
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 
 # Port drive and load
-set_input_transition 30 [get_ports clk_core]
-set_input_transition 40 [all_inputs -no_clocks]
+# The views are written with transitions alone, because write_timing_model
+# would count a clock driving cell into every arc.
+if {[info exists ::env(DSE_WRITE_VIEWS)]} {
+  set_input_transition 30 [get_ports clk_core]
+  set_input_transition 40 [all_inputs -no_clocks]
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Budgets from the top floorplan
@@ -38,7 +44,7 @@ set_load 5 [all_outputs]
 set core [at_mean_arrival clk_core]
 
 # Copy, rebuilt and check buses
-set bus_inputs [get_ports {copy_* scan_in*}]
+set bus_inputs [get_ports -filter "direction == input" {copy_* scan_in*}]
 set_input_delay {*}$core -max 256 $bus_inputs
 set_input_delay {*}$core -min 0 $bus_inputs
 set_output_delay {*}$core -max 234 [all_outputs]

@@ -31,8 +31,8 @@ set core [at_mean_arrival clk_core]
 set apb [at_mean_arrival clk_apb]
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_in[4] scan_in[5]}]
 set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[4] scan_out[5]}]
-set core_inputs [get_ports {ingest_* result_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
-set core_outputs [get_ports {ingest_tready result_* scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
+set core_inputs [get_ports {ingest_tdata* ingest_tuser* ingest_tlast ingest_tvalid result_tready scan_in[0] scan_in[1] scan_in[2] scan_in[3]}]
+set core_outputs [get_ports {ingest_tready result_tdata* result_tuser* result_tlast result_tvalid scan_out[0] scan_out[1] scan_out[2] scan_out[3]}]
 set_input_delay {*}$core -max 4000 $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 4000 $core_outputs

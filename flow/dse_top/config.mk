@@ -27,3 +27,13 @@ export MACRO_ROWS_HALO_Y = 2.0
 
 # Placement
 export PLACE_DENSITY = 0.45
+
+# Port-only stubs stand in for the partitions where their views are not built
+# yet. CI synthesizes the top this way for its early constraint check.
+ifneq ($(DSE_PARTITION_STUBS),)
+export ADDITIONAL_LEFS =
+export ADDITIONAL_SLOW_LIBS =
+export ADDITIONAL_FAST_LIBS =
+export VERILOG_FILES += $(DSE_PARTITION_STUBS)
+export SYNTH_BLACKBOXES = $(DSE_PARTITIONS)
+endif

@@ -1,0 +1,54 @@
+# Early constraint check of the top before the partitions have views
+include = "signoff/dse_top.limits.toml"
+name = "dse_top"
+design = "designs/dse_top.json"
+patience = 6
+
+[files]
+synth = "build/flow/results/asap7/dse_top/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/dse_top/base/6_final.odb"
+gds = "build/flow/results/asap7/dse_top/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/constraints/dse_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/constraints/dse_top_shift.sdc"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/fakeram_256x64.sv"]
+
+# The partitions enter with their RTL ports alone
+[[macro]]
+name = "dse_lane"
+
+[[macro]]
+name = "dse_rebuild"
+
+# Ports that the specification's limits leave to the implementation: the
+# scan ports in functional mode (the top's register budget) and every port in
+# shift mode (the tester's 4.0 ns).
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.356]
+output_ns = [0.0, 0.356]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5.0
+
+[[inserted]]
+hold = { scan_enable = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped and stitched after synthesis"
