@@ -172,7 +172,9 @@ once, a page whose values could not be kept sends 0 in ``tdata[64:0]`` and a 1
 in ``tdata[65]``.
 
 ``result_tvalid`` stays high until the beat is taken, and the beat does not
-change meanwhile. The engine never waits for ``result_tready`` to rise before it
+change meanwhile. While ``result_tready`` is high and no page is being written
+into the lane that holds the page, a page's output beats leave on consecutive
+cycles. The engine never waits for ``result_tready`` to rise before it
 raises ``result_tvalid``.
 
 Registers
