@@ -27,6 +27,6 @@ ci-rebuild-synth:
 
 # Constraints and taps of every level before routing
 early-ci: ci-top-synth ci-rebuild-synth
-	$(SIGNOFF) run signoff/dse_lane.toml --early $(FLOW_WORK)/results/asap7/dse_lane/base/3_3_place_gp.odb --out build/signoff/ci_early_lane
+	$(SIGNOFF) run signoff/dse_lane.toml --early $(FLOW_WORK)/results/asap7/dse_lane/base/3_place.odb --out build/signoff/ci_early_lane
 	$(SIGNOFF) run signoff/dse_rebuild.toml --early $(CI_WORK)/results/asap7/dse_rebuild/base/1_2_yosys.v --out build/signoff/ci_early_rebuild
 	$(SIGNOFF) run signoff/dse_top_early.toml --early $(CI_WORK)/results/asap7/dse_top/base/1_2_yosys.v --out build/signoff/ci_early_top

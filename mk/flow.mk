@@ -84,11 +84,13 @@ flow-check:
 	  $(call flow_setup_check,$(level),3_place,func) && \
 	  $(call flow_setup_check,$(level),3_place,shift) &&) true
 
-# CI: the lane through global placement
+# CI: the lane through global placement and legalization
+# The global placement alone leaves a few cells over the SRAMs, which the
+# keep-out check would flag, so CI also runs the two short legalizing steps.
 flow-ci:
 	$(call flow_orfs,dse_lane) synth
 	$(call flow_floorplan,dse_lane)
-	$(call flow_orfs,dse_lane) 3_3_place_gp
-	$(call flow_setup_check,dse_lane,3_3_place_gp,func)
-	$(call flow_setup_check,dse_lane,3_3_place_gp,shift)
-	$(call flow_floorplan_check,dse_lane,3_3_place_gp)
+	$(call flow_orfs,dse_lane) place
+	$(call flow_setup_check,dse_lane,3_place,func)
+	$(call flow_setup_check,dse_lane,3_place,shift)
+	$(call flow_floorplan_check,dse_lane,3_place)
