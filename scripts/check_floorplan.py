@@ -275,7 +275,7 @@ def check_top(check, block, outline):
 
     # L outline and the blocked notch
     polygon = block.getDieAreaPolygon()
-    points = sorted((um(block, p.getX()), um(block, p.getY())) for p in polygon.getPoints())
+    points = sorted({(um(block, p.getX()), um(block, p.getY())) for p in polygon.getPoints()})
     expected = sorted([(0, 0), (width, 0), (width, notch_y), (notch_x, notch_y), (notch_x, height), (0, height)])
     check.result("L outline", points == expected, f"{points}")
     rows = [r for r in block.getRows() if in_notch(block, r.getBBox(), notch_x, notch_y)]

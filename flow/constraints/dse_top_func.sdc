@@ -74,7 +74,10 @@ set_output_delay {*}$apb -min 0 $apb_scan_out
 # Asynchronous resets
 # Each reset pin reaches only the first stage of its synchronizer, placed
 # beside the pin, so a bound of one core period (APB: 2.0 ns) keeps that
-# wire short. Hold has no meaning for an asynchronous input.
+# wire short. Hold has no meaning for an asynchronous input. The input delay
+# of 0 only gives the pin an arrival, without which the bound times nothing.
+set_input_delay {*}$core 0 [get_ports rst_core_n]
+set_input_delay {*}$apb 0 [get_ports rst_apb_n]
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_core_n]
 set_max_delay 2000 -ignore_clock_latency -from [get_ports rst_apb_n]
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]

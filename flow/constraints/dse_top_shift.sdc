@@ -45,7 +45,10 @@ set_output_delay {*}$apb -min 0 $apb_outputs
 # Asynchronous resets
 # With the synchronizers bypassed, each reset pin reaches every register of
 # its clock. Half the shift period bounds that tree, and hold has no meaning
-# for an asynchronous input.
+# for an asynchronous input. The input delay of 0 only gives the pin an
+# arrival, without which the bound times nothing.
+set_input_delay {*}$core 0 [get_ports rst_core_n]
+set_input_delay {*}$apb 0 [get_ports rst_apb_n]
 set_max_delay 5000 -ignore_clock_latency -from [get_ports {rst_core_n rst_apb_n}]
 set_false_path -hold -from [get_ports {rst_core_n rst_apb_n}]
 

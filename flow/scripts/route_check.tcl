@@ -27,6 +27,7 @@ utl::teeStringBegin
 global_route -congestion_report_file $reports/top_grt_congestion.rpt -allow_congestion -verbose
 set log [utl::teeStringEnd]
 write_db $results/5_1_grt_check.odb
+write_guides $results/5_1_grt_check.guide
 
 # Read the total overflow from the router's final report
 if {![regexp {Total\s+\d+\s+\d+\s+[\d.]+%\s+(\d+)\s*/\s*(\d+)\s*/\s*(\d+)} $log -> horizontal vertical overflow]} {
@@ -60,7 +61,7 @@ close $markers
 puts "route_check: congestion markers, spine [dict get $counts spine],\
   strip [dict get $counts strip], elsewhere [dict get $counts elsewhere]"
 
-# Save the congestion map
-save_image -width 900 -display_option {{Heat Maps/Routing Congestion} true} \
-  -display_option {{Layers/*} false} $reports/top_grt_congestion.png
-puts "route_check: wrote $reports/top_grt_congestion.png"
+# Draw the congestion map from the route guides
+set die [[ord::get_db_block] getDieArea]
+exec python3 $root/flow/scripts/congestion_map.py $results/5_1_grt_check.guide \
+  $reports/top_grt_congestion.png [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] >@ stdout

@@ -1,6 +1,7 @@
 # Layout picture of a placed level
 #
 # klayout -zz -r flow/scripts/snapshot.py -rd layout_def=FILE.def -rd lefs="A.lef B.lef" -rd out=FILE.png
+#   [-rd width=PIXELS] [-rd layers="OUTLINE M4 M5"]
 
 import pya
 
@@ -22,7 +23,7 @@ view.set_config("text-visible", "false")
 
 # Show macro and cell outlines, pins and the upper metals
 layout = view.cellview(0).layout()
-keep = {"OUTLINE", "M4", "M5", "M6", "M7", "M8", "M9"}
+keep = set(globals().get("layers", "OUTLINE M4 M5 M6 M7 M8 M9").split())
 for layer in view.each_layer():
     info = layout.get_info(layer.layer_index()) if layer.layer_index() >= 0 else None
     name = info.name if info else ""
