@@ -22,6 +22,8 @@ flow_place_report = cd $(FLOW_ROOT) && DSE_LEVEL=$(1) DSE_MODE=$(2) DSE_WORK=$(F
   $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/report_place.tcl
 flow_setup_check = cd $(FLOW_ROOT) && DSE_LEVEL=$(1) DSE_STAGE=$(2) DSE_MODE=$(3) DSE_WORK=$(FLOW_WORK) \
   $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/check_setup.tcl
+flow_views = cd $(FLOW_ROOT) && DSE_LEVEL=$(1) DSE_CORNER=$(2) DSE_WORK=$(FLOW_WORK) \
+  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/write_views.tcl
 flow_floorplan_check = cd $(FLOW_ROOT) && $(OPENROAD) -python -exit scripts/check_floorplan.py \
   $(1) --stage $(2) --work $(FLOW_WORK)
 
@@ -64,13 +66,11 @@ top-place: top-floorplan
 	$(call flow_place_report,dse_top,shift)
 
 # Partition views for the top, one session per corner
-# With both corners loaded, the fast view would get the slow clock-to-output.
+# With several corners loaded, the fast view would get the slow clock-to-output.
 lane-views: lane-place
-	DSE_WRITE_VIEWS=1 $(call flow_orfs,dse_lane) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	DSE_WRITE_VIEWS=1 $(call flow_orfs,dse_lane) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(foreach corner,slow fast typical,$(call flow_views,dse_lane,$(corner)) &&) true
 rebuild-views: rebuild-place
-	DSE_WRITE_VIEWS=1 $(call flow_orfs,dse_rebuild) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=slow
-	DSE_WRITE_VIEWS=1 $(call flow_orfs,dse_rebuild) do-generate_abstract ABSTRACT_SOURCE=3_place CORNERS=fast
+	$(foreach corner,slow fast typical,$(call flow_views,dse_rebuild,$(corner)) &&) true
 
 # Global route of the placed top, with its congestion map
 top-grt: top-place

@@ -1,0 +1,37 @@
+# Partition timing view and abstract, one corner a session
+
+set root [file normalize [file join [file dirname [info script]] .. ..]]
+set level $::env(DSE_LEVEL)
+set corner $::env(DSE_CORNER)
+set stage [expr {[info exists ::env(DSE_STAGE)] ? $::env(DSE_STAGE) : "3_place"}]
+set work [expr {[info exists ::env(DSE_WORK)] ? $::env(DSE_WORK) : "$root/build/flow"}]
+set results $work/results/asap7/$level/base
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tag [dict get {slow SS fast FF typical TT} $corner]
+
+# Read this corner's cells and the SRAM model
+foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${tag}_nldm_2*.lib*] {
+  if {![string match *_250407* $lib]} {
+    read_liberty $lib
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+read_db $results/$stage.odb
+source $platform/setRC.tcl
+
+# Read the functional constraints as sign-off does, with transitions only
+# The view takes no driving cell, because write_timing_model would count the
+# clock's driving cell into every arc.
+unset -nocomplain ::env(DSE_IMPLEMENTATION)
+set ::env(DSE_WRITE_VIEWS) 1
+read_sdc $root/flow/constraints/${level}_func.sdc
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+
+# Write the view, and the abstract once
+write_timing_model -library_name $level $results/${level}_${corner}.lib
+puts "write_views: wrote $results/${level}_${corner}.lib"
+if {$corner == "slow"} {
+  write_abstract_lef -bloat_occupied_layers $results/$level.lef
+  puts "write_views: wrote $results/$level.lef"
+}
