@@ -10,7 +10,7 @@ include mk/model.mk
 include mk/checks.mk
 include mk/ci.mk
 
-.PHONY: test model-test bench-ci early-ci
+.PHONY: test model-test bench-ci early-ci signoff
 
 # Checks run on every landing
 test: model-test bench-ci flow-ci early-ci
@@ -20,3 +20,14 @@ model-test:
 
 bench-ci:
 	$(SIGNOFF) run signoff/dse_top.toml --only lock,design,bench,mutants --out build/signoff/ci_bench
+
+# Every level from a clean checkout to GDS, judged by the sign-off command
+# and the project's own checks
+SIGNOFF_LEVELS = dse_lane dse_rebuild dse_top
+signoff: handoff
+	status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	done; \
+	$(MAKE) --no-print-directory checks || status=1; \
+	exit $$status

@@ -53,5 +53,17 @@ export SKIP_REPORT_METRICS = 1
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(DSE_ROOT)/flow/scripts/pre_cts.tcl
 export POST_CTS_TCL = $(DSE_ROOT)/flow/scripts/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
+# With the stock buffer list the builder used BUFx24 at every level, and
+# the registers of the lane spread over 155 to 220 ps at the fast corner.
+# A BUFx8 tree under a BUFx24 root kept them within 152 to 190 ps.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list BUFx8_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+export CTS_SNAPSHOTS = 1
+export DSE_SRAM_CLOCK_LEAD = 110
+export DSE_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+
+# Repair margins
+# Hold inside a partition reads a few picoseconds worse in flat timing than
+# alone, so the partitions keep 8 ps in hand.
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 5

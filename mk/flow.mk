@@ -22,7 +22,7 @@ flow_place_report = cd $(FLOW_ROOT) && DSE_LEVEL=$(1) DSE_MODE=$(2) DSE_WORK=$(F
   $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/report_place.tcl
 flow_setup_check = cd $(FLOW_ROOT) && DSE_LEVEL=$(1) DSE_STAGE=$(2) DSE_MODE=$(3) DSE_WORK=$(FLOW_WORK) \
   $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/check_setup.tcl
-flow_views = cd $(FLOW_ROOT) && DSE_LEVEL=$(1) DSE_CORNER=$(2) DSE_WORK=$(FLOW_WORK) \
+flow_views = cd $(FLOW_ROOT) && DSE_LEVEL=$(1) DSE_CORNER=$(2) DSE_STAGE=6_final DSE_WORK=$(FLOW_WORK) \
   $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/write_views.tcl
 flow_floorplan_check = cd $(FLOW_ROOT) && $(OPENROAD) -python -exit scripts/check_floorplan.py \
   $(1) --stage $(2) --work $(FLOW_WORK)
@@ -30,7 +30,8 @@ flow_floorplan_check = cd $(FLOW_ROOT) && $(OPENROAD) -python -exit scripts/chec
 .PHONY: lane-synth rebuild-synth top-synth
 .PHONY: lane-floorplan rebuild-floorplan top-floorplan
 .PHONY: lane-place rebuild-place top-place top-grt
-.PHONY: lane-views rebuild-views flow-check flow-ci
+.PHONY: lane-final rebuild-final top-final lane-views rebuild-views top-views
+.PHONY: flow-check flow-ci handoff
 
 # Synthesis
 lane-synth:
@@ -65,12 +66,35 @@ top-place: top-floorplan
 	$(call flow_place_report,dse_top,func)
 	$(call flow_place_report,dse_top,shift)
 
-# Partition views for the top, one session per corner
+# Clock tree, routing, fill and GDS
+lane-final: lane-place
+	$(call flow_orfs,dse_lane) finish
+rebuild-final: rebuild-place
+	$(call flow_orfs,dse_rebuild) finish
+top-final: top-place
+	$(call flow_orfs,dse_top) finish
+
+# Views of the routed levels, one session per corner
 # With several corners loaded, the fast view would get the slow clock-to-output.
-lane-views: lane-place
+lane-views: lane-final
 	$(foreach corner,slow fast typical,$(call flow_views,dse_lane,$(corner)) &&) true
-rebuild-views: rebuild-place
+rebuild-views: rebuild-final
 	$(foreach corner,slow fast typical,$(call flow_views,dse_rebuild,$(corner)) &&) true
+top-views: top-final
+	$(foreach corner,slow fast typical,$(call flow_views,dse_top,$(corner)) &&) true
+
+# Hand-off views of every level: GDS, LEF, Liberty, netlist, SPEF and SDC
+HANDOFF = $(FLOW_ROOT)/build/handoff
+handoff: lane-views rebuild-views top-views
+	$(foreach level,dse_lane dse_rebuild dse_top,\
+	  mkdir -p $(HANDOFF)/$(level) && \
+	  cd $(FLOW_WORK)/results/asap7/$(level)/base && \
+	  cp 6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
+	  cp 6_final.v $(HANDOFF)/$(level)/$(level).v && \
+	  cp 6_final.spef $(HANDOFF)/$(level)/$(level).spef && \
+	  cp $(level).lef $(level)_slow.lib $(level)_typical.lib $(level)_fast.lib $(HANDOFF)/$(level)/ && \
+	  cp $(FLOW_ROOT)/flow/constraints/$(level)_func.sdc $(FLOW_ROOT)/flow/constraints/$(level)_shift.sdc $(HANDOFF)/$(level)/ &&) true
+	@echo "handoff: views in $(HANDOFF)"
 
 # Global route of the placed top, with its congestion map
 top-grt: top-place

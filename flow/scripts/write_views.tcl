@@ -16,6 +16,11 @@ foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_*_{L,R,SL}VT_${tag}_nldm_2*.lib
   }
 }
 read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+if {$level == "dse_top"} {
+  foreach part {dse_lane dse_rebuild} {
+    read_liberty $work/results/asap7/$part/base/${part}_${corner}.lib
+  }
+}
 read_db $results/$stage.odb
 source $platform/setRC.tcl
 
@@ -24,9 +29,28 @@ source $platform/setRC.tcl
 # clock's driving cell into every arc.
 unset -nocomplain ::env(DSE_IMPLEMENTATION)
 set ::env(DSE_WRITE_VIEWS) 1
+set ::clock_tree_built [expr {![string match {[123]_*} $stage]}]
 read_sdc $root/flow/constraints/${level}_func.sdc
-estimate_parasitics -placement
 set_clock_latency -source 0 [all_clocks]
+
+# Take the extracted parasitics of a routed stage
+set spef $results/[string map {.odb {}} $stage].spef
+if {[file exists $spef]} {
+  read_spef $spef
+  puts "write_views: read $spef"
+} else {
+  estimate_parasitics -placement
+}
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# Record the mean register latency for the top's clock tree
+set latency [mean_clock_arrival clk_core]
+set channel [open $results/${level}_${corner}.latency w]
+puts $channel [format %.1f $latency]
+close $channel
+puts "write_views: mean register latency at $corner [format %.1f $latency] ps"
 
 # Write the view, and the abstract once
 write_timing_model -library_name $level $results/${level}_${corner}.lib
