@@ -139,5 +139,7 @@ netlist. Tap, filler and decap cells are set aside, as are SRAMs and
 partitions, which the top counts as macros. The netlist is the sign-off run's,
 else the most finished flow stage's (written from the database when only a
 database exists), else the synthesis netlist, and the output names the one that
-was used. ``make vt-mix-selftest`` runs ``tests/cases/vt_mix_slvt_heavy.v``,
-which has 40% SLVT cells.
+was used. A flow stage that is older than a less finished one is left over
+from an earlier run and is passed over. The output notes every level that was
+judged on something other than its final netlist. ``make vt-mix-selftest``
+runs ``tests/cases/vt_mix_slvt_heavy.v``, which has 40% SLVT cells.

@@ -24,7 +24,7 @@ fourstate-selftest:
 
 # Threshold-voltage mix of every level
 vt-mix:
-	$(PYTHON) scripts/vt_mix.py --work $(CHECKS_WORK)/netlists
+	$(PYTHON) scripts/vt_mix.py --work $(CHECKS_WORK)/netlists $(if $(STAGE),--stage $(STAGE))
 
 vt-mix-selftest:
 	@status=0; \

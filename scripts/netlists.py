@@ -1,5 +1,8 @@
 """Netlists of each level for the project's own checks."""
 
+import functools
+import hashlib
+import json
 import os
 import re
 import subprocess
@@ -11,8 +14,11 @@ LIBRARY_GROUPS = [("AO", "211120.lib.gz"), ("INVBUF", "220122.lib.gz"), ("OA", "
                   ("SIMPLE", "211120.lib.gz"), ("SEQ", "220123.lib")]
 LEVELS = ["dse_lane", "dse_rebuild", "dse_top"]
 PARTITIONS = {"dse_lane": ["u_lane0", "u_lane1", "u_lane2", "u_lane3"], "dse_rebuild": ["u_rebuild"]}
-FLOW_STAGES = ["6_final", "5_3_fillcell", "5_2_route", "5_1_grt", "4_1_cts", "3_place",
-               "3_5_place_dp", "3_4_place_resized", "3_3_place_gp", "2_floorplan", "2_1_floorplan"]
+FLOW_STAGES = ["6_final", "6_1_fill", "5_route", "5_3_fillcell", "5_2_route", "5_1_grt", "4_cts", "4_1_cts",
+               "3_place", "3_6_place_repair_timing", "3_5_place_dp", "3_4_place_resized", "3_3_place_gp",
+               "2_floorplan", "2_1_floorplan"]
+ROUTED_STAGES = FLOW_STAGES[:FLOW_STAGES.index("5_2_route") + 1]
+PLACED_STAGES = FLOW_STAGES[:FLOW_STAGES.index("3_place") + 1]
 
 
 def liberty(corner):
@@ -25,9 +31,61 @@ def results(level):
     return ROOT / "build" / "flow" / "results" / "asap7" / level / "base"
 
 
+@functools.lru_cache(maxsize=None)
+def digest(path):
+    hasher = hashlib.sha256()
+    with open(path, "rb") as handle:
+        for block in iter(lambda: handle.read(1 << 20), b""):
+            hasher.update(block)
+    return hasher.hexdigest()
+
+
+def signoff_output(level):
+    """Output folder of the newest sign-off run of a level on its present final database, or None.
+
+    An early run also writes layout/final.v, from a placed database, so only a
+    run that is not early and whose database equals 6_final.odb counts.
+    """
+    database = results(level) / "6_final.odb"
+    if not database.is_file():
+        return None
+    key = str(database.relative_to(ROOT))
+    found = []
+    for report in (ROOT / "build" / "signoff").glob("*/report.json"):
+        try:
+            run = json.loads(report.read_text())
+        except (OSError, ValueError):
+            continue
+        if run.get("top") != level or run.get("early") or not (report.parent / "layout" / "final.v").is_file():
+            continue
+        if run.get("inputs", {}).get(key) != digest(database):
+            continue
+        found.append((report.stat().st_mtime, report.parent))
+    return max(found)[1] if found else None
+
+
 def signoff_netlist(level):
-    found = sorted((ROOT / "build" / "signoff" / level).glob("**/layout/final.v"))
-    return found[0] if found else None
+    output = signoff_output(level)
+    return output / "layout" / "final.v" if output else None
+
+
+def flow_stage(level, stages):
+    """Most finished of the given flow stages that has a database, as (stage, path), or (None, None).
+
+    A stage older than a less finished one is left over from an earlier run
+    and is passed over.
+    """
+    every = FLOW_STAGES + ["1_synth"]
+    present = {stage: results(level) / f"{stage}.odb" for stage in every}
+    present = {stage: path for stage, path in present.items() if path.is_file()}
+    for stage in stages:
+        if stage not in present:
+            continue
+        earlier = every[every.index(stage) + 1:]
+        newest = max((present[name].stat().st_mtime for name in earlier if name in present), default=0)
+        if present[stage].stat().st_mtime >= newest:
+            return stage, present[stage]
+    return None, None
 
 
 def best_source(level, latest=None, include_synthesis=True):
@@ -41,11 +99,12 @@ def best_source(level, latest=None, include_synthesis=True):
     stages = FLOW_STAGES
     if latest is not None:
         stages = stages[stages.index(latest):] if latest in stages else []
-    for stage in stages:
-        for suffix in (".v", ".odb"):
-            path = results(level) / (stage + suffix)
-            if path.is_file():
-                return path, f"flow stage {stage}"
+    stage, database = flow_stage(level, stages)
+    if stage is not None:
+        netlist = database.with_suffix(".v")
+        if netlist.is_file() and netlist.stat().st_mtime >= database.stat().st_mtime:
+            return netlist, f"flow stage {stage}"
+        return database, f"flow stage {stage}"
     synthesis = results(level) / "1_2_yosys.v"
     if include_synthesis and synthesis.is_file():
         return synthesis, "synthesis netlist"
@@ -73,6 +132,17 @@ def netlist_of(level, work, latest=None, include_synthesis=True):
     if source.suffix == ".odb":
         return write_netlist(source, Path(work) / f"{level}_{source.stem}.v"), description + f" ({source.name})"
     return source, description + f" ({source.name})"
+
+
+def stage_netlist(level, stage, work):
+    """Netlist of one named flow stage, written from its database when needed."""
+    database = results(level) / f"{stage}.odb"
+    netlist = database.with_suffix(".v")
+    if netlist.is_file() and (not database.is_file() or netlist.stat().st_mtime >= database.stat().st_mtime):
+        return netlist, f"flow stage {stage} ({netlist.name})"
+    if database.is_file():
+        return write_netlist(database, Path(work) / f"{level}_{stage}.v"), f"flow stage {stage} ({database.name})"
+    return None, None
 
 
 KEYWORDS = {"module", "endmodule", "input", "output", "inout", "wire", "reg", "assign", "supply0", "supply1",

@@ -82,6 +82,7 @@ def main():
     parser.add_argument("levels", nargs="*", default=netlists.LEVELS)
     parser.add_argument("--netlist", help="judge this netlist alone")
     parser.add_argument("--top", help="top module of --netlist")
+    parser.add_argument("--stage", help="judge this flow stage of every level instead of the most finished netlist")
     parser.add_argument("--work", default=str(netlists.ROOT / "build" / "checks" / "netlists"))
     options = parser.parse_args()
 
@@ -91,15 +92,21 @@ def main():
     statuses = []
     for level in options.levels:
         try:
-            path, description = netlists.netlist_of(level, options.work)
+            if options.stage:
+                path, description = netlists.stage_netlist(level, options.stage, options.work)
+            else:
+                path, description = netlists.netlist_of(level, options.work)
         except RuntimeError as error:
             print(f"{level}: {error}")
             statuses.append(2)
             continue
         if path is None:
-            print(f"{level}: no netlist found under build/signoff or build/flow")
+            wanted = f"{options.stage} netlist or database" if options.stage else "netlist"
+            print(f"{level}: no {wanted} found under build/signoff or build/flow")
             statuses.append(2)
             continue
+        if not description.startswith(("sign-off", "flow stage 6_final")):
+            print(f"{level}: note: not the final netlist, so the mix can still change")
         statuses.append(judge(f"{level}, {description}", path, level))
 
     worst = max(statuses)
