@@ -3,8 +3,8 @@ Project checks
 
 The ``signoff`` command judges every level, but it does not simulate the reset
 from an unknown state, shift the scan chains, time the top flat across the
-partitions or count threshold-voltage flavours. Four short checks of the
-project cover these. You run them from the repository root with ``make``. Each
+partitions, count threshold-voltage flavours or measure utilization. Five
+short checks of the project cover these. You run them from the repository root with ``make``. Each
 prints its progress, ends with a verdict line and leaves its logs and reports
 under ``build/checks/``.
 
@@ -20,9 +20,11 @@ target              checks                                 reads
                     modes
 ``vt-mix``          SLVT at most 28% of the standard       most finished netlist of each level
                     cells at each level
+``utilization``     52% +/- 2 points in each partition     routed database of each partition
+                                                           (OpenROAD Python)
 ==================  =====================================  ========================================
 
-``make checks`` runs all four. ``make scan-flush LEVEL=dse_lane`` limits the
+``make checks`` runs all five. ``make scan-flush LEVEL=dse_lane`` limits the
 scan check to one level. Every script exits with one of these codes, and a check
 that cannot run fails:
 
@@ -143,3 +145,26 @@ was used. A flow stage that is older than a less finished one is left over
 from an earlier run and is passed over. The output notes every level that was
 judged on something other than its final netlist. ``make vt-mix-selftest``
 runs ``tests/cases/vt_mix_slvt_heavy.v``, which has 40% SLVT cells.
+
+Routed utilization
+------------------
+
+``scripts/utilization.py`` runs under ``openroad -python`` and reads the most
+finished routed database of each partition (``6_final`` back to
+``5_2_route``). Utilization is the area of every standard cell, buffers, clock
+tree and tap cells included, plus the SRAMs, over the core area. Filler and
+decap cells are set aside. The target (52%) comes from
+``flow/floorplan/outline.yaml``, and a partition passes within 2 points of it.
+With no routed database the check cannot run. The output also gives the core
+that 52% would need at the same aspect ratio, and the die around it with the
+present margins, to compare with the frozen outline:
+
+.. code-block:: text
+
+   dse_lane: flow stage 3_place
+     core         156.87 x 148.77 um,   23337.5 um2
+     utilization 50.5%, target 52% +/- 2 points
+     core at 52%: 154.62 x 146.63 um, die 155.75 x 147.86 um (frozen die 158 x 150)
+
+``make utilization-selftest`` reads ``tests/cases/utilization_crowded_lane.def``,
+four rows filled to 82.5% by scan flops and taps.

@@ -1,11 +1,13 @@
 # Project checks outside sign-off
 
 PYTHON ?= python3
+OPENROAD ?= openroad
 CHECKS_WORK ?= build/checks
 
 .PHONY: checks fourstate fourstate-selftest vt-mix vt-mix-selftest scan-flush scan-flush-selftest flat-timing
+.PHONY: utilization utilization-selftest
 
-checks: fourstate scan-flush flat-timing vt-mix
+checks: fourstate scan-flush flat-timing vt-mix utilization
 
 # Four-state reset simulation of the top
 fourstate:
@@ -56,3 +58,17 @@ scan-flush-selftest:
 # Setup and hold of the top with the partitions' netlists and parasitics
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --work $(CHECKS_WORK)/flat_timing
+
+# Routed utilization of each partition
+utilization:
+	$(OPENROAD) -python -exit scripts/utilization.py $(if $(STAGE),--stage $(STAGE))
+
+# Expect exit status 1 from a lane core filled to 82%
+utilization-selftest:
+	@status=0; \
+	$(OPENROAD) -python -exit scripts/utilization.py dse_lane --def tests/cases/utilization_crowded_lane.def || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "utilization-selftest: pass, the crowded core was caught"; \
+	else \
+	  echo "utilization-selftest: FAIL, expected exit status 1 from the crowded core, got $$status"; exit 1; \
+	fi
