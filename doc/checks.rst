@@ -3,8 +3,8 @@ Project checks
 
 The ``signoff`` command judges every level, but it does not simulate the reset
 from an unknown state, shift the scan chains, time the top flat across the
-partitions, count threshold-voltage flavours or measure utilization. Five
-short checks of the project cover these. You run them from the repository root with ``make``. Each
+partitions, count threshold-voltage flavours or measure utilization and the
+channels between partitions. Six short checks of the project cover these. You run them from the repository root with ``make``. Each
 prints its progress, ends with a verdict line and leaves its logs and reports
 under ``build/checks/``.
 
@@ -22,9 +22,11 @@ target              checks                                 reads
                     cells at each level
 ``utilization``     52% +/- 2 points in each partition     routed database of each partition
                                                            (OpenROAD Python)
+``channels``        plain channels between the top's       most finished placed database of the
+                    partitions at most 12 um               top (OpenROAD Python)
 ==================  =====================================  ========================================
 
-``make checks`` runs all five. ``make scan-flush LEVEL=dse_lane`` limits the
+``make checks`` runs all six. ``make scan-flush LEVEL=dse_lane`` limits the
 scan check to one level. Every script exits with one of these codes, and a check
 that cannot run fails:
 
@@ -168,3 +170,34 @@ present margins, to compare with the frozen outline:
 
 ``make utilization-selftest`` reads ``tests/cases/utilization_crowded_lane.def``,
 four rows filled to 82.5% by scan flops and taps.
+
+Channel widths
+--------------
+
+``scripts/channels.py`` runs under ``openroad -python`` on the most finished
+database of ``dse_top`` from placement on (``3_place`` to ``6_final``). It takes
+the box of every ``dse_lane`` and ``dse_rebuild`` instance and, beyond each
+side, the nearest partition or die edge that faces it, and reports the gap.
+
+A gap whose area lies mostly inside one of the top's logic regions is reported
+but not judged, because its width comes from the wires that it carries. The
+regions follow from the frozen outline:
+
+======================  ===========================================
+region                  extent
+======================  ===========================================
+spine                   west of the notch, between the spine's two
+                        frozen heights
+strip under the notch   east of the notch's west edge, between the
+                        strip's two frozen heights
+hub column              from the notch's west edge to the rebuild
+                        partition, below the strip
+======================  ===========================================
+
+Every other gap is a plain channel and fails above 12 um. On the planned
+floorplan these are the 12 um channels between lanes 0 and 1 and between
+lanes 3 and 2, and the edge margins of about 4 um. Lane 2 abuts the notch.
+
+``make channels-selftest`` moves ``u_lane1`` 10 um east in memory, which opens
+its channel to lane 0 to 22 um.
+

@@ -5,9 +5,9 @@ OPENROAD ?= openroad
 CHECKS_WORK ?= build/checks
 
 .PHONY: checks fourstate fourstate-selftest vt-mix vt-mix-selftest scan-flush scan-flush-selftest flat-timing
-.PHONY: utilization utilization-selftest
+.PHONY: utilization utilization-selftest channels channels-selftest
 
-checks: fourstate scan-flush flat-timing vt-mix utilization
+checks: fourstate scan-flush flat-timing vt-mix utilization channels
 
 # Four-state reset simulation of the top
 fourstate:
@@ -71,4 +71,19 @@ utilization-selftest:
 	  echo "utilization-selftest: pass, the crowded core was caught"; \
 	else \
 	  echo "utilization-selftest: FAIL, expected exit status 1 from the crowded core, got $$status"; exit 1; \
+	fi
+
+# Plain channels between the top's partitions
+channels:
+	$(OPENROAD) -python -exit scripts/channels.py $(if $(STAGE),--stage $(STAGE))
+
+# Expect exit status 1 once lane 1 is moved 10 um east, which widens its
+# channel to lane 0 to 22 um
+channels-selftest:
+	@status=0; \
+	$(OPENROAD) -python -exit scripts/channels.py --move u_lane1=10,0 $(if $(STAGE),--stage $(STAGE)) || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "channels-selftest: pass, the widened channel was caught"; \
+	else \
+	  echo "channels-selftest: FAIL, expected exit status 1 from the widened channel, got $$status"; exit 1; \
 	fi
