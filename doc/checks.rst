@@ -38,8 +38,12 @@ status  meaning
 2       the check could not run (missing input, tool error, crash)
 ======  ==============================================================
 
-Each check except flat timing has a self-test target that runs it on a known
-bad input and passes only when the check fails with status 1.
+Each check has a self-test target (``fourstate-selftest``,
+``scan-flush-selftest`` and so on) that runs it on a known bad input and passes
+only when the check fails with status 1. ``STAGE=NAME`` makes ``vt-mix``,
+``utilization`` and ``channels`` read that flow stage (for example
+``3_place``) instead of the one that they would pick, so that you can try them
+before routing.
 
 Four-state reset simulation
 ---------------------------
@@ -119,20 +123,42 @@ Flat timing
 ``scripts/flat_timing.py`` links ``dse_top`` with the netlists of
 ``dse_lane`` and ``dse_rebuild`` in place of their abstracts and runs one
 ``sta`` session (``scripts/flat_timing.tcl``) for each corner (SS, FF) and each
-mode of ``signoff/dse_top.toml``, with that mode's SDC. Each level's netlist and
+mode of ``signoff/dse_top.toml`` (``func`` and ``shift``), with that mode's SDC.
+Each session loads the Liberty files of its corner alone, because clock
+latencies read with several corners loaded mix them. Each level's netlist and
 SPEF come from its sign-off run under ``build/signoff`` when one exists, else
-from the flow's ``6_final``. Every partition copy reads its SPEF with
-``-path`` and its instance name. The SRAM arcs inside the partitions get the
-same 10% derate as in the partitions' own constraints, which the top's
-constraints cannot apply to abstracts.
+from the flow's most finished routed stage (``6_final.v`` and
+``6_final.spef``). A sign-off run counts only when it is a whole run, not an
+early one, and its report names the level's present ``6_final.odb``, since an
+early run also writes ``layout/final.v`` from a placed database. Every
+partition copy reads its SPEF with ``-path`` and its instance name. The SRAM
+arcs inside the partitions get the same 10% derate as in the partitions' own
+constraints, which the top's constraints cannot apply to abstracts.
 
-The check fails when a level has no netlist, when a level has no parasitics
-(the sessions still run, without wire delay, so that you can see the paths),
-when any driver is left unannotated by the SPEF files, or when any session has
-negative setup or hold slack. Reports of each session are in
-``build/checks/flat_timing/MODE_CORNER/``. Before the top exists,
-``scripts/flat_timing.py --level dse_lane`` runs the same sessions on a
-partition alone.
+The check fails when any session has negative setup or hold slack. It cannot
+run (status 2) when a level has no netlist or no SPEF, or when the SPEF files
+leave any driver unannotated, which is what a ``-path`` that matches no
+instance gives. ``--without-parasitics`` runs the sessions anyway, without wire
+delay, so that you can look at the paths of a placed design, and the status
+stays 2. Reports of each session are in
+``build/checks/flat_timing/MODE_CORNER/``.
+
+Each session also lists the clock arrival at the registers of the top and of
+each partition copy (``clock_latency.rpt``, minimum, mean and maximum). Sign-off
+times a level with only its own registers, so this table is the place to see a
+partition's tree arriving late or early against the top's. It carries no
+verdict of its own.
+
+To try the sessions before every level is routed, name a stage and a level:
+
+.. code-block:: sh
+
+   python3 scripts/flat_timing.py --level dse_lane --stage 4_cts --without-parasitics
+
+``make flat-timing-selftest`` times ``tests/cases/flat_timing_hold``, two
+copies of a one-flop partition with their own SPEF, in which the second copy's
+clock comes six buffers after the first. The path between the copies fails hold
+at both corners.
 
 Vt mix
 ------

@@ -5,7 +5,7 @@ OPENROAD ?= openroad
 CHECKS_WORK ?= build/checks
 
 .PHONY: checks fourstate fourstate-selftest vt-mix vt-mix-selftest scan-flush scan-flush-selftest flat-timing
-.PHONY: utilization utilization-selftest channels channels-selftest
+.PHONY: utilization utilization-selftest channels channels-selftest flat-timing-selftest
 
 checks: fourstate scan-flush flat-timing vt-mix utilization channels
 
@@ -58,6 +58,17 @@ scan-flush-selftest:
 # Setup and hold of the top with the partitions' netlists and parasitics
 flat-timing:
 	$(PYTHON) scripts/flat_timing.py --work $(CHECKS_WORK)/flat_timing
+
+# Expect exit status 1 from two partition copies whose clocks are six buffers apart
+flat-timing-selftest:
+	@status=0; \
+	$(PYTHON) scripts/flat_timing.py --case tests/cases/flat_timing_hold --work $(CHECKS_WORK)/flat_timing_selftest \
+	  || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "flat-timing-selftest: pass, the hold miss between the copies was caught"; \
+	else \
+	  echo "flat-timing-selftest: FAIL, expected exit status 1 from the hold miss, got $$status"; exit 1; \
+	fi
 
 # Routed utilization of each partition
 utilization:

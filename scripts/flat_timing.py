@@ -13,7 +13,7 @@ import netlists  # noqa: E402
 
 ROOT = netlists.ROOT
 CORNERS = {"SS": ["SS", "WC", "slow"], "FF": ["FF", "BC", "fast"]}
-POST_TREE = ("4_1_cts", "5_1_grt", "5_2_route", "5_3_fillcell", "6_final")
+POST_TREE = netlists.FLOW_STAGES[:netlists.FLOW_STAGES.index("4_1_cts") + 1]
 SRAM_LIBERTY = netlists.PLATFORM / "lib" / "NLDM" / "fakeram_256x64.lib"
 
 
@@ -32,9 +32,10 @@ def parasitics(level, netlist, corner):
                 if path.stem.lower() == name.lower():
                     return path
         return None
-    if Path(netlist).stem.endswith("6_final"):
-        spef = netlists.results(level) / "6_final.spef"
-        return spef if spef.is_file() else None
+    for stage in netlists.ROUTED_STAGES:
+        if Path(netlist).stem.endswith(stage):
+            spef = netlists.results(level) / f"{stage}.spef"
+            return spef if spef.is_file() else None
     return None
 
 
@@ -46,65 +47,103 @@ def modes(level):
     return found
 
 
+def flow_plan(options, work):
+    """Netlists, parasitics, modes and clock state of the design in the flow."""
+    print(f"Flat timing of {options.level}")
+    levels = [options.level] + (list(netlists.PARTITIONS) if options.level == "dse_top" else [])
+    sources = {}
+    for level in levels:
+        try:
+            if options.stage:
+                netlist, description = netlists.stage_netlist(level, options.stage, work / "netlists")
+            else:
+                netlist, description = netlists.netlist_of(level, work / "netlists", include_synthesis=False)
+        except RuntimeError as error:
+            cannot_run(str(error))
+        if netlist is None:
+            cannot_run(f"no {options.stage or 'placed or final'} netlist of {level} under build/signoff or build/flow")
+        print(f"  {level}: {description}")
+        sources[level] = netlist
+    tree_built = any(Path(sources[options.level]).stem.endswith(stage) for stage in POST_TREE) \
+        or netlists.signoff_netlist(options.level) == sources[options.level]
+
+    spef = {}
+    missing = set()
+    for corner in CORNERS:
+        spef[corner] = []
+        for level in levels:
+            path = parasitics(level, sources[level], corner)
+            if path is None:
+                missing.add(level)
+                continue
+            instances = netlists.PARTITIONS.get(level, ["-"]) if level != options.level else ["-"]
+            spef[corner] += [(instance, path) for instance in instances]
+    netlist_files = [sources[level] for level in reversed(levels)]
+    return options.level, netlist_files, spef, sorted(missing), modes(options.level), tree_built
+
+
+def case_plan(folder):
+    """The same from a test case folder and its case.toml."""
+    case = tomllib.loads((folder / "case.toml").read_text())
+    print(f"Flat timing of the test case in {folder}")
+    netlist_files = [folder / name for name in case["netlists"]]
+    pairs = [(instance, folder / name) for instance, name in case["parasitics"].items()]
+    for path in netlist_files + [path for _, path in pairs]:
+        if not path.is_file():
+            cannot_run(f"missing {path}")
+    sessions = [(mode["name"], [str(folder / name) for name in mode["sdc"]]) for mode in case["mode"]]
+    return case["top"], netlist_files, {corner: pairs for corner in CORNERS}, [], sessions, case["tree_built"]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", default="dse_top", choices=netlists.LEVELS,
                         help="time one partition alone instead (to try the sessions before the top exists)")
+    parser.add_argument("--stage", help="take every level's netlist from this flow stage (for trials)")
+    parser.add_argument("--without-parasitics", action="store_true",
+                        help="run the sessions when a level has no SPEF, without wire delay; the check still cannot pass")
+    parser.add_argument("--case", help="time a test case folder with its own netlists, SPEF and constraints")
     parser.add_argument("--work", default=str(ROOT / "build" / "checks" / "flat_timing"))
     parser.add_argument("--threads", type=int, default=2)
     options = parser.parse_args()
 
     work = Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
-    print(f"Flat timing of {options.level}")
+    if options.case:
+        top, netlist_files, spef_files, missing_parasitics, sessions, tree_built = case_plan(Path(options.case))
+    else:
+        top, netlist_files, spef_files, missing_parasitics, sessions, tree_built = flow_plan(options, work)
 
-    # Netlists of every level
-    levels = [options.level] + (list(netlists.PARTITIONS) if options.level == "dse_top" else [])
-    sources = {}
-    for level in levels:
-        try:
-            netlist, description = netlists.netlist_of(level, work / "netlists", include_synthesis=False)
-        except RuntimeError as error:
-            cannot_run(str(error))
-        if netlist is None:
-            cannot_run(f"no placed or final netlist of {level} under build/signoff or build/flow")
-        print(f"  {level}: {description}")
-        sources[level] = netlist
-    tree_built = any(stage in Path(sources[options.level]).name for stage in POST_TREE) \
-        or netlists.signoff_netlist(options.level) == sources[options.level]
+    # Without parasitics the slack leaves out wire delay, so the check cannot judge
+    if missing_parasitics:
+        print(f"  no parasitics for {', '.join(missing_parasitics)}")
+        if not options.without_parasitics:
+            cannot_run(f"no SPEF for {', '.join(missing_parasitics)}; flat timing needs every level routed and extracted")
 
     # Sessions, one for each corner and mode
     # Latencies read with several corners loaded mix them, so each session
     # loads one corner, as sign-off does.
-    missing_parasitics = set()
     rows = []
     for corner in CORNERS:
         libraries = netlists.liberty(corner) + [SRAM_LIBERTY]
         absent = [str(path) for path in libraries if not path.is_file()]
         if absent:
             cannot_run(f"missing Liberty files: {', '.join(absent)}")
+        spef = [str(item) for pair in spef_files[corner] for item in pair]
 
-        spef = []
-        for level in levels:
-            path = parasitics(level, sources[level], corner)
-            if path is None:
-                missing_parasitics.add(level)
-                continue
-            instances = netlists.PARTITIONS.get(level, ["-"]) if level != options.level else ["-"]
-            for instance in instances:
-                spef += [instance, str(path)]
-
-        for mode, sdc in modes(options.level):
+        for mode, sdc in sessions:
             for path in sdc:
                 if not (ROOT / path).is_file():
                     cannot_run(f"missing constraints {path}")
             reports = work / f"{mode}_{corner}"
-            environment = dict(os.environ, DSE_FLAT_TOP=options.level, DSE_FLAT_CORNER=corner, DSE_FLAT_MODE=mode, DSE_FLAT_REPORTS=str(reports),
+            environment = dict(os.environ, DSE_FLAT_TOP=top, DSE_FLAT_CORNER=corner, DSE_FLAT_MODE=mode,
+                               DSE_FLAT_REPORTS=str(reports),
                                DSE_FLAT_LIBS=" ".join(str(path) for path in libraries),
-                               DSE_FLAT_NETLISTS=" ".join(str(sources[level]) for level in reversed(levels)),
+                               DSE_FLAT_NETLISTS=" ".join(str(path) for path in netlist_files),
                                DSE_FLAT_SPEF=" ".join(spef), DSE_FLAT_SDC=" ".join(sdc),
                                DSE_FLAT_TREE_BUILT="1" if tree_built else "0")
-            environment.pop("DSE_SCAN_FREE", None)
+            for name in ("DSE_SCAN_FREE", "DSE_IMPLEMENTATION", "DSE_WRITE_VIEWS"):
+                environment.pop(name, None)
             log = work / f"{mode}_{corner}.log"
             print(f"Session {mode} at {corner}, log in {log}")
             with open(log, "w") as handle:
@@ -137,13 +176,13 @@ def main():
     print("Times are in ps.")
 
     if missing_parasitics:
-        print(f"FLAT TIMING FAIL: no parasitics for {', '.join(sorted(missing_parasitics))}, "
+        print(f"FLAT TIMING ERROR: no parasitics for {', '.join(missing_parasitics)}, "
               f"so the figures above leave out wire delay")
-        return 1
+        return 2
     if incomplete:
-        print(f"FLAT TIMING FAIL: {incomplete} sessions have drivers whose nets the SPEF files leave out "
+        print(f"FLAT TIMING ERROR: {incomplete} sessions have drivers whose nets the SPEF files leave out "
               f"(see annotation.rpt)")
-        return 1
+        return 2
     if failing:
         print(f"FLAT TIMING FAIL: negative slack in {failing} of {len(rows)} sessions")
         return 1

@@ -97,3 +97,32 @@ puts $summary "$corner $mode $annotated $unannotated $partial $setup_wns $setup_
 close $summary
 puts "  setup: worst $setup_wns ps, total $setup_tns ps, $setup_failing endpoints failing"
 puts "  hold:  worst $hold_wns ps, total $hold_tns ps, $hold_failing endpoints failing"
+
+# Clock arrival at the registers of each level
+# Sign-off sees only a level's own registers, so only this flat session can
+# compare the top's tree with the partitions' trees behind their clock pins.
+set groups [dict create]
+foreach pin [sta::all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival == "" || $arrival == "INF" || $arrival == "-INF"} {
+    continue
+  }
+  set group $::env(DSE_FLAT_TOP)
+  regexp {^([^/]+)/} [get_full_name $pin] -> group
+  dict lappend groups $group $arrival
+}
+set latency [open $report_dir/clock_latency.rpt w]
+set header [format "%-12s %9s %9s %9s %9s" group registers min mean max]
+puts $latency $header
+puts "  clock $header"
+dict for {group values} $groups {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  set line [format "%-12s %9d %9.1f %9.1f %9.1f" $group [llength $values] \
+    [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+  puts $latency $line
+  puts "  clock $line"
+}
+close $latency
