@@ -4,9 +4,9 @@ Project checks
 The ``signoff`` command judges every level, but it does not simulate the reset
 from an unknown state, shift the scan chains, time the top flat across the
 partitions, count threshold-voltage flavours or measure utilization and the
-channels between partitions. Six short checks of the project cover these. You run them from the repository root with ``make``. Each
-prints its progress, ends with a verdict line and leaves its logs and reports
-under ``build/checks/``.
+channels between partitions. Six short checks of the project cover these. You
+run them from the repository root with ``make``. Each prints its progress, ends
+with a verdict line and leaves its logs and reports under ``build/checks/``.
 
 ==================  =====================================  ========================================
 target              checks                                 reads

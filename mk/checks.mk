@@ -72,7 +72,9 @@ flat-timing-selftest:
 
 # Routed utilization of each partition
 utilization:
-	$(OPENROAD) -python -exit scripts/utilization.py $(if $(STAGE),--stage $(STAGE))
+	mkdir -p $(CHECKS_WORK)
+	set -o pipefail; \
+	$(OPENROAD) -python -exit scripts/utilization.py $(if $(STAGE),--stage $(STAGE)) | tee $(CHECKS_WORK)/utilization.log
 
 # Expect exit status 1 from a lane core filled to 82%
 utilization-selftest:
@@ -86,7 +88,9 @@ utilization-selftest:
 
 # Plain channels between the top's partitions
 channels:
-	$(OPENROAD) -python -exit scripts/channels.py $(if $(STAGE),--stage $(STAGE))
+	mkdir -p $(CHECKS_WORK)
+	set -o pipefail; \
+	$(OPENROAD) -python -exit scripts/channels.py $(if $(STAGE),--stage $(STAGE)) | tee $(CHECKS_WORK)/channels.log
 
 # Expect exit status 1 once lane 1 is moved 10 um east, which widens its
 # channel to lane 0 to 22 um
