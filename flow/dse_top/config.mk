@@ -5,7 +5,7 @@ export DESIGN_NAME = dse_top
 export DESIGN_NICKNAME = dse_top
 include $(DSE_ROOT)/flow/common.mk
 
-# Partitions enter as abstracts of their placed databases
+# Partitions enter as the views of their routed databases
 DSE_PARTITIONS = dse_lane dse_rebuild
 DSE_VIEW = $(WORK_HOME)/results/asap7/$(part)/base/$(part)
 export ADDITIONAL_LEFS = $(foreach part,$(DSE_PARTITIONS),$(DSE_VIEW).lef)
@@ -18,6 +18,7 @@ export ADDITIONAL_FAST_LIBS = $(foreach part,$(DSE_PARTITIONS),$(DSE_VIEW)_fast.
 export VERILOG_FILES = $(filter-out $(foreach part,$(DSE_PARTITIONS),%/$(part).sv %/$(part)_%.sv),\
   $(sort $(wildcard $(DSE_ROOT)/rtl/*.sv)))
 export ADDITIONAL_LIBS = $(DSE_SRAM_LIB) $(ADDITIONAL_SLOW_LIBS)
+export ADDITIONAL_GDS = $(foreach part,$(DSE_PARTITIONS),$(WORK_HOME)/results/asap7/$(part)/base/6_final.gds)
 
 # Power grid and routing
 export PDN_TCL = $(DSE_ROOT)/flow/scripts/pdn_top.tcl
@@ -28,10 +29,14 @@ export MACRO_ROWS_HALO_Y = 2.0
 # Placement
 export PLACE_DENSITY = 0.45
 
+# Final report
+export PRE_FINAL_REPORT_TCL = $(DSE_ROOT)/flow/scripts/pre_final_report.tcl
+
 # Port-only stubs stand in for the partitions where their views are not built
 # yet. CI synthesizes the top this way for its early constraint check.
 ifneq ($(DSE_PARTITION_STUBS),)
 export ADDITIONAL_LEFS =
+export ADDITIONAL_GDS =
 export ADDITIONAL_SLOW_LIBS =
 export ADDITIONAL_FAST_LIBS =
 export VERILOG_FILES += $(DSE_PARTITION_STUBS)

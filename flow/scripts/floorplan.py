@@ -47,6 +47,20 @@ def on_track(value, layer):
     return round(OFFSET[layer] + round((value - OFFSET[layer]) / PITCH[layer]) * PITCH[layer], 3)
 
 
+def pin_column_x(x, orient, width):
+    # The SRAM pins are 24 nm squares on M4 along one edge. Where an M5 track
+    # runs through them, the router takes the via on the track, inside the
+    # macro's obstruction, and finds no path (DRT-0255). The column is set
+    # midway between two M5 tracks instead.
+    pin = 0.024
+    left = x if orient == "R0" else x + width - pin
+    middle = OFFSET["M5"] + PITCH["M5"] / 2
+    delta = (middle - (left + pin / 2)) % PITCH["M5"]
+    if delta > PITCH["M5"] / 2:
+        delta -= PITCH["M5"]
+    return round(x + delta, 3)
+
+
 def load_block(work, level, stage):
     path = os.path.join(work, "results", "asap7", level, "base", f"{stage}.odb")
     if not os.path.exists(path):
@@ -257,9 +271,10 @@ def partition_floorplan(outline, level, block, work):
         column_span = None
         control_span = None
 
-    writer.comment("Place SRAMs in facing columns")
+    writer.comment("Place SRAMs in facing columns, pin columns between M5 tracks")
     for name, x, y, orient, part in sorted(placements, key=lambda item: (item[4], item[2])):
-        writer.add(f"place_macro -macro_name {tcl_name(name)} -location {{{snap(x, SITE):.3f} "
+        writer.add(f"place_macro -macro_name {tcl_name(name)} -location "
+                   f"{{{pin_column_x(snap(x, SITE), orient, sram_width):.3f} "
                    f"{snap(y, ROW):.3f}}} -orientation {orient} -exact")
 
     # Pins: data slices beside their SRAM column, everything else between the pairs
