@@ -1325,6 +1325,60 @@ module dse_tb;
       return add_settings(settings);
     endfunction
 
+    // Exact compares on eight distinct columns under a parity truth table, so
+    // that a single wrong bit in any predicate changes whether the row matches.
+    // Masks are all ones in the first four phases and a split pattern or its
+    // complement after that, and values are inverted in phases 2 and 3.
+    function int exact_settings(int phase, logic [NUM_PREDICATES-1:0][31:0] base,
+                                logic [NUM_PREDICATES-1:0][31:0] split);
+      settings_t settings;
+      int order[$];
+      settings = zero_settings();
+      for (int column = 0; column < COLUMNS; column++)
+        order.push_back(column);
+      shuffle(order);
+      for (int p = 0; p < NUM_PREDICATES; p++) begin
+        logic [31:0] mask;
+        case (phase / 2)
+          0, 1:    mask = 32'hFFFF_FFFF;
+          2:       mask = split[p];
+          default: mask = ~split[p];
+        endcase
+        settings.column[p] = COLUMN_W'(order[p]);
+        settings.op[p] = rand_below(2) == 0 ? OP_EQ : OP_NE;
+        settings.mask[p] = mask;
+        settings.value[p] = (phase / 2 == 1 ? ~base[p] : base[p]) & mask;
+      end
+      for (int index = 0; index < TRUTH_BITS; index++)
+        settings.truth[index] = (^8'(index)) ^ phase[1];
+      return add_settings(settings);
+    endfunction
+
+    // Rows whose selected columns equal each predicate's value inside its
+    // mask, with one masked bit flipped in about half of the columns
+    function void shape_exact(int data, int set_id);
+      settings_t settings;
+      settings = settings_list[set_id];
+      for (int row = 0; row < ROWS_PER_PAGE; row++) begin
+        for (int p = 0; p < NUM_PREDICATES; p++) begin
+          int column;
+          int index;
+          logic [31:0] word;
+          column = int'(settings.column[p]);
+          index = data + 2 * row + column / (COLUMNS / 2);
+          word = settings.value[p] | (rand32() & ~settings.mask[p]);
+          if (rand_below(2) == 0) begin
+            int position;
+            position = rand_below(32);
+            for (int attempt = 0; attempt < 64 && !settings.mask[p][position]; attempt++)
+              position = rand_below(32);
+            word[position] = ~word[position];
+          end
+          page_beats[index][32 * (column % (COLUMNS / 2)) +: 32] = word;
+        end
+      end
+    endfunction
+
     function int next_stripe(int set_id, int min_rows, int max_rows);
       int index;
       index = new_stripe(next_number, next_base, set_id, min_rows, max_rows);
@@ -1489,6 +1543,43 @@ module dse_tb;
       stage = "commit in traffic";
       commit(set_b, die_mask(failed), 1'b0, 1'b1);
       stage = "traffic";
+      wait_results_done();
+      check_counters(1'b1);
+
+      // Exact compares, each pattern in both generations of every lane
+      begin
+        logic [NUM_PREDICATES-1:0][31:0] base;
+        logic [NUM_PREDICATES-1:0][31:0] split;
+        for (int p = 0; p < NUM_PREDICATES; p++) begin
+          base[p] = rand32();
+          split[p] = rand32() | 32'h1;
+          split[p][31] = 1'b0;
+        end
+        for (int phase = 0; phase < 8; phase++) begin
+          int set_id;
+          int index;
+          stage = $sformatf("exact phase %0d", phase);
+          set_id = exact_settings(phase, base, split);
+          commit(set_id, die_mask(failed), 1'b0, 1'b0);
+          index = next_stripe(-1, 0, 0);
+          for (int die = 0; die < NUM_DIES; die++)
+            if (die != stripes[index].parity_die)
+              shape_exact(pages[page_of(index, die)].data, set_id);
+          refresh_stripe(index);
+          progress($sformatf("exact compares, phase %0d", phase));
+          plan_stripes(index, 1, failed, 0, 50, 50);
+          wait_results_done();
+        end
+      end
+
+      // Two commits with nothing in flight, then traffic under the second
+      stage = "idle commits";
+      progress("two commits back to back with every slot idle");
+      commit(set_a, die_mask(failed), 1'b0, 1'b0);
+      commit(set_b, die_mask(failed), 1'b0, 1'b0);
+      first = stripes.size();
+      void'(next_stripe(set_b, 1, ROWS_PER_PAGE));
+      plan_stripes(first, 1, failed, 0, 50, 50);
       wait_results_done();
       check_counters(1'b1);
     endtask
@@ -2501,6 +2592,7 @@ module dse_tb;
     case (test_name)
       "workload":           watchdog_ns = 60000.0;
       "resets":             watchdog_ns = 150000.0;
+      "random_settings":    watchdog_ns = 120000.0;
       default:              watchdog_ns = 60000.0;
     endcase
     fork
