@@ -1919,6 +1919,59 @@ module dse_tb;
         fail($sformatf("stripes were stamped with sets %0d %0d %0d, planned %0d %0d %0d", stripes[first].set_id,
                        stripes[first + 1].set_id, stripes[first + 2].set_id, set_one, set_two, set_three));
       check_counters(1'b1);
+
+      // A load that waits only for the last page of the older generation
+      stage = "last page of the older generation";
+      begin
+        int set_four;
+        int set_five;
+        int set_dense;
+        int stripe_s;
+        int stripe_t;
+        int last_page;
+        int next_page;
+        set_four = new_settings(30, 60);
+        set_five = new_settings(20, 50);
+        set_dense = add_settings(every_row_settings());
+        ready_mode = READY_ALWAYS;
+        dse_tb_probe_pkg::enable = 1'b1;
+        commit(set_four, 16'h0, 1'b0, 1'b1);
+        stripe_s = next_stripe(set_four, 1, ROWS_PER_PAGE);
+        stripe_t = next_stripe(set_five, 1, ROWS_PER_PAGE);
+
+        // Send all of stripe S but its newest page and let the results drain
+        last_page = page_of(stripe_s, stripes[stripe_s].parity_die == NUM_DIES - 1 ? NUM_DIES - 2 : NUM_DIES - 1);
+        stripe_pages(stripe_s, -1, 1'b0, 1'b0, list);
+        foreach (list[i])
+          if (list[i] != last_page)
+            send_queue.push_back(list[i]);
+        wait_all_sent();
+        while (entries_consumed != entries_created || expected_beats.size() != 0)
+          @(posedge clk_core);
+
+        // New settings for T, whose newest page then waits in a slot for S
+        commit(set_five, 16'h0, 1'b0, 1'b0);
+        next_page = page_of(stripe_t, stripes[stripe_t].parity_die == NUM_DIES - 1 ? NUM_DIES - 2 : NUM_DIES - 1);
+        send_one(next_page);
+
+        // Ask for a third set, which must wait until the last page of S is filtered
+        commit_start(set_dense, 16'h0, 1'b0, 1'b1);
+        wait_cycles(100);
+        read_status(status);
+        if (!status[STATUS_COMMIT_BUSY])
+          fail("COMMIT_BUSY is 0 while stripe S of the older generation is open");
+        progress("last page of stripe S sent while a load of its generation waits");
+        send_one(last_page);
+        commit_finish();
+        progress($sformatf("last page of stripe S was stored in lane %0d", lane_of(pages[last_page].data)));
+
+        stripe_pages(stripe_t, -1, 1'b0, 1'b0, list);
+        foreach (list[i])
+          if (list[i] != next_page)
+            send_queue.push_back(list[i]);
+        wait_results_done();
+      end
+      check_counters(1'b1);
     endtask
 
     function void lane_usage(output int used[NUM_LANES], output bit complete);
