@@ -143,11 +143,18 @@ delay, so that you can look at the paths of a placed design, and the status
 stays 2. Reports of each session are in
 ``build/checks/flat_timing/MODE_CORNER/``.
 
-Each session also lists the clock arrival at the registers of the top and of
-each partition copy (``clock_latency.rpt``, minimum, mean and maximum). Sign-off
-times a level with only its own registers, so this table is the place to see a
-partition's tree arriving late or early against the top's. It carries no
-verdict of its own.
+OpenSTA takes an ASAP7 clock gate's output for a constant while the gate's SE
+pin is held at 1, so in shift mode every register behind a gate would go
+untimed (in a lane, 3,476 of 4,377). The shift sessions therefore move the case
+analysis on ``scan_enable`` from the port to the SE pins of the scan flops, and
+drop the gates' own checks on SE, which cannot fail while the enable is held.
+The log says how many gate pins were held and how many still are.
+
+Each session with a built clock tree also lists the clock arrival at the
+registers of the top and of each partition copy (``clock_latency.rpt``,
+minimum, mean and maximum). Sign-off times a level with only its own
+registers, so this table is the place to see a partition's tree arriving late
+or early against the top's. It carries no verdict of its own.
 
 To try the sessions before every level is routed, name a stage and a level:
 

@@ -59,6 +59,39 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Clock gates held open
+# OpenSTA takes a clock gate's output for a constant while its SE pin is held
+# at 1, so in shift mode every register behind a gate would go untimed. The
+# case analysis on scan_enable therefore moves from the port to the scan
+# flops' SE pins. The gates' own checks on SE are dropped, because the enable
+# does not change while the chains shift.
+proc ::flat_held_gate_pins {gates} {
+  set held {}
+  foreach gate $gates {
+    foreach name {SE ENA} {
+      set pin [get_pins -quiet [get_full_name $gate]/$name]
+      if {$pin != "" && [sta::pin_sim_logic_value $pin] == "1"} {
+        lappend held $pin
+      }
+    }
+  }
+  return $held
+}
+set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+set held [::flat_held_gate_pins $gates]
+set scan_enable [get_ports -quiet scan_enable]
+if {[llength $held] > 0 && $scan_enable != "" && [sta::pin_case_logic_value [sta::get_port_pin $scan_enable]] == "1"} {
+  set scan_flops [get_cells -hierarchical -quiet -filter "ref_name =~ SDF*"]
+  set flop_enables [get_pins -quiet -of_objects $scan_flops -filter "direction == input && lib_pin_name == SE"]
+  set gate_enables [get_pins -quiet -of_objects $gates -filter "direction == input && lib_pin_name == SE"]
+  unset_case_analysis $scan_enable
+  set_case_analysis 1 $flop_enables
+  set_false_path -to $gate_enables
+  set held_after [::flat_held_gate_pins $gates]
+  puts "  [llength $held] clock gate pins held at 1, scan_enable moved to [llength $flop_enables] scan flops,\
+ [llength $held_after] gate pins still held"
+}
+
 # The SRAM Liberty is typical only. The partitions' own constraints derate its
 # arcs by 10%, which the top's constraints cannot, as they see abstracts.
 set srams [get_lib_cells -quiet */fakeram_256x64]
@@ -101,28 +134,56 @@ puts "  hold:  worst $hold_wns ps, total $hold_tns ps, $hold_failing endpoints f
 # Clock arrival at the registers of each level
 # Sign-off sees only a level's own registers, so only this flat session can
 # compare the top's tree with the partitions' trees behind their clock pins.
-set groups [dict create]
-foreach pin [sta::all_registers -clock_pins] {
-  set arrival [get_property $pin arrival_max_rise]
-  if {$arrival == "" || $arrival == "INF" || $arrival == "-INF"} {
-    continue
+# Before the tree is built the arrivals follow unbuffered clock nets and mean
+# nothing, so the table is left out.
+
+# Keep only the paths that carry a clock
+proc ::flat_clock_arrival {pin} {
+  set latest ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {[string match "*(clock *" [$path tag]] && ($latest == "" || [$path arrival] > $latest)} {
+      set latest [$path arrival]
+    }
   }
-  set group $::env(DSE_FLAT_TOP)
-  regexp {^([^/]+)/} [get_full_name $pin] -> group
-  dict lappend groups $group $arrival
+  $paths finish
+  return $latest
 }
-set latency [open $report_dir/clock_latency.rpt w]
-set header [format "%-12s %9s %9s %9s %9s" group registers min mean max]
-puts $latency $header
-puts "  clock $header"
-dict for {group values} $groups {
-  set total 0.0
-  foreach value $values {
-    set total [expr {$total + $value}]
+if {!$::clock_tree_built} {
+  puts "  clock arrival by level left out: the clocks are ideal before the tree is built"
+} else {
+  set groups [dict create]
+  set top_instance [sta::top_instance]
+  foreach pin [sta::all_registers -clock_pins] {
+    set arrival [::flat_clock_arrival $pin]
+    if {$arrival == ""} {
+      continue
+    }
+    set arrival [sta::format_time $arrival 1]
+    set instance [$pin instance]
+    while {[$instance parent] != $top_instance} {
+      set instance [$instance parent]
+    }
+    set group $::env(DSE_FLAT_TOP)
+    if {[get_property $instance is_hierarchical]} {
+      set group [get_full_name $instance]
+    }
+    dict lappend groups $group $arrival
   }
-  set line [format "%-12s %9d %9.1f %9.1f %9.1f" $group [llength $values] \
-    [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
-  puts $latency $line
-  puts "  clock $line"
+  set latency [open $report_dir/clock_latency.rpt w]
+  set header [format "%-12s %9s %9s %9s %9s" group registers min mean max]
+  puts $latency $header
+  puts "  clock $header"
+  dict for {group values} $groups {
+    set total 0.0
+    foreach value $values {
+      set total [expr {$total + $value}]
+    }
+    set line [format "%-12s %9d %9.1f %9.1f %9.1f" $group [llength $values] \
+      [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+    puts $latency $line
+    puts "  clock $line"
+  }
+  close $latency
 }
-close $latency
