@@ -2433,6 +2433,29 @@ module dse_tb;
           pulse_both_resets();
         recovery(core_hit, set_id, failed);
       end
+
+      // Sweep rst_apb_n in clk_core steps across the start of a load with
+      // ABORT. The request reaches the core about three clk_apb cycles after
+      // the reset falls, so the sweep begins inside the CONTROL write, which
+      // then completes before the reset acts or waits it out.
+      for (int step = 0; step < 12; step++) begin
+        stage = $sformatf("abort sweep step %0d", step);
+        wait_status_bit(STATUS_COMMIT_BUSY, 1'b0, 20000.0, "idle before the abort sweep commit");
+        write_settings(sweep_set[step % 2], die_mask(failed));
+        held_set = sweep_set[step % 2];
+        held_map = die_mask(failed);
+        @(posedge clk_apb);
+        #0.1;
+        fork
+          apb_write(REG_CONTROL, CONTROL_COMMIT | CONTROL_ABORT);
+        join_none
+        #(2.0 + step * core_period);
+        progress($sformatf("rst_apb_n %0.1f ns after a CONTROL write with ABORT was queued", 2.0 + step * core_period));
+        pulse_apb_reset();
+        while (apb_completed < apb_issued)
+          @(posedge clk_apb);
+        recovery(1'b0, set_id, failed);
+      end
       check_counters(1'b0);
     endtask
 
@@ -2644,7 +2667,7 @@ module dse_tb;
 
     case (test_name)
       "workload":           watchdog_ns = 60000.0;
-      "resets":             watchdog_ns = 150000.0;
+      "resets":             watchdog_ns = 200000.0;
       "random_settings":    watchdog_ns = 120000.0;
       default:              watchdog_ns = 60000.0;
     endcase
