@@ -224,7 +224,7 @@ spine                   west of the notch, between the spine's two
 strip under the notch   east of the notch's west edge, between the
                         strip's two frozen heights
 hub column              from the notch's west edge to the rebuild
-                        partition, below the strip
+                        partition's frozen west edge, below the strip
 ======================  ===========================================
 
 Every other gap is a plain channel and fails above 12 um. On the planned
