@@ -61,6 +61,23 @@ def pin_column_x(x, orient, width):
     return round(x + delta, 3)
 
 
+def strap_offset(columns, core_x, pitch=5.4, pair=0.312):
+    # The M5 supply straps cross the SRAMs to reach their M4 rails. A strap
+    # over or beside a pin column leaves the router no way onto the pins
+    # (shorts and spacing faults at every pin), so the straps' offset from
+    # the core edge is chosen for the widest clearance from every column.
+    best, best_clearance = 0.3, -1.0
+    for step in range(int(pitch / 0.012)):
+        offset = round(step * 0.012, 3)
+        clearance = pitch
+        for column in columns:
+            phase = (column - core_x - offset) % pitch
+            clearance = min(clearance, max(0.0, phase - pair), max(0.0, pitch - phase))
+        if clearance > best_clearance + 1e-9:
+            best, best_clearance = offset, clearance
+    return best, best_clearance
+
+
 def load_block(work, level, stage):
     path = os.path.join(work, "results", "asap7", level, "base", f"{stage}.odb")
     if not os.path.exists(path):
@@ -272,10 +289,14 @@ def partition_floorplan(outline, level, block, work):
         control_span = None
 
     writer.comment("Place SRAMs in facing columns, pin columns between M5 tracks")
+    columns = set()
     for name, x, y, orient, part in sorted(placements, key=lambda item: (item[4], item[2])):
+        x = pin_column_x(snap(x, SITE), orient, sram_width)
+        columns.add(round(x + 0.012 if orient == "R0" else x + sram_width - 0.012, 3))
         writer.add(f"place_macro -macro_name {tcl_name(name)} -location "
-                   f"{{{pin_column_x(snap(x, SITE), orient, sram_width):.3f} "
-                   f"{snap(y, ROW):.3f}}} -orientation {orient} -exact")
+                   f"{{{x:.3f} {snap(y, ROW):.3f}}} -orientation {orient} -exact")
+    offset, clearance = strap_offset(sorted(columns), inset)
+    log(f"M5 straps at {offset} um from the core edge, {clearance:.2f} um clear of the SRAM pin columns")
 
     # Pins: data slices beside their SRAM column, everything else between the pairs
     slices = {part: [] for part in range(len(parts))}
@@ -326,8 +347,10 @@ def partition_floorplan(outline, level, block, work):
         "pins": sum(len(s) for s in slices.values()) + len(control),
         "macros": {name: [round(x, 3), round(y, 3), orient] for name, x, y, orient, _ in placements},
     }
+    figures["m5_strap_offset"] = offset
     makefile = (f"export DIE_AREA = 0 0 {width} {height}\n"
-                f"export CORE_AREA = {inset} {inset} {width - inset:.2f} {height - inset:.2f}\n")
+                f"export CORE_AREA = {inset} {inset} {width - inset:.2f} {height - inset:.2f}\n"
+                f"export DSE_M5_STRAP_OFFSET = {offset}\n")
     return writer.text(), makefile, figures
 
 
