@@ -1,6 +1,7 @@
 # Implementation flow through placement
 
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES ?= 4
