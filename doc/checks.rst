@@ -234,3 +234,43 @@ lanes 3 and 2, and the edge margins of about 4 um. Lane 2 abuts the notch.
 ``make channels-selftest`` moves ``u_lane1`` 10 um east in memory, which opens
 its channel to lane 0 to 22 um.
 
+
+Known weaknesses
+----------------
+
+These were found while the checks and the bench were written and are not
+covered by any check:
+
+* The top's constraints take their port budgets from the mean arrival over
+  every register. In flat timing the partitions' registers join that mean, so
+  the top's budgets there differ slightly from sign-off's, which times the top
+  with the partitions as views.
+* Flat timing matches the sign-off parasitics by the names
+  ``parasitics/slow.spef`` and ``fast.spef``. This is untried until a whole
+  sign-off run of every level exists.
+* The channel check reports only the nearest neighbour of a side that faces a
+  partition over part of its length and the die edge over the rest.
+* The scan input hold checks stay timed with ``scan_enable`` held at 0,
+  because the Liberty gives them no condition. The functional hold figures
+  therefore include the scan links.
+* ``check_floorplan.py`` and the ``scan-flush`` target return status 1, not 2,
+  when they cannot run.
+* No own script measures clock skew at port registers. Sign-off judges it at
+  every level (port registers within 5% of the period of the mean), and the
+  flat-timing sessions list the clock arrival of each level beside the others,
+  without a verdict.
+
+The bench leaves these cases unexercised:
+
+* A lane receiving a new emit request in the cycle that it pops the previous
+  one, and the merge issuing to a lane in the cycle that the lane's end beat
+  is taken. Both need a test that times the result stream to the cycle.
+* The settings loader's branches for a request lost in START, ABORT_WAIT or
+  ABORT_RELEASE. At the specified clock ratio a request lasts at least one
+  APB cycle, so no input reaches them with an idle pipeline.
+* Stripe entries 2 and 3 and half of the rebuild accumulator's words. The
+  ordering rules allow one stripe overlap, so at most two stripes are ever
+  open.
+* With random initial state, one assertion of the merge fires at time 0,
+  because it samples only the registered reset copy. Sign-off's bench runs
+  start from zero and are not affected.

@@ -62,6 +62,11 @@ export CTS_SNAPSHOTS = 1
 export DSE_SRAM_CLOCK_LEAD = 110
 export DSE_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
 
+# Detailed routing
+# A few faults at the SRAM pin columns do not clear in later passes, so the
+# router stops after 20 instead of spending an hour on them.
+export DETAILED_ROUTE_END_ITERATION = 20
+
 # Repair margins
 # Hold inside a partition reads a few picoseconds worse in flat timing than
 # alone, so the partitions keep 8 ps in hand.

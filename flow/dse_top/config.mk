@@ -29,6 +29,13 @@ export MACRO_ROWS_HALO_Y = 2.0
 # Placement
 export PLACE_DENSITY = 0.45
 
+# Clock tree
+# The top's registers spread over the whole L, and a BUFx8 tree put them
+# between 566 and 701 ps at the slow corner. BUFx12f carries the longer
+# branches with fewer levels.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(DSE_ROOT)/flow/scripts/pre_final_report.tcl
 

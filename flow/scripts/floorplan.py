@@ -48,16 +48,15 @@ def on_track(value, layer):
 
 
 def pin_column_x(x, orient, width):
-    # The SRAM pins are 24 nm squares on M4 along one edge. Where an M5 track
-    # runs through them, the router takes the via on the track, inside the
-    # macro's obstruction, and finds no path (DRT-0255). The column is set
-    # midway between two M5 tracks instead.
+    # The SRAM pins are 24 nm squares on M4 along one edge, inside the
+    # macro's M4 obstruction. With an M5 track through a column the router
+    # found no path to some of its pins (DRT-0255), so the column is set
+    # midway between two M5 tracks. The shift is always east, since the west
+    # columns stand on the core edge.
     pin = 0.024
     left = x if orient == "R0" else x + width - pin
     middle = OFFSET["M5"] + PITCH["M5"] / 2
     delta = (middle - (left + pin / 2)) % PITCH["M5"]
-    if delta > PITCH["M5"] / 2:
-        delta -= PITCH["M5"]
     return round(x + delta, 3)
 
 
