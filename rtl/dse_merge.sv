@@ -611,15 +611,26 @@ module dse_merge
     end
   end
 
-  // Check link beats and table writes
+  // Check link beats and table writes once a reset has been seen
+  // From a random start state the reset copy can read high for the first
+  // cycles, before the synchronized reset arrives. The flag feeds only the
+  // assertions, so synthesis removes it.
+  logic reset_seen = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && take) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset_seen && rst_n && take) begin
       assert (open_slot[0] == match_slot[open_lane[0]]);
     end
-    if (rst_n && mt_write) begin
+    if (reset_seen && rst_n && mt_write) begin
       assert (!entry_valid[mt_seq[MERGE_W-1:0]]);
     end
-    if (rst_n && mt_write && started) begin
+    if (reset_seen && rst_n && mt_write && started) begin
       assert (SEQ_W'(mt_seq - head_seq) < SEQ_W'(MERGE_DEPTH));
     end
   end

@@ -55,3 +55,24 @@ The floorplan generator now chooses the M5 strap offset for the widest
 clearance from every SRAM pin column and passes it to the grid script
 (``DSE_M5_STRAP_OFFSET``): 2.628 um in the lane (0.90 um clear) and 4.308 um
 in the rebuild partition (1.24 um clear).
+
+Third and fourth detailed routes
+--------------------------------
+
+With the straps clear and the columns still between tracks, the rebuild
+partition went down to 128 faults in ten passes and stayed there. All lay on
+the two pin columns (x = 76 and 84 um), 93 of them shorts of the wire end with
+the SRAM's own M4 obstruction over the pin::
+
+  violation type: Short
+        srcs: inst:u_loop.g_bank\[1\].u_bank.g_macro\[2\].u_ram net:u_loop.bank_read_data\[135\]
+        bbox = (76.5970, 44.7840) - (76.6080, 44.8080) on Layer M4
+
+The columns were then set on an M5 track, so that each pin could take a via
+from above. The router again found no path, at 16 pins in each of the
+lane's mirrored columns and in both of the rebuild partition's columns
+(DRT-0255), while the lane's unmirrored columns routed. The columns went back
+between tracks, and the router is now stopped after 20 passes
+(``DETAILED_ROUTE_END_ITERATION``), since the faults at the pin columns do not
+clear in later passes. The remaining faults are listed in the sign-off runs
+and in ``signoff/pending``.

@@ -166,8 +166,16 @@ dict for {clock flops} $domains {
       lassign $tied sink tie
       set tie_net [[$tie findITerm [expr {[string match TIEHI* [[$tie getMaster] getName]] ? "H" : "L"}]] getNet]
       if {$sink == ""} {
+        # Buffer the port, since sign-off wants a buffer at every port
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+        set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+        set box [$out_port getBBox]
+        $buffer setLocation [$box xMin] [$box yMin]
+        $buffer setPlacementStatus PLACED
+        [$buffer findITerm A] connect $tail
+        [$buffer findITerm Y] connect $port_net
         $out_port disconnect
-        $out_port connect $tail
+        $out_port connect $port_net
       } else {
         $sink disconnect
         $sink connect $tail
