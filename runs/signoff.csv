@@ -1,0 +1,18 @@
+name,figure,value
+dse_rebuild,bench_ingest_beats_per_cycle,1
+dse_rebuild,bench_slot_latency_lane0_cycles,6
+dse_rebuild,bench_slot_latency_lane1_cycles,6
+dse_rebuild,bench_slot_latency_lane2_cycles,6
+dse_rebuild,bench_slot_latency_lane3_cycles,6
+dse_rebuild,cell_area_um2,3703.06
+dse_rebuild,core_area_um2,17920.9
+dse_rebuild,die_area_um2,18258
+dse_rebuild,excepted_endpoints,0
+dse_rebuild,exceptions,2
+dse_rebuild,hold_slack_ns,0.004728
+dse_rebuild,period_ns,0.889
+dse_rebuild,power_mw,68.4137
+dse_rebuild,setup_slack_ns,0.121254
+dse_rebuild,synth_cells,18216
+dse_rebuild,timed_endpoints,20396
+dse_rebuild,wire_length_um,188348
