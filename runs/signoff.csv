@@ -1,4 +1,21 @@
 name,figure,value
+dse_lane,bench_ingest_beats_per_cycle,1
+dse_lane,bench_slot_latency_lane0_cycles,6
+dse_lane,bench_slot_latency_lane1_cycles,6
+dse_lane,bench_slot_latency_lane2_cycles,6
+dse_lane,bench_slot_latency_lane3_cycles,6
+dse_lane,cell_area_um2,3808.11
+dse_lane,core_area_um2,23337.5
+dse_lane,die_area_um2,23700
+dse_lane,excepted_endpoints,0
+dse_lane,exceptions,2
+dse_lane,hold_slack_ns,0.005491
+dse_lane,period_ns,0.889
+dse_lane,power_mw,85.3432
+dse_lane,setup_slack_ns,0.008237
+dse_lane,synth_cells,22486
+dse_lane,timed_endpoints,19932
+dse_lane,wire_length_um,218919
 dse_rebuild,bench_ingest_beats_per_cycle,1
 dse_rebuild,bench_slot_latency_lane0_cycles,6
 dse_rebuild,bench_slot_latency_lane1_cycles,6

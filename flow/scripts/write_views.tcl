@@ -56,6 +56,9 @@ puts "write_views: mean register latency at $corner [format %.1f $latency] ps"
 write_timing_model -library_name $level $results/${level}_${corner}.lib
 puts "write_views: wrote $results/${level}_${corner}.lib"
 if {$corner == "slow"} {
-  write_abstract_lef -bloat_occupied_layers $results/$level.lef
+  # The bloated abstract covers the whole block on every used layer, its
+  # edge pins too, and the top's pin access then found no access point
+  # (DRT-0073), so the abstract keeps the layout's own shapes.
+  write_abstract_lef $results/$level.lef
   puts "write_views: wrote $results/$level.lef"
 }
