@@ -1,15 +1,16 @@
 Runs
 ====
 
-Each row is a run that decided something. Timing is at the slow corner
-(SS, 0.63 V, 100 C) with placement parasitics and ideal clocks, in functional
-mode for WNS and TNS, with the constraints as sign-off reads them (scan held
-off). Hold is the worst hold slack before the clock tree, so small negative
-figures there are expected. Overflow is the global router's. No run has reached
-detailed routing, so no DRC count exists. Area is the placed utilization
-(cells, buffers, taps and SRAMs over the core) for a partition, and the top's
-own cells over its rows for the top. SRAM timing rests on a typical-only
-model, so every figure is an estimate.
+Each row is a run that decided something. Up to run 07, timing is at the slow
+corner (SS, 0.63 V, 100 C) with placement parasitics and ideal clocks, in
+functional mode for WNS and TNS, with the constraints as sign-off reads them
+(scan held off), and hold is the worst hold slack before the clock tree. From
+run 08 on, clocks are propagated; run 10's figures are sign-off's, with
+extracted parasitics, setup at SS and hold at FF. Overflow is the global
+router's, DRC the router's fault count. Area is the utilization (cells,
+buffers, taps and SRAMs over the core) for a partition, and the top's own
+cells over its rows for the top. SRAM timing rests on a typical-only model,
+so every figure is an estimate.
 
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 run    level        stage reached     WNS         TNS          hold      overflow  DRC    area
@@ -23,6 +24,13 @@ run    level        stage reached     WNS         TNS          hold      overflo
 05     dse_top      global route      -           -            -         0         -      -
 06     dse_lane     floorplan check   -           -            -         -         -      bad input, fails
 07     dse_lane     clock tree        -           -            -         -         -      stopped, see record
+08     dse_lane     clock tree        +61 ps      0            +8.0 ps   -         -      2,617 hold buffers
+08     dse_rebuild  clock tree        +166 ps     0            +8.0 ps   -         -      3,221 hold buffers
+09     dse_lane     detailed route    -           -            -         0         -      stopped, DRT-0255
+09     both         detailed route    -           -            -         0         2,000  stopped, see record
+10     dse_lane     GDS, sign-off     +8.2 ps     0            +5.5 ps   0         343      52.9%
+10     dse_rebuild  GDS, sign-off     +121.3 ps   0            +4.7 ps   0         148      52.5%
+11     dse_top      clock tree        -154.7 ps   -22,531 ps   +4.6 ps   -         -      stopped at pin access
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Shift mode at placement: lane +5,774 ps, rebuild +5,788 ps and top +591 ps of
@@ -30,4 +38,6 @@ setup slack.
 
 Placed levels: ``dse_lane_place.png``, ``dse_rebuild_place.png``,
 ``dse_top_place.png``, and the top's congestion map
-``dse_top_grt_congestion.png``.
+``dse_top_grt_congestion.png``. Routed partitions: ``dse_lane_route.png`` and
+``dse_rebuild_route.png``. ``signoff.csv`` holds the figures of the recorded
+sign-off runs, written by ``signoff run --record``.

@@ -11,13 +11,16 @@ order. It is built in ASAP7 at 1.125 GHz as an L-shaped top level, `dse_top`
 
 ![dse_top after placement](runs/dse_top_place.png)
 
-**Status: not signed off.** The RTL, testbench, constraints and floorplan are
-complete, and every level has been placed on the L floorplan with setup met at
-SS in both modes. Clock trees, routing, GDS and the whole `signoff run` of each
-level have not been done, and the RTL is not frozen. Open items stand in
-`signoff/pending`. Figures below come from the commits that added the run
-records under runs/ and from `signoff run --only bench` on the RTL of this
-commit.
+**Status: not signed off.** Both partitions are routed to GDS and have had a
+whole `signoff run` in both modes (runs 10): timing, clocks, IR drop, power,
+equivalence, crossings and utilization pass, and each fails at the pins of
+its SRAMs (router faults, shorts, a few DRC markers), on a few electrical
+items and on mutants. The top has a clock tree (run 11) but no route, GDS or
+sign-off run, and flat timing has not been run. The RTL is not frozen. Open
+items stand in `signoff/pending`. Each figure below names the run it comes
+from.
+
+Routed partitions: `runs/dse_lane_route.png`, `runs/dse_rebuild_route.png`.
 
 ## Targets and results
 
@@ -26,22 +29,28 @@ commit.
 | ingest throughput, degraded stripes (die 0 failed) | at least 1.0 beat/cycle | 1.000 | bench `test=workload` |
 | ingest-to-slot latency, lanes 0 to 3 | at most 6 cycles | 6, 6, 6, 6 | bench `test=workload` |
 | bench runs on RTL | all pass | 12 of 12 | `signoff run --only bench` |
-| mutants caught (default draw) | 85% of 30, 70% of 20 | pass, 28 of 30 over all modules | `signoff run --only mutants` |
-| setup WNS at SS, func, placed (lane, rebuild, top) | >= -45 ps at this stage | +122.7, +191.4, -0.01 ps | runs 02 and 04 |
-| setup WNS at SS, shift, placed | >= -45 ps at this stage | +5,774, +5,788, +591 ps | runs 02 and 04 |
-| placed utilization (lane, rebuild) | 52% when routed | 50.5%, 49.8% | run 02 |
-| top global route overflow | 0 | 0 (spine at most 83% of tracks) | run 05 |
-| SLVT share (lane, rebuild, top) | at most 28% | 7.5%, 0%, 1.8% | runs 02 and 04 |
-| synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 12,000 estimated | 22,498, 18,224, 34,657 | run 01, and the CI synthesis of this commit for the top |
-| setup and hold at SS and FF, routed, extracted | slack >= 0 | not run | |
-| static IR drop | 1% partition, 2% top | not run | |
+| coverage of the top's RTL, lines and branches | 90% | 98.5%, 97.4% | `signoff run --only coverage` (CI) |
+| mutants caught, default draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants` (CI) |
+| mutants caught, `--seed 2` | 26 of 30, 14 of 20 | 27 of 30, 12 of 20 | listed in signoff/pending |
+| setup slack at SS, func, routed (lane, rebuild) | >= 0 | +8.2, +121.3 ps | run 10 |
+| hold slack at FF, func, routed (lane, rebuild) | >= 0 | +5.5, +4.7 ps | run 10 |
+| setup slack at SS, shift, routed (lane, rebuild) | >= 0 | +5,499, +5,606 ps | run 10 |
+| static IR drop in a partition (lane, rebuild) | at most 1% | 0.65%, 0.68% | run 10 |
+| routed utilization (lane, rebuild) | 52% | 52.9%, 52.5% | run 10, `make utilization` |
+| router faults (lane, rebuild) | 0 | 343, 148, all at SRAM pin columns | run 10 |
+| DRC markers beyond a stock block (lane, rebuild) | 0 | 5, 2 | run 10 |
+| power at TT on the workload (lane, rebuild) | - | 85.3, 68.4 mW | run 10 |
+| SLVT share (lane, rebuild, top) | at most 28% | 7.8%, 0.0%, 2.4% | `make vt-mix`, top placed |
+| scan flush of every chain (lane, rebuild) | all chains | 4 of 4, 4 of 4 | `make scan-flush`, routed |
+| top clock tree, register arrival at SS | - | 563 to 675 ps | run 11 |
+| top setup after the tree, SS | >= 0 | -154.7 ps | run 11 |
+| static IR drop at the top | at most 2% | not run | |
 | flat timing across both levels | slack >= 0 | not run | |
+| synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 12,000 estimated | 22,486, 18,216, 34,657 | run 10, CI synthesis for the top |
 
 Every timing figure rests on the typical-only SRAM model, so it is an
-estimate. The top's placement (run 04) was made before each hub unit got its
-own registered copy of the core reset. Its one failing path, the reset gate on
-`result_tvalid`, was closed in that run by keeping the reset synchronizer near
-its pin.
+estimate. The partitions were routed before the stitch script buffered
+their scan outputs, which sign-off flags.
 
 ## Running it
 
@@ -50,25 +59,31 @@ The test command, which CI runs on every landing:
     make test
 
 It runs the reference model's tests, `signoff run signoff/dse_top.toml --only
-lock,design,bench,mutants`, the flow of `dse_lane` through placement with its
+lock,design,bench,mutants,coverage`, the flow of `dse_lane` through placement with its
 constraint and floorplan checks, and `signoff run --early` on every level (the
 lane on its placement, the rebuild partition and the top on their synthesized
 netlists, the top against port-only stubs of the partitions). It takes about
-20 minutes on 15 cores.
+15 minutes on 15 cores.
 
 Other targets:
 
 | target | what it does |
 |---|---|
 | `make model` | Murphi checks of the ordering protocol and the rebuild loop (outside CI) |
-| `make lane-place rebuild-place top-place top-grt` | the implementation flow through the top's global route |
+| `make lane-final rebuild-final top-final` | each level from synthesis to GDS |
+| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in build/handoff |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` of each and the own checks |
+| `make utilization channels` | routed utilization of each partition and the top's channel widths |
 | `make fourstate` | four-state Icarus reset simulation of the top |
 | `make scan-flush LEVEL=dse_lane` | shifts a pattern through every chain of a level |
 | `make vt-mix` | SLVT share of each level |
 | `make flat-timing` | timing of the top with the partitions' netlists and parasitics |
 
 Each own check has a self-test target that must see it fail on a bad input
-(`make fourstate-selftest`, `vt-mix-selftest`, `scan-flush-selftest`).
+(`make fourstate-selftest`, `vt-mix-selftest`, `scan-flush-selftest`,
+`utilization-selftest`, `channels-selftest`, `flat-timing-selftest`).
+No own script judges clock skew at port registers, since sign-off does that
+at every level.
 doc/checks.rst describes them.
 
 ## Tools
@@ -91,7 +106,8 @@ The project needs these installed tools, and installs nothing else but pytest:
 | doc/design_review.rst | review cases with their fixes and covering runs |
 | doc/budgets.rst | outline, partition sizes, spine and strip, port budgets |
 | doc/protocol_model.rst | what the Murphi models check and leave out |
-| doc/checks.rst | the project's own checks |
+| doc/checks.rst | the project's own checks and their known weaknesses |
+| doc/integration.rst | hand-off views, clocks, bump map and scan for chip integration |
 | runs/README.rst | run table and run records |
 
 ## Layout of the repository
