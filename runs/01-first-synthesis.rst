@@ -6,13 +6,13 @@ Each level was synthesized by the flow's Yosys step with the settings that
 ``SYNTH_ARGS = -noabc``, the slow corner and LVT, RVT and SLVT offered. The top
 was synthesized with both partitions as black boxes.
 
-==========  =======  =======  ======  =============  =====
-level       cells    flops    SRAMs   cell area um2  SLVT
-==========  =======  =======  ======  =============  =====
-dse_lane    22,498   4,365    12      2,907          14.2%
-dse_rebuild 18,224   4,622    8       2,826          0%
-dse_top     50,231   12,279   0       7,087          8.6%
-==========  =======  =======  ======  =============  =====
+===========  =======  =======  ======  =============  =====
+level        cells    flops    SRAMs   cell area um2  SLVT
+===========  =======  =======  ======  =============  =====
+dse_lane     22,498   4,365    12      2,907          14.2%
+dse_rebuild  18,224   4,622    8       2,826          0%
+dse_top      50,231   12,279   0       7,087          8.6%
+===========  =======  =======  ======  =============  =====
 
 The lane meets its estimate of 22,000 cells with eight predicates, so
 ``NUM_PREDICATES`` stays at 8.

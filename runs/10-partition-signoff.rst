@@ -13,23 +13,23 @@ The router ended at 148 faults. The sign-off verdict::
 
   SIGNOFF FAIL dse_rebuild (not signed off): 21 passed; failed: mutants, routing, drc, lvs, parasitics, electrical
 
-==========================  ======================  =============================
-figure                      measured                limit
-==========================  ======================  =============================
-setup slack, func, SS       +121.3 ps               >= 0
-hold slack, func, FF        +4.7 ps                 >= 0
-setup slack, shift, SS      +5,606 ps               >= 0
+==========================  ==========================  =============================
+figure                      measured                    limit
+==========================  ==========================  =============================
+setup slack, func, SS       +121.3 ps                   >= 0
+hold slack, func, FF        +4.7 ps                     >= 0
+setup slack, shift, SS      +5,606 ps                   >= 0
 clock latency, SS           279.3 ps
 clock skew                  29.3 ps
-port register skew          13.1 ps                 5% of the period
-clock slew                  29.3 ps                 60 ps
+port register skew          13.1 ps                     5% of the period
+clock slew                  29.3 ps                     60 ps
 power, TT, workload         68.4 mW (53.5 in SRAMs)
-IR drop VDD / VSS           0.68% / 0.67%           1%
-utilization                 52.5%                   52%
-router faults               148                     0
-DRC markers beyond stock    2 (M5.S.2)              0
-mutants                     23 of 30, 12 of 20      26 of 30, 14 of 20
-==========================  ======================  =============================
+IR drop VDD / VSS           0.68% / 0.67%               1%
+utilization                 52.5%                       52%
+router faults               148                         0
+DRC markers beyond stock    2 (M5.S.2)                  0
+mutants                     23 of 30, 12 of 20          26 of 30, 14 of 20
+==========================  ==========================  =============================
 
 Every routing, DRC and LVS fault lies on the two SRAM pin columns::
 
@@ -64,24 +64,24 @@ The router ended at 342 faults. The sign-off verdict::
 
   SIGNOFF FAIL dse_lane (not signed off): 21 passed; failed: coverage, mutants, routing, drc, lvs, electrical
 
-==========================  ======================  =============================
-figure                      measured                limit
-==========================  ======================  =============================
-setup slack, func, SS       +8.2 ps                 >= 0
-hold slack, func, FF        +5.5 ps                 >= 0
-setup slack, shift, SS      +5,499 ps               >= 0
+==========================  ==========================  =============================
+figure                      measured                    limit
+==========================  ==========================  =============================
+setup slack, func, SS       +8.2 ps                     >= 0
+hold slack, func, FF        +5.5 ps                     >= 0
+setup slack, shift, SS      +5,499 ps                   >= 0
 clock latency, SS           300.5 ps
 clock skew                  54.0 ps
-port register skew          34.0 ps                 5% of the period
-clock slew                  36.3 ps                 60 ps
+port register skew          34.0 ps                     5% of the period
+clock slew                  36.3 ps                     60 ps
 power, TT, workload         85.3 mW (79.9 in SRAMs)
-IR drop                     0.65%                   1%
-utilization                 52.9%                   52%
-router faults               343                     0
-DRC markers beyond stock    5 (M5.S.2, V5.S.1-2-3)  0
-coverage, lines / branches  95.0% / 87.3%           90% / 90%
-mutants                     19 of 30, 17 of 20      26 of 30, 14 of 20
-==========================  ======================  =============================
+IR drop                     0.65%                       1%
+utilization                 52.9%                       52%
+router faults               343                         0
+DRC markers beyond stock    5 (M5.S.2, V5.S.1-2-3)      0
+coverage, lines / branches  95.0% / 87.3%               90% / 90%
+mutants                     19 of 30, 17 of 20          26 of 30, 14 of 20
+==========================  ==========================  =============================
 
 As in the rebuild partition, every routing, DRC and LVS fault lies on an SRAM
 pin column (x = 17.3, 29.3, 128.6 and 140.7 um)::
