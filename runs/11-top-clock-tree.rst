@@ -32,6 +32,29 @@ covers the whole block on M4 to M6 up to the die edge, the edge pins
 included. The view script now writes the layout's own shapes, and the top
 was taken again from its synthesized netlist with the new abstracts.
 
+Second pass
+-----------
+
+On the new abstracts the top was floorplanned, placed and given its tree
+again. The registers came closer together, with five delay buffers on the
+ungated branch instead of nine::
+
+  [INFO FLW-0925] Register clock arrival at the slow corner: 494.5 to 582.1 ps, mean 528.2 ps.
+  [INFO FLW-0922] u_lane2/clk_core clocked at 244.8 ps for a target of 267.1 ps.
+  [INFO FLW-0922] u_rebuild/clk_core clocked at 380.4 ps for a target of 287.4 ps.
+
+Hold repair met the margin with 8,523 buffers; setup repair stopped at
+-162.4 ps (32 endpoints, the worst at ``scan_out[2]``). The global route
+stopped again in pin access, at the same six pins (the first data pin of
+each partition copy)::
+
+  [ERROR DRT-0073] No access point for u_rebuild/check_computed[0] (dse_rebuild).
+  [ERROR DRT-0073] No access point for u_lane0/cfg_addr[0] (dse_lane).
+
+So the bloated obstruction was not the only cause. Why the router finds no
+access to these M5 pins on the partitions' north and west edges was not
+found out in this pass.
+
 Open: the top's tree needs its gated branches shortened (the clock gates
 sit far from their registers) before its latency and skew are fit for the
 interface budgets, and the ICG enable paths need a look at the placement

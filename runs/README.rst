@@ -30,7 +30,7 @@ run    level        stage reached     WNS         TNS          hold      overflo
 09     both         detailed route    -           -            -         0         2,000  stopped, see record
 10     dse_lane     GDS, sign-off     +8.2 ps     0            +5.5 ps   0         343      52.9%
 10     dse_rebuild  GDS, sign-off     +121.3 ps   0            +4.7 ps   0         148      52.5%
-11     dse_top      clock tree        -154.7 ps   -22,531 ps   +4.6 ps   -         -      stopped at pin access
+11     dse_top      clock tree        -162.4 ps   -1,237 ps    +8.0 ps   -         -      stopped at pin access
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Shift mode at placement: lane +5,774 ps, rebuild +5,788 ps and top +591 ps of

@@ -42,8 +42,8 @@ Routed partitions: `runs/dse_lane_route.png`, `runs/dse_rebuild_route.png`.
 | power at TT on the workload (lane, rebuild) | - | 85.3, 68.4 mW | run 10 |
 | SLVT share (lane, rebuild, top) | at most 28% | 7.8%, 0.0%, 2.4% | `make vt-mix`, top placed |
 | scan flush of every chain (lane, rebuild) | all chains | 4 of 4, 4 of 4 | `make scan-flush`, routed |
-| top clock tree, register arrival at SS | - | 563 to 675 ps | run 11 |
-| top setup after the tree, SS | >= 0 | -154.7 ps | run 11 |
+| top clock tree, register arrival at SS | - | 494 to 582 ps | run 11, second pass |
+| top setup after the tree, SS | >= 0 | -162.4 ps | run 11, second pass |
 | static IR drop at the top | at most 2% | not run | |
 | flat timing across both levels | slack >= 0 | not run | |
 | synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 12,000 estimated | 22,486, 18,216, 34,657 | run 10, CI synthesis for the top |
