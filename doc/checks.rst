@@ -17,7 +17,8 @@ target              checks                                 reads
                     exactly its traced length              (Verilator, Liberty cell models)
 ``flat-timing``     setup and hold of the top with the     final netlists and SPEF of every level
                     partitions' netlists, SS and FF, both  (OpenSTA)
-                    modes
+                    modes, and clock skew at each level's
+                    port registers
 ``vt-mix``          SLVT at most 28% of the standard       most finished netlist of each level
                     cells at each level
 ``utilization``     52% +/- 2 points in each partition     routed database of each partition
@@ -135,10 +136,11 @@ partition copy reads its SPEF with ``-path`` and its instance name. The SRAM
 arcs inside the partitions get the same 10% derate as in the partitions' own
 constraints, which the top's constraints cannot apply to abstracts.
 
-The check fails when any session has negative setup or hold slack. It cannot
-run (status 2) when a level has no netlist or no SPEF, or when the SPEF files
-leave any driver unannotated, which is what a ``-path`` that matches no
-instance gives. ``--without-parasitics`` runs the sessions anyway, without wire
+The check fails when any session has negative setup or hold slack, or clock
+skew at port registers over the bound given below. It cannot run (status 2)
+when a level has no netlist or no SPEF, or when the SPEF files leave any driver
+unannotated, which is what a ``-path`` that matches no instance gives.
+``--without-parasitics`` runs the sessions anyway, without wire
 delay, so that you can look at the paths of a placed design, and the status
 stays 2. Reports of each session are in
 ``build/checks/flat_timing/MODE_CORNER/``.
@@ -156,6 +158,33 @@ minimum, mean and maximum). Sign-off times a level with only its own
 registers, so this table is the place to see a partition's tree arriving late
 or early against the top's. It carries no verdict of its own.
 
+The same sessions measure the clock arrival at the port registers of each level
+(``port_registers.rpt``), for each clock of the level. A port register of the
+top takes its data from a top input port, or drives a top output port, through
+logic alone. A port register of a partition copy does the same with the copy's
+own pins (``u_lane0/wr_valid`` and so on). The clock, reset and scan control
+pins (``clk*``, ``rst*``, ``scan_enable``, ``scan_mode``, ``test_mode``) are
+left out, because they reach nearly every register. OpenSTA does not trace through tied pins or
+pins held by case analysis, so these drop out as well. The skew is the latest
+arrival minus the earliest, and in every session it must not exceed the skew of
+the interface budget (``budgets: skew_ps`` in ``flow/floorplan/outline.yaml``,
+30 ps). A level or clock without port registers makes the check unable to run,
+as does a netlist from before the clock tree, whose arrivals mean nothing. The
+wrapper prints the table of every session at the end, for example from the
+self-test below:
+
+.. code-block:: text
+
+   mode   corner group        clock     registers       min      mean       max      skew
+   case   SS     skew_top     clk_apb           1       3.1       3.1       3.1       0.0
+   case   SS     skew_top     clk_core          2      22.2     104.7     187.2     165.0  over
+   case   SS     u_block0     clk_core          2      22.3      22.3      22.3       0.0
+
+In the flow, every level must appear: ``dse_top`` and each copy of ``dse_lane``
+and ``dse_rebuild``. A test case names its levels in ``case.toml`` (``levels``).
+Without that list only the levels that have clocked registers are required, so
+the top of ``flat_timing_hold``, which has none, gets no row.
+
 To try the sessions before every level is routed, name a stage and a level:
 
 .. code-block:: sh
@@ -166,6 +195,13 @@ To try the sessions before every level is routed, name a stage and a level:
 copies of a one-flop partition with their own SPEF, in which the second copy's
 clock comes six buffers after the first. The path between the copies fails hold
 at both corners.
+
+``make flat-timing-skew-selftest`` times ``tests/cases/flat_timing_skew``, whose
+top has an input register clocked six buffers late, so the top's ``clk_core``
+port registers miss the skew bound at both corners while setup and hold pass.
+Each partition copy also holds a register on a late clock that only the reset
+pin and a tied pin reach. The target passes only when the top's ``clk_core`` is
+the one miss, which shows that those pins are left out.
 
 Vt mix
 ------
@@ -255,10 +291,22 @@ covered by any check:
   therefore include the scan links.
 * ``check_floorplan.py`` and the ``scan-flush`` target return status 1, not 2,
   when they cannot run.
-* No own script measures clock skew at port registers. Sign-off judges it at
-  every level (port registers within 5% of the period of the mean), and the
-  flat-timing sessions list the clock arrival of each level beside the others,
-  without a verdict.
+* The port register skew is the spread within one level. The offset between a
+  partition copy's port registers and the top's registers across its pins is
+  judged only through the setup and hold slack of those paths, and the arrival
+  table shows it without a verdict.
+* Clock, reset and scan control pins are recognized by name. A control pin
+  with another name would make most of a level's registers port registers.
+* The top's port registers serve the ingest, result and APB interfaces at
+  different edges of the die, and a top input that is not registered at the
+  port (``result_tready``) brings the registers behind it into the set. The
+  skew budget was derived for the partition boundaries, and the top is held to
+  it as well.
+* A port register whose clock pin has no clock arrival is left out of the skew
+  and counted in the session log only.
+* The routed lane netlist has clock tree load cells (``clkload*``) whose outputs
+  are unconnected. OpenSTA counts each as a driver without parasitics, so flat
+  timing stops with status 2 on that netlist (470 such drivers in the lane).
 
 The bench leaves these cases unexercised:
 

@@ -5,7 +5,7 @@ OPENROAD ?= openroad
 CHECKS_WORK ?= build/checks
 
 .PHONY: checks fourstate fourstate-selftest vt-mix vt-mix-selftest scan-flush scan-flush-selftest flat-timing
-.PHONY: utilization utilization-selftest channels channels-selftest flat-timing-selftest
+.PHONY: utilization utilization-selftest channels channels-selftest flat-timing-selftest flat-timing-skew-selftest
 
 checks: fourstate scan-flush flat-timing vt-mix utilization channels
 
@@ -68,6 +68,24 @@ flat-timing-selftest:
 	  echo "flat-timing-selftest: pass, the hold miss between the copies was caught"; \
 	else \
 	  echo "flat-timing-selftest: FAIL, expected exit status 1 from the hold miss, got $$status"; exit 1; \
+	fi
+
+# Expect exit status 1 from the top's late input register, and no miss at the
+# partition copies, whose late register is reached only from the reset and a
+# tied pin
+flat-timing-skew-selftest:
+	@mkdir -p $(CHECKS_WORK); \
+	log=$(CHECKS_WORK)/flat_timing_skew_selftest.log; \
+	$(PYTHON) scripts/flat_timing.py --case tests/cases/flat_timing_skew \
+	  --work $(CHECKS_WORK)/flat_timing_skew_selftest | tee $$log; \
+	status=$${PIPESTATUS[0]}; \
+	misses=$$(grep -c "FAIL: port register skew of" $$log); \
+	others=$$(grep "FAIL: port register skew of" $$log | grep -vc "of skew_top clk_core "); \
+	if [ $$status -eq 1 ] && [ $$misses -eq 2 ] && [ $$others -eq 0 ]; then \
+	  echo "flat-timing-skew-selftest: pass, the late port register at the top was caught"; \
+	else \
+	  echo "flat-timing-skew-selftest: FAIL, expected exit status 1 and skew misses of skew_top clk_core" \
+	    "alone at SS and FF, got status $$status, $$misses misses, $$others elsewhere"; exit 1; \
 	fi
 
 # Routed utilization of each partition

@@ -8,6 +8,8 @@ import sys
 import tomllib
 from pathlib import Path
 
+import yaml
+
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import netlists  # noqa: E402
 
@@ -79,11 +81,17 @@ def flow_plan(options, work):
             instances = netlists.PARTITIONS.get(level, ["-"]) if level != options.level else ["-"]
             spef[corner] += [(instance, path) for instance in instances]
     netlist_files = [sources[level] for level in reversed(levels)]
-    return options.level, netlist_files, spef, sorted(missing), modes(options.level), tree_built
+    copies = [instance for level in levels[1:] for instance in netlists.PARTITIONS[level]]
+    return (options.level, netlist_files, spef, sorted(missing), modes(options.level), tree_built,
+            [options.level] + copies)
 
 
 def case_plan(folder):
-    """The same from a test case folder and its case.toml."""
+    """The same from a test case folder and its case.toml.
+
+    The case may list the levels that must have port registers. Without the
+    list, every level with clocked registers must have them.
+    """
     case = tomllib.loads((folder / "case.toml").read_text())
     print(f"Flat timing of the test case in {folder}")
     netlist_files = [folder / name for name in case["netlists"]]
@@ -92,7 +100,27 @@ def case_plan(folder):
         if not path.is_file():
             cannot_run(f"missing {path}")
     sessions = [(mode["name"], [str(folder / name) for name in mode["sdc"]]) for mode in case["mode"]]
-    return case["top"], netlist_files, {corner: pairs for corner in CORNERS}, [], sessions, case["tree_built"]
+    return (case["top"], netlist_files, {corner: pairs for corner in CORNERS}, [], sessions, case["tree_built"],
+            case.get("levels"))
+
+
+def skew_bound():
+    """Port register skew allowed by the interface budget, in ps."""
+    outline = ROOT / "flow" / "floorplan" / "outline.yaml"
+    try:
+        return float(yaml.safe_load(outline.read_text())["budgets"]["skew_ps"])
+    except (OSError, KeyError, TypeError, ValueError, yaml.YAMLError) as error:
+        cannot_run(f"no budgets: skew_ps in {outline.relative_to(ROOT)} ({error!r})")
+
+
+def port_register_rows(report):
+    """Rows of port_registers.rpt as (group, clock, count, min, mean, max, skew)."""
+    if not report.is_file():
+        cannot_run(f"the session wrote no {report}")
+    lines = report.read_text().splitlines()
+    if not lines or lines[0].split()[:3] != ["group", "clock", "registers"]:
+        cannot_run(f"{report} has no table header")
+    return [line.split() for line in lines[1:] if line.strip()]
 
 
 def main():
@@ -109,10 +137,12 @@ def main():
 
     work = Path(options.work)
     work.mkdir(parents=True, exist_ok=True)
+    bound = skew_bound()
     if options.case:
-        top, netlist_files, spef_files, missing_parasitics, sessions, tree_built = case_plan(Path(options.case))
+        plan = case_plan(Path(options.case))
     else:
-        top, netlist_files, spef_files, missing_parasitics, sessions, tree_built = flow_plan(options, work)
+        plan = flow_plan(options, work)
+    top, netlist_files, spef_files, missing_parasitics, sessions, tree_built, levels = plan
 
     # Without parasitics the slack leaves out wire delay, so the check cannot judge
     if missing_parasitics:
@@ -124,6 +154,7 @@ def main():
     # Latencies read with several corners loaded mix them, so each session
     # loads one corner, as sign-off does.
     rows = []
+    port_rows = []
     for corner in CORNERS:
         libraries = netlists.liberty(corner) + [SRAM_LIBERTY]
         absent = [str(path) for path in libraries if not path.is_file()]
@@ -144,6 +175,8 @@ def main():
                                DSE_FLAT_TREE_BUILT="1" if tree_built else "0")
             for name in ("DSE_SCAN_FREE", "DSE_IMPLEMENTATION", "DSE_WRITE_VIEWS"):
                 environment.pop(name, None)
+            for stale in ("summary.txt", "port_registers.rpt"):
+                (reports / stale).unlink(missing_ok=True)
             log = work / f"{mode}_{corner}.log"
             print(f"Session {mode} at {corner}, log in {log}")
             with open(log, "w") as handle:
@@ -159,6 +192,9 @@ def main():
                 print(text[-3000:])
                 cannot_run(f"the {mode} session at {corner} failed")
             rows.append(summary.read_text().split())
+            if tree_built:
+                table = port_register_rows(reports / "port_registers.rpt")
+                port_rows += [[mode, corner] + row for row in table]
 
     # Summary table
     print()
@@ -175,16 +211,51 @@ def main():
             failing += 1
     print("Times are in ps.")
 
-    if missing_parasitics:
-        print(f"FLAT TIMING ERROR: no parasitics for {', '.join(missing_parasitics)}, "
-              f"so the figures above leave out wire delay")
-        return 2
-    if incomplete:
-        print(f"FLAT TIMING ERROR: {incomplete} sessions have drivers whose nets the SPEF files leave out "
-              f"(see annotation.rpt)")
-        return 2
+    # Port register table
+    # A level or clock without port registers is an error, because the skew
+    # check would pass on nothing.
+    print()
+    errors = []
+    misses = []
+    if not tree_built:
+        print("Port register skew is left out: the clocks are ideal before the tree is built.")
+        errors.append("port register skew cannot be judged before the clock tree is built")
+    else:
+        print(f"Clock arrival at port registers, skew bound {bound:g} ps from the interface budget")
+        print(f"{'mode':6s} {'corner':6s} {'group':12s} {'clock':9s} {'registers':>9s} {'min':>9s} {'mean':>9s} "
+              f"{'max':>9s} {'skew':>9s}")
+        for mode, corner, group, clock, count, low, mean, high, skew in port_rows:
+            over = count != "0" and float(skew) > bound
+            print(f"{mode:6s} {corner:6s} {group:12s} {clock:9s} {count:>9s} {low:>9s} {mean:>9s} {high:>9s} "
+                  f"{skew:>9s}{'  over' if over else ''}")
+            if count == "0":
+                errors.append(f"no port registers found for {group} {clock} in {mode} at {corner}")
+            elif over:
+                misses.append(f"port register skew of {group} {clock} is {skew} ps in {mode} at {corner}, "
+                              f"over {bound:g} ps")
+        for mode, corner in dict.fromkeys((row[1], row[0]) for row in rows):
+            measured = {row[2] for row in port_rows if row[:2] == [mode, corner]}
+            for level in levels or []:
+                if level not in measured:
+                    errors.append(f"no clocked registers found for {level} in {mode} at {corner}")
+            if not measured:
+                errors.append(f"no port registers found at any level in {mode} at {corner}")
+        print("Times are in ps.")
+
+    # Verdict
     if failing:
         print(f"FLAT TIMING FAIL: negative slack in {failing} of {len(rows)} sessions")
+    for miss in misses:
+        print(f"FLAT TIMING FAIL: {miss}")
+    if missing_parasitics:
+        errors.append(f"no parasitics for {', '.join(missing_parasitics)}, so the figures above leave out wire delay")
+    if incomplete:
+        errors.append(f"{incomplete} sessions have drivers whose nets the SPEF files leave out (see annotation.rpt)")
+    for error in errors:
+        print(f"FLAT TIMING ERROR: {error}")
+    if errors:
+        return 2
+    if failing or misses:
         return 1
     print(f"FLAT TIMING PASS: {len(rows)} sessions")
     return 0

@@ -135,7 +135,7 @@ puts "  hold:  worst $hold_wns ps, total $hold_tns ps, $hold_failing endpoints f
 # Sign-off sees only a level's own registers, so only this flat session can
 # compare the top's tree with the partitions' trees behind their clock pins.
 # Before the tree is built the arrivals follow unbuffered clock nets and mean
-# nothing, so the table is left out.
+# nothing, so both tables are left out.
 
 # Keep only the paths that carry a clock
 proc ::flat_clock_arrival {pin} {
@@ -150,40 +150,166 @@ proc ::flat_clock_arrival {pin} {
   $paths finish
   return $latest
 }
+
+# Format min, mean and max of a list of arrivals
+proc ::flat_spread {values} {
+  set total 0.0
+  foreach value $values {
+    set total [expr {$total + $value}]
+  }
+  return [format "%9.1f %9.1f %9.1f" [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] \
+    [tcl::mathfunc::max {*}$values]]
+}
+
 if {!$::clock_tree_built} {
   puts "  clock arrival by level left out: the clocks are ideal before the tree is built"
+  puts "  port register skew left out: the clocks are ideal before the tree is built"
 } else {
-  set groups [dict create]
+  # Find level, clock and arrival of each register
+  set top_name $::env(DSE_FLAT_TOP)
   set top_instance [sta::top_instance]
+  set registers [dict create]
   foreach pin [sta::all_registers -clock_pins] {
-    set arrival [::flat_clock_arrival $pin]
-    if {$arrival == ""} {
-      continue
-    }
-    set arrival [sta::format_time $arrival 1]
-    set instance [$pin instance]
+    set register [$pin instance]
+    set instance $register
     while {[$instance parent] != $top_instance} {
       set instance [$instance parent]
     }
-    set group $::env(DSE_FLAT_TOP)
+    set level $top_name
     if {[get_property $instance is_hierarchical]} {
-      set group [get_full_name $instance]
+      set level [get_full_name $instance]
     }
-    dict lappend groups $group $arrival
+    set arrival [::flat_clock_arrival $pin]
+    if {$arrival != ""} {
+      set arrival [sta::format_time $arrival 1]
+    }
+    set clocks [lsort [lmap clock [get_property $pin clocks] {get_name $clock}]]
+    dict set registers [get_full_name $register] [list $level [join $clocks +] $arrival]
+  }
+
+  # Write the arrival table over every register
+  set groups [dict create]
+  dict for {name entry} $registers {
+    lassign $entry level clock arrival
+    if {$arrival != ""} {
+      dict lappend groups $level $arrival
+    }
   }
   set latency [open $report_dir/clock_latency.rpt w]
   set header [format "%-12s %9s %9s %9s %9s" group registers min mean max]
   puts $latency $header
   puts "  clock $header"
   dict for {group values} $groups {
-    set total 0.0
-    foreach value $values {
-      set total [expr {$total + $value}]
-    }
-    set line [format "%-12s %9d %9.1f %9.1f %9.1f" $group [llength $values] \
-      [tcl::mathfunc::min {*}$values] [expr {$total / [llength $values]}] [tcl::mathfunc::max {*}$values]]
+    set line [format "%-12s %9d %s" $group [llength $values] [::flat_spread $values]]
     puts $latency $line
     puts "  clock $line"
   }
   close $latency
+
+  # Port registers of each level
+  # Clock, reset and scan control pins are left out, because they reach nearly
+  # every register of a level. get_fanout and get_fanin do not trace through
+  # constants, so tied pins and pins under case analysis drop out by themselves.
+  set left_out {clk* rst* scan_enable scan_mode test_mode}
+  set boundaries [list $top_name [get_ports *]]
+  foreach instance [get_cells *] {
+    if {[get_property $instance is_hierarchical]} {
+      lappend boundaries [get_full_name $instance] [get_pins -of_objects $instance]
+    }
+  }
+  set data_pins [dict create]
+  foreach pin [sta::all_registers -data_pins] {
+    dict set data_pins [get_full_name $pin] 1
+  }
+
+  set port_registers [dict create]
+  foreach {level pins} $boundaries {
+    set inputs {}
+    set outputs {}
+    foreach pin $pins {
+      set name [get_name $pin]
+      set kept 1
+      foreach pattern $left_out {
+        if {[string match $pattern $name]} {
+          set kept 0
+        }
+      }
+      if {$kept && [get_property $pin direction] == "input"} {
+        lappend inputs $pin
+      } elseif {$kept && [get_property $pin direction] == "output"} {
+        lappend outputs $pin
+      }
+    }
+
+    # Trace the inputs to register data pins and the outputs back to registers
+    set found [dict create]
+    if {$inputs != ""} {
+      foreach pin [get_fanout -from $inputs -flat -endpoints_only] {
+        if {[dict exists $data_pins [get_full_name $pin]]} {
+          dict set found [get_full_name [$pin instance]] 1
+        }
+      }
+    }
+    if {$outputs != ""} {
+      foreach pin [get_fanin -to $outputs -flat -startpoints_only] {
+        if {![get_property $pin is_port]} {
+          dict set found [get_full_name [$pin instance]] 1
+        }
+      }
+    }
+
+    # Keep the level's own registers
+    set unclocked 0
+    foreach name [dict keys $found] {
+      if {![dict exists $registers $name]} {
+        continue
+      }
+      lassign [dict get $registers $name] register_level clock arrival
+      if {$register_level != $level} {
+        continue
+      }
+      if {$arrival == ""} {
+        incr unclocked
+      } else {
+        dict lappend port_registers [list $level $clock] $arrival
+      }
+    }
+    puts "  $level: [llength $inputs] inputs and [llength $outputs] outputs traced"
+    if {$unclocked > 0} {
+      puts "  $level: $unclocked port registers have no clock arrival and are left out"
+    }
+  }
+
+  # Write the port register table
+  # A clock of a level whose registers include no port register gets a row
+  # with a count of 0, for the wrapper to reject.
+  set clocks_of [dict create]
+  dict for {name entry} $registers {
+    lassign $entry level clock arrival
+    if {$arrival != ""} {
+      dict set clocks_of $level $clock 1
+    }
+  }
+  set table [open $report_dir/port_registers.rpt w]
+  set header [format "%-12s %-9s %9s %9s %9s %9s %9s" group clock registers min mean max skew]
+  puts $table $header
+  puts "  port $header"
+  foreach {level pins} $boundaries {
+    if {![dict exists $clocks_of $level]} {
+      continue
+    }
+    foreach clock [lsort [dict keys [dict get $clocks_of $level]]] {
+      set key [list $level $clock]
+      if {[dict exists $port_registers $key]} {
+        set values [dict get $port_registers $key]
+        set skew [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
+        set line [format "%-12s %-9s %9d %s %9.1f" $level $clock [llength $values] [::flat_spread $values] $skew]
+      } else {
+        set line [format "%-12s %-9s %9d %9s %9s %9s %9s" $level $clock 0 - - - -]
+      }
+      puts $table $line
+      puts "  port $line"
+    }
+  }
+  close $table
 }
