@@ -30,7 +30,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=healthy",
+      "+test=random_settings +seed=3",
+      "+test=backpressure",
+      "+test=crc_errors",
+      "+test=map_change",
+      "+test=settings_midstripe",
+      "+test=shared_lane",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=resets +seed=5",
+      "+test=wrap"
     ],
     "files": [
       "rtl/dse_apb_regs.sv",

@@ -36,20 +36,20 @@ crossbar conflict        the rebuilt page and the pages after its last survivor 
 Units
 -----
 
-=================  ==============  =========================================================
-unit               level           job
-=================  ==============  =========================================================
-ingest port        top             registers each beat at the pins, two-entry elastic stage
-stripe tracker     top             classifies pages, allocates slots, keeps the stripe table,
-                                   writes the merge table, copies survivors to the rebuild
-crossbar           top             2x4 from the tracker and the rebuild partition to the lanes
-bus stations       top             one register on each lane's buses
-in-order merge     top             requests pages in sequence order, drives the result stream
-settings           top, both       APB registers, held set, commit and snapshot handshakes,
-                   clocks          settings loader and counters
-lane               ``dse_lane``    six slots in twelve SRAMs, filter, emit path, match link
-rebuild            ``dse_rebuild`` four accumulators in eight SRAMs, CRC-32C checks
-=================  ==============  =========================================================
+==============  ===============  ===========================================================
+unit            level            job
+==============  ===============  ===========================================================
+ingest port     top              registers each beat at the pins, two-entry elastic stage
+stripe tracker  top              classifies pages, allocates slots, keeps the stripe table,
+                                 writes the merge table, copies survivors to the rebuild
+crossbar        top              2x4 from the tracker and the rebuild partition to the lanes
+bus stations    top              one register on each lane's buses
+in-order merge  top              requests pages in sequence order, drives the result stream
+settings        top, both        APB registers, held set, commit and snapshot handshakes,
+                clocks           settings loader and counters
+lane            ``dse_lane``     six slots in twelve SRAMs, filter, emit path, match link
+rebuild         ``dse_rebuild``  four accumulators in eight SRAMs, CRC-32C checks
+==============  ===============  ===========================================================
 
 Ingest-to-slot path
 ~~~~~~~~~~~~~~~~~~~

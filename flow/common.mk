@@ -61,6 +61,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
 export CTS_SNAPSHOTS = 1
 export DSE_SRAM_CLOCK_LEAD = 110
 export DSE_MACRO_CLOCK_BUFFER = BUFx4f_ASAP7_75t_L
+export DSE_CLOCK_REPEATER = BUFx12f_ASAP7_75t_L
+export DSE_CLOCK_REPEATER_SPACING = 80
 
 # Detailed routing
 # A few faults at the SRAM pin columns do not clear in later passes, so the
@@ -69,6 +71,11 @@ export DETAILED_ROUTE_END_ITERATION = 20
 
 # Repair margins
 # Hold inside a partition reads a few picoseconds worse in flat timing than
-# alone, so the partitions keep 8 ps in hand.
-export HOLD_SLACK_MARGIN = 8
+# alone. With 8 ps in hand the lane's sign-off run read +5.5 ps at FF, so the
+# partitions keep 12.
+export HOLD_SLACK_MARGIN = 12
 export SETUP_SLACK_MARGIN = 5
+# The lane's routed nets of high fanout reached 327.8 ps at FF against the
+# 320 ps limit after repair to the limit itself, so repair aims 20% under.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 10

@@ -43,7 +43,36 @@ set unannotated 0
 set partial 0
 regexp {Found (\d+) unannotated drivers} $annotation -> unannotated
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
-puts "  $unannotated drivers without parasitics, $partial with part of their net missing"
+
+# Leave out drivers that load nothing
+# The tree builder's dummy loads (clkload*) have an open output, which has
+# no net to annotate and no delay to carry.
+set section ""
+set loadless 0
+foreach line [split $annotation "\n"] {
+  if {[regexp {Found \d+ unannotated drivers} $line]} {
+    set section unannotated
+    continue
+  }
+  if {[regexp {^Found } $line]} {
+    set section ""
+    continue
+  }
+  set name [string trim $line]
+  if {$section != "unannotated" || $name == ""} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin == ""} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net == "" || [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    incr loadless
+  }
+}
+set unannotated [expr {$unannotated - $loadless}]
+puts "  $unannotated drivers without parasitics, $partial with part of their net missing, $loadless with no load left out"
 
 # Constraints of the mode
 # The flow's own variable would free scan_enable in the functional mode.

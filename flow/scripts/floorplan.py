@@ -60,6 +60,25 @@ def pin_column_x(x, orient, width):
     return round(x + delta, 3)
 
 
+def sram_y(y):
+    # The SRAM pins are 24 nm squares whose centres lie 12 nm above a
+    # multiple of 48 nm from the macro's origin, the M4 track pattern. An
+    # origin off that grid leaves every pin half off its M4 track, so the
+    # router's wire onto a pin overlaps the macro's M4 obstruction (the
+    # shorts and spacing faults of the first routes). Origins are raised to
+    # the next multiple of the M4 pitch.
+    return snap_up(y, PITCH["M4"])
+
+
+def partition_origin(layer, grid):
+    # A partition's pins lie on its own tracks of their layer, which start
+    # at the same offset as the top's. Its origin must then be a multiple of
+    # that layer's pitch, and of the site or row grid, or every pin stands
+    # off the top's tracks and pin access finds no access point (DRT-0073).
+    pitch_nm, grid_nm = round(PITCH[layer] * 1000), round(grid * 1000)
+    return pitch_nm * grid_nm // math.gcd(pitch_nm, grid_nm) / 1000
+
+
 def strap_offset(columns, core_x, pitch=5.4, pair=0.312):
     # The M5 supply straps cross the SRAMs to reach their M4 rails. A strap
     # over or beside a pin column leaves the router no way onto the pins
@@ -293,7 +312,7 @@ def partition_floorplan(outline, level, block, work):
         x = pin_column_x(snap(x, SITE), orient, sram_width)
         columns.add(round(x + 0.012 if orient == "R0" else x + sram_width - 0.012, 3))
         writer.add(f"place_macro -macro_name {tcl_name(name)} -location "
-                   f"{{{x:.3f} {snap(y, ROW):.3f}}} -orientation {orient} -exact")
+                   f"{{{x:.3f} {sram_y(y):.3f}}} -orientation {orient} -exact")
     offset, clearance = strap_offset(sorted(columns), inset)
     log(f"M5 straps at {offset} um from the core edge, {clearance:.2f} um clear of the SRAM pin columns")
 
@@ -456,13 +475,23 @@ def top_floorplan(outline, block, work):
     for inst in lanes:
         index = int(re.search(r"(\d+)$", inst.getName()).group(1))
         x, y, orient = lane_spots[index]
+        # The lane's pins are on M5, upright: its x origin goes on the M5
+        # pitch and the site grid, the west copies down to the grid and the
+        # east copies down too, so that the channel between them stays
+        # under its width.
+        x = snap_down(x, partition_origin("M5", SITE))
+        y = snap(y, ROW)
         placements[inst.getName()] = [x, y, orient]
-        writer.add(f"place_macro -macro_name {inst.getName()} -location {{{snap(x, SITE):.3f} "
-                   f"{snap(y, ROW):.3f}}} -orientation {orient} -exact")
+        writer.add(f"place_macro -macro_name {inst.getName()} -location {{{x:.3f} "
+                   f"{y:.3f}}} -orientation {orient} -exact")
     writer.comment("Place the rebuild partition under the notch, pins toward the hub column")
-    placements[rebuilds[0].getName()] = [rebuild_x, margin, "R0"]
-    writer.add(f"place_macro -macro_name {rebuilds[0].getName()} -location {{{snap(rebuild_x, SITE):.3f} "
-               f"{snap(margin, ROW):.3f}}} -orientation R0 -exact")
+    # The rebuild's pins are on M4, level: its y origin goes on the M4 pitch
+    # and the row grid, raised off the die edge.
+    rebuild_x = snap_down(rebuild_x, SITE)
+    rebuild_y = snap_up(margin, partition_origin("M4", ROW))
+    placements[rebuilds[0].getName()] = [rebuild_x, rebuild_y, "R0"]
+    writer.add(f"place_macro -macro_name {rebuilds[0].getName()} -location {{{rebuild_x:.3f} "
+               f"{rebuild_y:.3f}}} -orientation R0 -exact")
 
     # Ports, grouped by interface
     ingest, results, west = [], [], []
