@@ -35,6 +35,7 @@ export PLACE_DENSITY = 0.45
 # branches with fewer levels.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+export DSE_GATE_SPLIT = 20
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(DSE_ROOT)/flow/scripts/pre_final_report.tcl

@@ -203,21 +203,72 @@ proc ::macro_lead {master} {
 }
 
 # Tap whose arrival plus buffer and wire best meets the target
-# The estimate takes the buffer and its short wire as a fixed delay, plus
-# about 0.25 ps a micron for a long wire at the slow corner.
-proc ::pick_tap {taps pin_x pin_y offset target dbu} {
+# The estimate takes the buffer and its short wire as a fixed delay, plus a
+# delay a micron for the distance, about 0.25 ps on a short wire at the
+# slow corner and the measured rate on a repeated one.
+proc ::pick_tap {taps pin_x pin_y offset target dbu {rate 0.25}} {
   set best ""
   set best_cost 0
   foreach tap $taps {
     lassign $tap net arrival x y
     set distance [expr {(abs($x - $pin_x) + abs($y - $pin_y)) / double($dbu)}]
-    set cost [expr {abs($arrival + $offset + 0.25 * $distance - $target)}]
+    set cost [expr {abs($arrival + $offset + $rate * $distance - $target)}]
     if {$best == "" || $cost < $best_cost} {
-      set best $net
+      set best [list $net $x $y $distance]
       set best_cost $cost
     }
   }
   return $best
+}
+
+# Repeaters from a tap to a partition's clock pin
+# A partition leads the top's registers by its own latency, so its pin
+# needs an early tap, and the early taps stand near the root. One buffer
+# at the pin left a wire of up to 250 um behind it, whose slew put the
+# rebuild partition's pin 73 ps after its target. Repeaters every
+# DSE_CLOCK_REPEATER_SPACING um along an L from the tap keep the wire's
+# delay linear in its length.
+proc ::hang_chain {block tap pin_x pin_y buffer dbu name} {
+  lassign $tap net x y distance
+  set spacing [expr {$::env(DSE_CLOCK_REPEATER_SPACING) * $dbu}]
+  set master [[ord::get_db] findMaster $::env(DSE_CLOCK_REPEATER)]
+  set length [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+  set count [expr {int($length / $spacing)}]
+  set chain {}
+  set source $net
+  for {set index 1} {$index <= $count} {incr index} {
+    set along [expr {$index * $length / ($count + 1.0)}]
+    set run_x [expr {abs($pin_x - $x)}]
+    if {$along <= $run_x} {
+      set at_x [expr {$x + ($pin_x >= $x ? 1 : -1) * $along}]
+      set at_y $y
+    } else {
+      set at_x $pin_x
+      set at_y [expr {$y + ($pin_y >= $y ? 1 : -1) * ($along - $run_x)}]
+    }
+    set repeater [odb::dbInst_create $block $master "${name}_repeater_$index"]
+    $repeater setLocation [expr {int($at_x)}] [expr {int($at_y)}]
+    $repeater setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "${name}_$index"]
+    $output setSigType CLOCK
+    [$repeater findITerm A] connect $source
+    [$repeater findITerm Y] connect $output
+    lappend chain $repeater
+    set source $output
+  }
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect $source
+  return $chain
+}
+
+proc ::drop_chain {block chain} {
+  foreach repeater $chain {
+    set output [[$repeater findITerm Y] getNet]
+    odb::dbInst_destroy $repeater
+    if {$output != "NULL" && [llength [$output getITerms]] == 0} {
+      odb::dbNet_destroy $output
+    }
+  }
 }
 
 # Place a buffer at each macro clock pin and join it to its tap
@@ -229,42 +280,71 @@ foreach entry $::macro_clock_pins {
   lassign $entry inst pin root
   set iterm [$inst findITerm $pin]
   lassign [$iterm getAvgXY] found pin_x pin_y
+  set partition [expr {![string match fakeram* [[$inst getMaster] getName]]}]
   set target [expr {$register_mean - [::macro_lead [[$inst getMaster] getName]]}]
   set tap ""
   if {$pin != "clk_apb"} {
     set tap [::pick_tap $taps $pin_x $pin_y 35.0 $target $dbu]
-  }
-  if {$tap == ""} {
-    set tap [$block findNet $root]
   }
   set buffer [odb::dbInst_create $block $buffer_master "macro_clkbuf_$hung"]
   $buffer setLocation [expr {$pin_x - 4 * $dbu}] $pin_y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block "macro_clk_$hung"]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $tap
+  if {$tap == ""} {
+    [$buffer findITerm A] connect [$block findNet $root]
+  } else {
+    [$buffer findITerm A] connect [lindex $tap 0]
+  }
   [$buffer findITerm Y] connect $net
   $iterm connect $net
-  lappend macro_buffers [list $inst $pin $buffer $pin_x $pin_y $target]
+  set chain {}
+  if {$partition && $tap != ""} {
+    set chain [::hang_chain $block $tap $pin_x $pin_y $buffer $dbu "macro_clk_$hung"]
+  }
+  lappend macro_buffers [list $inst $pin $buffer $pin_x $pin_y $target $tap $chain]
   incr hung
 }
 global_connect
 detailed_placement
 estimate_parasitics -placement
 
-# Pick again with each macro's own measured buffer and wire delay
+# Pick again with each macro's own measured delay from its tap
+# A partition's chain is then laid again from the new tap, at the rate
+# that its first chain gave.
+set index 0
+set relaid 0
 foreach entry $macro_buffers {
-  lassign $entry inst pin buffer pin_x pin_y target
-  if {$pin == "clk_apb"} {
+  lassign $entry inst pin buffer pin_x pin_y target tap chain
+  if {$pin == "clk_apb" || $tap == ""} {
+    incr index
     continue
   }
-  set tap_arrival [::clock_arrival_ps [get_pins [[::clock_driver $buffer A] getName]/Y]]
-  set offset [expr {[::clock_arrival_ps [get_pins [$inst getName]/$pin]] - $tap_arrival}]
-  set better [::pick_tap $taps $pin_x $pin_y $offset $target $dbu]
-  if {$better != "" && $better != [[$buffer findITerm A] getNet]} {
-    [$buffer findITerm A] disconnect
-    [$buffer findITerm A] connect $better
+  set tap_arrival [::clock_arrival_ps [get_pins [[::clock_driver [expr {[llength $chain] ? [lindex $chain 0] : $buffer}] A] getName]/Y]]
+  set delay [expr {[::clock_arrival_ps [get_pins [$inst getName]/$pin]] - $tap_arrival}]
+  set distance [lindex $tap 3]
+  if {[llength $chain] && $distance > 0} {
+    set rate [expr {($delay - 35.0) / $distance}]
+    set better [::pick_tap $taps $pin_x $pin_y 35.0 $target $dbu $rate]
+  } else {
+    set better [::pick_tap $taps $pin_x $pin_y $delay $target $dbu]
   }
+  if {$better != "" && [lindex $better 0] != [lindex $tap 0]} {
+    if {[llength $chain]} {
+      ::drop_chain $block $chain
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [lindex $better 0]
+      set chain [::hang_chain $block $better $pin_x $pin_y $buffer $dbu "macro_clk_${index}_again"]
+      incr relaid
+    } else {
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm A] connect [lindex $better 0]
+    }
+  }
+  incr index
+}
+if {$relaid} {
+  detailed_placement
 }
 estimate_parasitics -placement
 
@@ -275,7 +355,14 @@ foreach entry $macro_buffers {
     continue
   }
   set arrival [::clock_arrival_ps [get_pins [$inst getName]/$pin]]
-  utl::info FLW 922 "[$inst getName]/$pin clocked at [format %.1f $arrival] ps for a target of [format %.1f $target] ps."
+  set source [::clock_driver $buffer A]
+  set repeaters 0
+  while {$source != "" && [string match macro_clk_*_repeater_* [$source getName]]} {
+    incr repeaters
+    set source [::clock_driver $source A]
+  }
+  set tap [expr {$source == "" ? "the clock port" : [$source getName]}]
+  utl::info FLW 922 "[$inst getName]/$pin clocked at [format %.1f $arrival] ps for a target of [format %.1f $target] ps, from $tap through $repeaters repeaters."
 }
 
 # Time port budgets against the built tree

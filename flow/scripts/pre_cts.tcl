@@ -6,12 +6,80 @@
 # that are far slower than the routed ones.
 set_wire_rc -clock -layer M5
 
+# Split large clock gates
+# A gate that clocks a few hundred registers across the die sits three tree
+# levels above them, so its enable had 150 to 260 ps less than a cycle (the
+# merge's main gate missed by 159 ps). Clones of the gate, each beside at
+# most DSE_GATE_SPLIT of its registers, keep the tree below them shallow.
+proc ::gate_groups {sinks limit} {
+  if {[llength $sinks] <= $limit} {
+    return [list $sinks]
+  }
+  set xs [lmap item $sinks {lindex $item 1}]
+  set ys [lmap item $sinks {lindex $item 2}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [::gate_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
+    [::gate_groups [lrange $sorted $half end] $limit]]
+}
+
+set block [ord::get_db_block]
+if {[info exists ::env(DSE_GATE_SPLIT)]} {
+  set limit $::env(DSE_GATE_SPLIT)
+  set split 0
+  set clones 0
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set gated [[$inst findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend sinks [list $iterm $x $y]
+      }
+    }
+    if {[llength $sinks] <= $limit} {
+      continue
+    }
+    set index 0
+    foreach group [::gate_groups $sinks $limit] {
+      set gate $inst
+      if {$index > 0} {
+        set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$index"]
+        foreach pin {CLK ENA SE} {
+          [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+        }
+        set net [odb::dbNet_create $block "[$gated getName]_split_$index"]
+        $net setSigType CLOCK
+        [$gate findITerm GCLK] connect $net
+        foreach item $group {
+          [lindex $item 0] disconnect
+          [lindex $item 0] connect $net
+        }
+        incr clones
+      }
+      set x [expr {int([tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group])}]
+      set y [expr {int([tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group])}]
+      $gate setLocation $x $y
+      $gate setPlacementStatus PLACED
+      incr index
+    }
+    incr split
+  }
+  global_connect
+  detailed_placement
+  utl::info FLW 926 "Split $split clock gates into $clones more, at most $limit registers each."
+}
+
 # Take the macros' clock pins off the net
 # The builder would give the SRAMs and partitions a macro tree of their own,
 # balanced to neither the registers nor the partitions' inner latency. The
 # clock tree hook drives each from a point of the register tree that gives
 # it the lead it needs.
-set block [ord::get_db_block]
 set ::macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} {

@@ -74,6 +74,26 @@ proc ::scan_tied_input {bterm} {
   return ""
 }
 
+# Port buffer input nearest a port's driver, and the driver's net
+proc ::scan_port_source {bterm} {
+  set net [$bterm getNet]
+  set sink ""
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return [list $sink $net]
+    }
+    set sink [[$driver getInst] findITerm A]
+    set net [$sink getNet]
+  }
+  return [list $sink $net]
+}
+
 # Collect scan flops by clock
 set domains {}
 foreach inst [$block getInsts] {
@@ -128,6 +148,47 @@ dict for {clock flops} $domains {
     set last [expr {($total * ($k + 1)) / $count - 1}]
     set members [lrange $ordered $first $last]
 
+    # Find where the chain's port already feeds a partition
+    set head [::scan_head_net [$block findBTerm "scan_in\[$index\]"]]
+    set moved {}
+    foreach iterm [$head getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend moved $iterm
+      }
+    }
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    set after_partitions [expr {[llength $moved] && [::scan_tied_input $out_port] == ""}]
+
+    # End the chain near its output port
+    # Behind a partition the chain's flops go last, so that a top register
+    # drives the port. The partition's own last flop would otherwise drive
+    # it, with the partition's clock latency and a wire across the die.
+    if {$after_partitions} {
+      set port_x [[$out_port getBBox] xMin]
+      set port_y [[$out_port getBBox] yMin]
+      lassign [[lindex $members 0] getLocation] first_x first_y
+      lassign [[lindex $members end] getLocation] last_x last_y
+      if {abs($first_x - $port_x) + abs($first_y - $port_y) < abs($last_x - $port_x) + abs($last_y - $port_y)} {
+        set members [lreverse $members]
+      }
+
+      # Move the flop nearest the port to the end
+      # Both ends of a run can lie far from the port, and the last flop then
+      # drove the port through 600 ps of wire. The one long link this leaves
+      # inside the chain is timed at the shift clock only.
+      set nearest 0
+      set best ""
+      for {set i 0} {$i < [llength $members]} {incr i} {
+        lassign [[lindex $members $i] getLocation] x y
+        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+        if {$best == "" || $distance < $best} {
+          set best $distance
+          set nearest $i
+        }
+      }
+      set members [concat [lreplace $members $nearest $nearest] [list [lindex $members $nearest]]]
+    }
+
     # Link each flop's output to the next one's scan input
     for {set i 1} {$i < [llength $members]} {incr i} {
       set previous [lindex $members [expr {$i - 1}]]
@@ -138,35 +199,20 @@ dict for {clock flops} $domains {
       }
       [[lindex $members $i] findITerm SI] connect $qn
     }
-
-    # Start the chain at its input port and move what the port fed to the chain's end
-    set head [::scan_head_net [$block findBTerm "scan_in\[$index\]"]]
-    set moved {}
-    foreach iterm [$head getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend moved $iterm
-      }
-    }
     set tail_inst [lindex $members end]
     set tail [[$tail_inst findITerm QN] getNet]
     if {$tail == "NULL"} {
       set tail [odb::dbNet_create $block "scan_tail_$index"]
       [$tail_inst findITerm QN] connect $tail
     }
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $tail
-    }
-    [[lindex $members 0] findITerm SI] connect $head
 
-    # Drive a tied scan output from the chain's end
-    set out_port [$block findBTerm "scan_out\[$index\]"]
-    set tied [::scan_tied_input $out_port]
-    if {$tied != ""} {
-      lassign $tied sink tie
-      set tie_net [[$tie findITerm [expr {[string match TIEHI* [[$tie getMaster] getName]] ? "H" : "L"}]] getNet]
-      if {$sink == ""} {
-        # Buffer the port, since sign-off wants a buffer at every port
+    if {$after_partitions} {
+      # Take the partitions' chain end off the port and into the first flop
+      lassign [::scan_port_source $out_port] sink source
+      if {$sink != ""} {
+        $sink disconnect
+        $sink connect $tail
+      } else {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
         set port_net [odb::dbNet_create $block "scan_out_net_$index"]
         set box [$out_port getBBox]
@@ -176,17 +222,44 @@ dict for {clock flops} $domains {
         [$buffer findITerm Y] connect $port_net
         $out_port disconnect
         $out_port connect $port_net
-      } else {
-        $sink disconnect
-        $sink connect $tail
       }
-      if {[llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
-        odb::dbInst_destroy $tie
-        odb::dbNet_destroy $tie_net
+      [[lindex $members 0] findITerm SI] connect $source
+    } else {
+      # Start the chain at its input port and move what the port fed to the chain's end
+      foreach iterm $moved {
+        $iterm disconnect
+        $iterm connect $tail
+      }
+      [[lindex $members 0] findITerm SI] connect $head
+
+      # Drive a tied scan output from the chain's end
+      set tied [::scan_tied_input $out_port]
+      if {$tied != ""} {
+        lassign $tied sink tie
+        set tie_net [[$tie findITerm [expr {[string match TIEHI* [[$tie getMaster] getName]] ? "H" : "L"}]] getNet]
+        if {$sink == ""} {
+          # Buffer the port, since sign-off wants a buffer at every port
+          set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
+          set port_net [odb::dbNet_create $block "scan_out_net_$index"]
+          set box [$out_port getBBox]
+          $buffer setLocation [$box xMin] [$box yMin]
+          $buffer setPlacementStatus PLACED
+          [$buffer findITerm A] connect $tail
+          [$buffer findITerm Y] connect $port_net
+          $out_port disconnect
+          $out_port connect $port_net
+        } else {
+          $sink disconnect
+          $sink connect $tail
+        }
+        if {[llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
+          odb::dbInst_destroy $tie
+          odb::dbNet_destroy $tie_net
+        }
       }
     }
     utl::info FLW 913 "Scan chain $index ($clock): [llength $members] flops, from scan_in\[$index\]\
-      [expr {[llength $moved] ? "into [llength $moved] existing chain input(s)" : "to scan_out\[$index\]"}]."
+      [expr {$after_partitions ? "behind [llength $moved] partition chain input(s), to scan_out\[$index\]" : "to scan_out\[$index\]"}]."
   }
 }
 

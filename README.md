@@ -81,9 +81,10 @@ Other targets:
 
 Each own check has a self-test target that must see it fail on a bad input
 (`make fourstate-selftest`, `vt-mix-selftest`, `scan-flush-selftest`,
-`utilization-selftest`, `channels-selftest`, `flat-timing-selftest`).
-No own script judges clock skew at port registers, since sign-off does that
-at every level.
+`utilization-selftest`, `channels-selftest`, `flat-timing-selftest`,
+`flat-timing-skew-selftest`). Flat timing also reports the clock insertion
+delay and skew at each level's port registers, and holds the skew to the
+30 ps that the port budgets allow for.
 doc/checks.rst describes them.
 
 ## Tools
