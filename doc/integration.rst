@@ -41,6 +41,13 @@ partition is also written beside its views (``LEVEL_CORNER.latency``, in ps),
 and the top's clock tree hook drives each partition's clock pin from a tap of
 the top tree that leads the top's registers by that amount.
 
+A partition's clock pin sits far from the early taps of the top tree, so the
+hook feeds it through repeaters (``BUFx12f`` every 80 um along an L from the
+tap) and a ``BUFx4f`` at the pin. Clock gates of more than 20 registers are
+cloned before the tree is built, one clone beside each group of at most 20,
+so that the tree below each gate stays shallow and the gate's clock arrives
+close to its registers' clock.
+
 Port budgets in the constraints count from the mean clock arrival at the
 block's registers, so the integrating level must place its own launching and
 capturing registers within the same budgets (see the port tables in the

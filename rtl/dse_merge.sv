@@ -552,15 +552,21 @@ module dse_merge
   end
 
   // Load the data registers without looking at output_valid, to keep the far link's valid off their enables
-  // The result register loads through an enable, not a clock gate. Its load
-  // follows result_ready from the pins, and a gate sits a few tree levels
-  // above its registers, so the gate's enable had the cycle less that much.
+  // Gate the clocks of both entries, so that their flops need no hold multiplexer
   logic                          main_load;
+  logic                          main_clk;
   logic                          spare_load;
   logic                          spare_clk;
 
   assign main_load = !main_valid || result_ready || !rst_n;
   assign spare_load = !spare_valid;
+
+  dse_clock_gate u_main_gate (
+    .clk         (clk),
+    .enable      (main_load),
+    .test_enable (scan_enable),
+    .gated_clk   (main_clk)
+  );
 
   dse_clock_gate u_spare_gate (
     .clk         (clk),
@@ -569,18 +575,16 @@ module dse_merge
     .gated_clk   (spare_clk)
   );
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge main_clk) begin
     if (!rst_n) begin
       main_beat[OUT_W-1:DATA_W] <= '0;
-    end else if (main_load) begin
+    end else begin
       main_beat[OUT_W-1:DATA_W] <= spare_valid ? spare_beat[OUT_W-1:DATA_W] : output_beat[OUT_W-1:DATA_W];
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (main_load) begin
-      main_beat[DATA_W-1:0] <= spare_valid ? spare_beat[DATA_W-1:0] : output_beat[DATA_W-1:0];
-    end
+  always_ff @(posedge main_clk) begin
+    main_beat[DATA_W-1:0] <= spare_valid ? spare_beat[DATA_W-1:0] : output_beat[DATA_W-1:0];
   end
 
   always_ff @(posedge spare_clk) begin

@@ -139,6 +139,39 @@ dict for {clock flops} $domains {
   }
   set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] {lindex $item 2}]
 
+  # Set aside the flop nearest each scan output behind a partition
+  # Such a chain ends on a top register, and both ends of its run can lie
+  # far from the port: the last flop then drove the port through 600 ps of
+  # wire. The flop nearest the port goes last instead, and the one long
+  # link to it is timed at the shift clock only.
+  set tails [dict create]
+  foreach index [dict get $chains $clock] {
+    set out_port [$block findBTerm "scan_out\[$index\]"]
+    set feeds 0
+    foreach iterm [[::scan_head_net [$block findBTerm "scan_in\[$index\]"]] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set feeds 1
+      }
+    }
+    if {!$feeds || [::scan_tied_input $out_port] != ""} {
+      continue
+    }
+    set port_x [[$out_port getBBox] xMin]
+    set port_y [[$out_port getBBox] yMin]
+    set nearest 0
+    set best ""
+    for {set i 0} {$i < [llength $ordered]} {incr i} {
+      lassign [[lindex $ordered $i] getLocation] x y
+      set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
+      if {$best == "" || $distance < $best} {
+        set best $distance
+        set nearest $i
+      }
+    }
+    dict set tails $index [lindex $ordered $nearest]
+    set ordered [lreplace $ordered $nearest $nearest]
+  }
+
   set indices [dict get $chains $clock]
   set count [llength $indices]
   set total [llength $ordered]
@@ -171,22 +204,7 @@ dict for {clock flops} $domains {
       if {abs($first_x - $port_x) + abs($first_y - $port_y) < abs($last_x - $port_x) + abs($last_y - $port_y)} {
         set members [lreverse $members]
       }
-
-      # Move the flop nearest the port to the end
-      # Both ends of a run can lie far from the port, and the last flop then
-      # drove the port through 600 ps of wire. The one long link this leaves
-      # inside the chain is timed at the shift clock only.
-      set nearest 0
-      set best ""
-      for {set i 0} {$i < [llength $members]} {incr i} {
-        lassign [[lindex $members $i] getLocation] x y
-        set distance [expr {abs($x - $port_x) + abs($y - $port_y)}]
-        if {$best == "" || $distance < $best} {
-          set best $distance
-          set nearest $i
-        }
-      }
-      set members [concat [lreplace $members $nearest $nearest] [list [lindex $members $nearest]]]
+      lappend members [dict get $tails $index]
     }
 
     # Link each flop's output to the next one's scan input
