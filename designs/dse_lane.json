@@ -42,7 +42,9 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=resets +seed=5",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=four_stripes",
+      "+test=late_failure"
     ],
     "files": [
       "rtl/dse_apb_regs.sv",

@@ -73,7 +73,9 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=resets +seed=5",
-      "+test=wrap"
+      "+test=wrap",
+      "+test=four_stripes",
+      "+test=late_failure"
     ],
     "files": [
       "tb/fakeram_256x64.sv",

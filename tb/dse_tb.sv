@@ -553,10 +553,13 @@ module dse_tb;
       model_rebuilt++;
       if (expected_crc != computed_crc)
         model_crc_errors++;
-      if (!seen_seq.exists(int'(seq)))
+      // A missing page that is already held or sent takes no slot, so none
+      // of its beats may reach a lane
+      if (!seen_seq.exists(int'(seq))) begin
         add_entry(seq, data, stripe.set_id, 1'b1, 1'b1, expected_crc, computed_crc);
-      for (int beat = 0; beat < BEATS_PER_PAGE; beat++)
-        add_keys(data + beat);
+        for (int beat = 0; beat < BEATS_PER_PAGE; beat++)
+          add_keys(data + beat);
+      end
     endfunction
 
     // Classify a page at its first beat, as the stripe tracker does
@@ -2459,6 +2462,206 @@ module dse_tb;
       check_counters(1'b0);
     endtask
 
+    function int first_data_die(int stripe);
+      return stripes[stripe].parity_die == 0 ? 1 : 0;
+    endfunction
+
+    // A data die of a stripe, stepping past the parity die
+    function int data_die_near(int stripe, int die);
+      return stripes[stripe].parity_die == die ? die + 1 : die;
+    endfunction
+
+    // Queue the pages of a stripe that are still to come, skipping one page
+    // already sent. In sequence order the parity page and the failed die's
+    // page go first and the newest survivor last, otherwise the order is
+    // random with a survivor last.
+    function void queue_rest(int stripe, int failed, int sent, bit by_sequence);
+      int list[$];
+      int parity_die;
+      bit degraded;
+      int last;
+      parity_die = stripes[stripe].parity_die;
+      degraded = failed >= 0 && failed != parity_die;
+      if (degraded || by_sequence)
+        list.push_back(page_of(stripe, parity_die));
+      if (degraded)
+        list.push_back(page_of(stripe, failed));
+      for (int die = 0; die < NUM_DIES; die++)
+        if (die != parity_die && die != failed && page_of(stripe, die) != sent)
+          list.push_back(page_of(stripe, die));
+      if (!by_sequence) begin
+        shuffle(list);
+        do
+          last = rand_below(list.size());
+        while (pages[list[last]].parity || pages[list[last]].die == failed);
+        list.push_back(list[last]);
+        list.delete(last);
+      end
+      foreach (list[i])
+        send_queue.push_back(list[i]);
+    endfunction
+
+    // Four stripes open at once, so that every stripe entry and rebuild
+    // accumulator holds one. This goes past the back end's limit of two open
+    // stripes on purpose. The pages are ordered so that slots and the merge
+    // window never run short, so the classification rules still give every
+    // outcome: the first page of each stripe, then all of the third, then
+    // the first and second in sequence order, then the fourth.
+    task four_stripe_round(int set_id, int failed, bit errors);
+      int first;
+      int opening[4];
+      first = stripes.size();
+      for (int k = 0; k < 4; k++)
+        void'(next_stripe(set_id, 1, ROWS_PER_PAGE));
+
+      // Bad data in the first stripe, a bad stored CRC in the fourth
+      if (errors) begin
+        corrupt_data(page_of(first, data_die_near(first, 6)), set_id);
+        corrupt_stored_crc(page_of(first + 3, data_die_near(first + 3, 9)));
+      end
+
+      for (int k = 0; k < 4; k++) begin
+        opening[k] = page_of(first + k, first_data_die(first + k));
+        send_queue.push_back(opening[k]);
+      end
+      queue_rest(first + 2, failed, opening[2], 1'b0);
+      queue_rest(first, failed, opening[0], 1'b1);
+      queue_rest(first + 1, failed, opening[1], 1'b1);
+      queue_rest(first + 3, failed, opening[3], 1'b0);
+      if (!head_started)
+        begin_stream(stripes[first].base);
+      wait_page(opening[3], 1);
+      if (!stripes[first].open || !stripes[first + 1].open || !stripes[first + 2].open || !stripes[first + 3].open)
+        fail("bench model does not have four stripes open after their first pages");
+      wait_results_done();
+    endtask
+
+    task test_four_stripes();
+      int set_a;
+      int set_b;
+      int first;
+      int fifth;
+      int restart;
+      stage = "setup";
+      set_a = new_settings(25, 50);
+      set_b = new_settings(25, 50);
+      commit(set_a, die_mask(15), 1'b0, 1'b0);
+      dse_tb_probe_pkg::enable = 1'b1;
+      probe_strict = 1'b1;
+      next_base = 16'(rand32());
+      next_number = 16'd1;
+      ready_mode = READY_RANDOM;
+      ready_percent = 80;
+      count_stalls = 1'b1;
+
+      // Degraded stripes, with failed checks in the first and fourth, and
+      // the failed die's pages sent to be dropped
+      stage = "degraded round";
+      progress("four degraded stripes open at once, failed die 15 sent, CRC errors in the first and fourth");
+      four_stripe_round(set_a, 15, 1'b1);
+      check_counters(1'b1);
+
+      // Healthy stripes with their parity pages, in the other generation
+      stage = "healthy round";
+      commit(set_b, 16'h0, 1'b0, 1'b0);
+      progress("four healthy stripes open at once, with parity pages");
+      four_stripe_round(set_b, -1, 1'b0);
+      check_counters(1'b1);
+
+      // A page that would open a fifth stripe waits until a reset ends the stream
+      stage = "fifth stripe";
+      first = stripes.size();
+      for (int k = 0; k < 5; k++)
+        void'(next_stripe(set_b, 1, ROWS_PER_PAGE));
+      for (int k = 0; k < 4; k++)
+        send_queue.push_back(page_of(first + k, first_data_die(first + k)));
+      fifth = page_of(first + 4, first_data_die(first + 4));
+      send_queue.push_back(fifth);
+      wait_page(page_of(first + 3, first_data_die(first + 3)), 2);
+      wait_cycles(400);
+
+      // Its first beat waits in the tracker register, behind which the
+      // ingest register and its two-entry elastic stage take two more
+      if (drive_page != fifth || drive_beat > 3)
+        fail($sformatf("%0d beats of the first page of a fifth stripe were accepted while four stripes were open",
+                       drive_page == fifth ? drive_beat : BEATS_PER_PAGE));
+      else if (!ingest_tvalid || ingest_tready)
+        fail("ingest_tready is not held low for the first page of a fifth stripe");
+      progress("first page of a fifth stripe held back with four stripes open, rst_core_n ends the stream");
+      pulse_core_reset();
+
+      stage = "restart";
+      next_number = 16'(rand32());
+      skip_parity_die(15);
+      next_base = 16'(rand32());
+      restart = stripes.size();
+      void'(next_stripe(set_b, 1, ROWS_PER_PAGE));
+      plan_stripes(restart, 1, -1, 0, 50, 0);
+      begin_stream(stripes[restart].base);
+      wait_results_done();
+      check_counters(1'b0);
+    endtask
+
+    // A die fails while its pages are held or already sent. The abort and
+    // resend rebuild both missing pages, which then take no slot.
+    task test_late_failure();
+      int set_id;
+      int stripe_x;
+      int stripe_y;
+      int early[$];
+      int list[$];
+      int wrong_crc;
+      int bad_data;
+      stage = "setup";
+      set_id = new_settings(25, 50);
+      commit(set_id, 16'h0, 1'b0, 1'b0);
+      dse_tb_probe_pkg::enable = 1'b1;
+      probe_strict = 1'b1;
+      next_base = 16'(rand32());
+      next_number = 16'd1;
+      stripe_x = next_stripe(set_id, 1, ROWS_PER_PAGE);
+      stripe_y = next_stripe(set_id, 1, ROWS_PER_PAGE);
+      ready_mode = READY_RANDOM;
+      ready_percent = 85;
+      count_stalls = 1'b1;
+
+      // A wrong stored CRC on a page of X sent while the stripe is healthy,
+      // and bad data on a page of Y sent only after the abort
+      wrong_crc = page_of(stripe_x, 5);
+      corrupt_stored_crc(wrong_crc);
+      bad_data = page_of(stripe_y, 7);
+      corrupt_data(bad_data, set_id);
+
+      // Die 0 of X leaves at once, die 0 of Y waits in its slot behind X
+      stage = "healthy pages";
+      early = '{page_of(stripe_x, 0), wrong_crc, page_of(stripe_x, 9), page_of(stripe_y, 0), page_of(stripe_y, 3)};
+      foreach (early[i])
+        send_queue.push_back(early[i]);
+      begin_stream(stripes[stripe_x].base);
+      wait_all_sent();
+      while (!consumed_seq.exists(int'(pages[early[0]].seq)))
+        @(posedge clk_core);
+      wait_cycles(100);
+
+      // Die 0 fails with both stripes open
+      stage = "abort";
+      write_settings(set_id, die_mask(0));
+      ingest_pause = 1'b1;
+      progress("die 0 fails after its page of X was sent and its page of Y was stored, commit with abort");
+      commit_request(set_id, die_mask(0), 1'b1, 1'b0);
+      commit_finish();
+
+      stage = "resend after abort";
+      stripe_pages(stripe_x, 0, 1'b0, 1'b0, list);
+      plan_append(list, 0);
+      stripe_pages(stripe_y, 0, 1'b0, 1'b0, list);
+      plan_append(list, 6);
+      plan_flush();
+      ingest_pause = 1'b0;
+      wait_results_done();
+      check_counters(1'b1);
+    endtask
+
     // Sequence and stripe numbers wrapping at 2^16
     task test_wrap();
       int set_id;
@@ -2510,10 +2713,12 @@ module dse_tb;
     end
   end
 
-  // Slot writes seen by the SRAM models
+  // Slot writes seen by the SRAM models, and the partition port monitors' findings
   always @(posedge clk_core) begin : probe_monitor
     while (dse_tb_probe_pkg::writes.size() > 0)
       steps.handle_write(dse_tb_probe_pkg::writes.pop_front());
+    while (port_errors.size() > 0)
+      steps.fail(port_errors.pop_front());
   end
 
   // Ingest stream
@@ -2698,10 +2903,18 @@ module dse_tb;
       "apb_reset":          steps.test_apb_reset();
       "resets":             steps.test_resets();
       "wrap":               steps.test_wrap();
+      "four_stripes":       steps.test_four_stripes();
+      "late_failure":       steps.test_late_failure();
       default:              steps.fail($sformatf("unknown test %s", test_name));
     endcase
 
     stage = "end";
+    if (port_monitors == 0)
+      steps.progress("no dse_rebuild module in this build, so its port monitor is not attached");
+    else
+      steps.progress($sformatf("rebuild port monitor compared %0d page checks", port_checks));
+    if (port_pending != "")
+      steps.fail($sformatf("%s at the end of the run", port_pending));
     if (unknown_writes != 0)
       steps.progress($sformatf("%0d lane writes matched no beat in flight", unknown_writes));
     if (error_count == 0) begin
@@ -2714,3 +2927,284 @@ module dse_tb;
   end
 
 endmodule
+
+// Rebuild partition port monitor
+// The bind below attaches it to every dse_rebuild instance. A build that
+// flattens the partition into the top keeps no such module, so nothing is
+// attached there and only the top's ports are checked.
+module dse_tb_rebuild_monitor
+  import dse_pkg::*;
+  import dse_tb_model_pkg::*;
+(
+  input logic              clk_core,
+  input logic              rst_core_n,
+  input logic              copy_valid,
+  input logic [DATA_W-1:0] copy_data,
+  input logic [BEAT_W-1:0] copy_beat,
+  input logic [ACC_W-1:0]  copy_acc,
+  input logic              copy_first,
+  input logic              copy_last,
+  input logic [CRC_W-1:0]  copy_crc,
+  input logic              copy_page_slotted,
+  input logic [LANE_W-1:0] copy_page_lane,
+  input logic [SLOT_W-1:0] copy_page_slot,
+  input logic              copy_rb_valid,
+  input logic [LANE_W-1:0] copy_rb_lane,
+  input logic [SLOT_W-1:0] copy_rb_slot,
+  input logic              copy_gen,
+  input logic              copy_credit,
+  input logic              rebuilt_valid,
+  input logic [DATA_W-1:0] rebuilt_data,
+  input logic [BEAT_W-1:0] rebuilt_beat,
+  input logic [LANE_W-1:0] rebuilt_lane,
+  input logic [SLOT_W-1:0] rebuilt_slot,
+  input logic              rebuilt_gen,
+  input logic              check_valid,
+  input logic              check_slotted,
+  input logic [LANE_W-1:0] check_lane,
+  input logic [SLOT_W-1:0] check_slot,
+  input logic              check_rebuilt,
+  input logic              check_fail,
+  input logic [CRC_W-1:0]  check_expected,
+  input logic [CRC_W-1:0]  check_computed
+);
+
+  typedef struct {
+    bit                slotted;
+    logic [LANE_W-1:0] lane;
+    logic [SLOT_W-1:0] slot;
+    logic [CRC_W-1:0]  expected;
+    logic [CRC_W-1:0]  computed;
+  } check_t;
+
+  typedef struct {
+    beat_t             data;
+    logic [BEAT_W-1:0] beat;
+    logic [LANE_W-1:0] lane;
+    logic [SLOT_W-1:0] slot;
+    bit                gen;
+  } rebuilt_t;
+
+  // Reset input as sampled at the last two edges. Nothing is judged until
+  // the outputs have shown a reset, since they start from any state.
+  bit armed = 1'b0;
+  bit reset_last = 1'b1;
+  bit reset_before = 1'b1;
+
+  // Credits held by the top, accumulators and the page on the copy port
+  int                credits = COPY_CREDITS;
+  beat_t             acc_data [NUM_ACC][BEATS_PER_PAGE];
+  logic [CRC_W-1:0]  acc_crc [NUM_ACC];
+  bit                acc_open [NUM_ACC];
+  bit                page_open = 1'b0;
+  int                next_beat = 0;
+  logic [ACC_W-1:0]  page_acc;
+  bit                page_first;
+  bit                page_last;
+  logic [CRC_W-1:0]  page_stored;
+  bit                page_slotted;
+  logic [LANE_W-1:0] page_lane;
+  logic [SLOT_W-1:0] page_slot;
+  bit                page_rb_valid;
+  logic [LANE_W-1:0] page_rb_lane;
+  logic [SLOT_W-1:0] page_rb_slot;
+  bit                page_gen;
+  logic [CRC_W-1:0]  page_state;
+  logic [CRC_W-1:0]  rebuilt_state;
+
+  check_t   survivor_checks[$];
+  check_t   rebuilt_checks[$];
+  rebuilt_t rebuilt_beats[$];
+
+  initial begin
+    port_monitors++;
+    for (int acc = 0; acc < NUM_ACC; acc++) begin
+      acc_open[acc] = 1'b0;
+      acc_crc[acc] = '0;
+    end
+  end
+
+  function void report(string message);
+    port_errors.push_back($sformatf("rebuild port: %s", message));
+  endfunction
+
+  function void clear();
+    credits = COPY_CREDITS;
+    page_open = 1'b0;
+    for (int acc = 0; acc < NUM_ACC; acc++)
+      acc_open[acc] = 1'b0;
+    survivor_checks.delete();
+    rebuilt_checks.delete();
+    rebuilt_beats.delete();
+  endfunction
+
+  function void compare_check(check_t expected, string kind);
+    if (check_slotted != expected.slotted)
+      report($sformatf("%s check gives check_slotted %0d, expected %0d", kind, check_slotted, expected.slotted));
+    else if (expected.slotted && (check_lane != expected.lane || check_slot != expected.slot))
+      report($sformatf("%s check names lane %0d slot %0d, expected lane %0d slot %0d", kind, check_lane,
+                       check_slot, expected.lane, expected.slot));
+    if (check_expected != expected.expected || check_computed != expected.computed)
+      report($sformatf("%s check gives expected %h computed %h, the model %h and %h", kind, check_expected,
+                       check_computed, expected.expected, expected.computed));
+    if (check_fail != (expected.expected != expected.computed))
+      report($sformatf("%s check gives check_fail %0d for expected %h computed %h", kind, check_fail,
+                       expected.expected, expected.computed));
+  endfunction
+
+  // Credits, rebuilt beats and check results leaving the partition
+  function void watch_outputs();
+    if (copy_credit) begin
+      credits++;
+      if (credits > COPY_CREDITS)
+        report($sformatf("copy_credit returned more credits than beats sent, the top would hold %0d", credits));
+    end
+    if (rebuilt_valid) begin
+      if (rebuilt_beats.size() == 0) begin
+        report($sformatf("rebuilt beat %0d for lane %0d slot %0d, but no rebuilt beat is due", rebuilt_beat,
+                         rebuilt_lane, rebuilt_slot));
+      end else begin
+        rebuilt_t expected;
+        expected = rebuilt_beats.pop_front();
+        if (rebuilt_beat != expected.beat || rebuilt_lane != expected.lane || rebuilt_slot != expected.slot
+            || rebuilt_gen != expected.gen)
+          report($sformatf("rebuilt beat %0d lane %0d slot %0d gen %0d, expected beat %0d lane %0d slot %0d gen %0d",
+                           rebuilt_beat, rebuilt_lane, rebuilt_slot, rebuilt_gen, expected.beat, expected.lane,
+                           expected.slot, expected.gen));
+        else if (rebuilt_data != expected.data)
+          report($sformatf("rebuilt beat %0d carries data that is not the XOR of its stripe", rebuilt_beat));
+      end
+    end
+    if (check_valid) begin
+      if (check_rebuilt) begin
+        if (rebuilt_checks.size() == 0)
+          report("rebuilt-page check with no rebuilt page due");
+        else
+          compare_check(rebuilt_checks.pop_front(), "rebuilt-page");
+        port_checks++;
+      end else begin
+        if (survivor_checks.size() == 0)
+          report("survivor check with no copied page due");
+        else
+          compare_check(survivor_checks.pop_front(), "survivor");
+        port_checks++;
+      end
+    end
+  endfunction
+
+  // Copy beats entering the partition
+  function void watch_inputs();
+    beat_t sum;
+    int beat;
+    if (!copy_valid)
+      return;
+    credits--;
+    if (credits < 0)
+      report("copy beat sent while the top held no credit");
+    beat = int'(copy_beat);
+    if (beat == 0) begin
+      if (page_open)
+        report($sformatf("copy page cut off after beat %0d", next_beat - 1));
+      page_open = 1'b1;
+      next_beat = 0;
+      page_acc = copy_acc;
+      page_first = copy_first;
+      page_last = copy_last;
+      page_stored = copy_crc;
+      page_slotted = copy_page_slotted;
+      page_lane = copy_page_lane;
+      page_slot = copy_page_slot;
+      page_rb_valid = copy_rb_valid;
+      page_rb_lane = copy_rb_lane;
+      page_rb_slot = copy_rb_slot;
+      page_gen = copy_gen;
+      page_state = 32'hFFFF_FFFF;
+      rebuilt_state = 32'hFFFF_FFFF;
+      if (page_first) begin
+        acc_open[page_acc] = 1'b1;
+        acc_crc[page_acc] = page_stored;
+      end else begin
+        if (!acc_open[page_acc])
+          report($sformatf("copy page for accumulator %0d, which no first survivor has opened", page_acc));
+        acc_crc[page_acc] ^= page_stored;
+      end
+    end
+    if (!page_open || beat != next_beat) begin
+      report($sformatf("copy beat %0d arrived where beat %0d was due", beat, next_beat));
+      page_open = 1'b0;
+      return;
+    end
+    next_beat++;
+
+    // Sum the beat into its accumulator, or send the rebuilt beat
+    page_state = crc_beat(page_state, copy_data);
+    if (page_first) begin
+      acc_data[page_acc][beat] = copy_data;
+    end else begin
+      sum = acc_data[page_acc][beat] ^ copy_data;
+      if (page_last) begin
+        rebuilt_t rebuilt;
+        rebuilt_state = crc_beat(rebuilt_state, sum);
+        rebuilt.data = sum;
+        rebuilt.beat = copy_beat;
+        rebuilt.lane = page_rb_lane;
+        rebuilt.slot = page_rb_slot;
+        rebuilt.gen = page_gen;
+        if (page_rb_valid)
+          rebuilt_beats.push_back(rebuilt);
+      end else begin
+        acc_data[page_acc][beat] = sum;
+      end
+    end
+
+    // Queue the checks at the last beat
+    if (beat == BEATS_PER_PAGE - 1) begin
+      check_t check;
+      check.slotted = page_slotted;
+      check.lane = page_lane;
+      check.slot = page_slot;
+      check.expected = page_stored;
+      check.computed = ~page_state;
+      survivor_checks.push_back(check);
+      if (page_last) begin
+        check.slotted = page_rb_valid;
+        check.lane = page_rb_lane;
+        check.slot = page_rb_slot;
+        check.expected = acc_crc[page_acc];
+        check.computed = ~rebuilt_state;
+        rebuilt_checks.push_back(check);
+        acc_open[page_acc] = 1'b0;
+      end
+      page_open = 1'b0;
+    end
+  endfunction
+
+  // The partition registers rst_core_n at its port and drives every output
+  // from a flop, so its outputs take their reset values at the second edge
+  // after the input falls and keep them until the second edge after it
+  // rises. No credit, rebuilt beat or check may leave in that time.
+  always @(posedge clk_core) begin : watch
+    if (!reset_before) begin
+      if (copy_credit || rebuilt_valid || check_valid)
+        report($sformatf("copy_credit %0d, rebuilt_valid %0d, check_valid %0d while the partition is in reset",
+                         copy_credit, rebuilt_valid, check_valid));
+      clear();
+      armed = 1'b1;
+    end else if (armed) begin
+      watch_outputs();
+    end
+    if (armed && reset_last)
+      watch_inputs();
+    reset_before = reset_last;
+    reset_last = rst_core_n;
+    if (credits != COPY_CREDITS || page_open || survivor_checks.size() != 0 || rebuilt_checks.size() != 0
+        || rebuilt_beats.size() != 0)
+      port_pending = $sformatf("rebuild port: %0d credits held by the top, %0d survivor checks, %0d rebuilt checks and %0d rebuilt beats due",
+                               credits, survivor_checks.size(), rebuilt_checks.size(), rebuilt_beats.size());
+    else
+      port_pending = "";
+  end
+
+endmodule
+
+bind dse_rebuild dse_tb_rebuild_monitor u_port_monitor (.*);
