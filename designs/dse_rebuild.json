@@ -41,9 +41,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=resets +seed=5",
-      "+test=wrap",
-      "+test=four_stripes",
-      "+test=late_failure"
+      "+test=stripes"
     ],
     "files": [
       "rtl/dse_apb_regs.sv",

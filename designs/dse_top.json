@@ -73,9 +73,7 @@
       "+test=core_reset",
       "+test=apb_reset",
       "+test=resets +seed=5",
-      "+test=wrap",
-      "+test=four_stripes",
-      "+test=late_failure"
+      "+test=stripes"
     ],
     "files": [
       "tb/fakeram_256x64.sv",

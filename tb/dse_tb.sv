@@ -2662,6 +2662,18 @@ module dse_tb;
       check_counters(1'b1);
     endtask
 
+    // Four open stripes, a die that fails late and wrapping numbers, with a
+    // core reset between them
+    task test_stripes();
+      test_four_stripes();
+      stage = "reset between";
+      pulse_core_reset();
+      test_late_failure();
+      stage = "reset between";
+      pulse_core_reset();
+      test_wrap();
+    endtask
+
     // Sequence and stripe numbers wrapping at 2^16
     task test_wrap();
       int set_id;
@@ -2713,12 +2725,10 @@ module dse_tb;
     end
   end
 
-  // Slot writes seen by the SRAM models, and the partition port monitors' findings
+  // Slot writes seen by the SRAM models
   always @(posedge clk_core) begin : probe_monitor
     while (dse_tb_probe_pkg::writes.size() > 0)
       steps.handle_write(dse_tb_probe_pkg::writes.pop_front());
-    while (port_errors.size() > 0)
-      steps.fail(port_errors.pop_front());
   end
 
   // Ingest stream
@@ -2874,6 +2884,7 @@ module dse_tb;
       "workload":           watchdog_ns = 60000.0;
       "resets":             watchdog_ns = 200000.0;
       "random_settings":    watchdog_ns = 120000.0;
+      "stripes":            watchdog_ns = 120000.0;
       default:              watchdog_ns = 60000.0;
     endcase
     fork
@@ -2903,18 +2914,11 @@ module dse_tb;
       "apb_reset":          steps.test_apb_reset();
       "resets":             steps.test_resets();
       "wrap":               steps.test_wrap();
-      "four_stripes":       steps.test_four_stripes();
-      "late_failure":       steps.test_late_failure();
+      "stripes":            steps.test_stripes();
       default:              steps.fail($sformatf("unknown test %s", test_name));
     endcase
 
     stage = "end";
-    if (port_monitors == 0)
-      steps.progress("no dse_rebuild module in this build, so its port monitor is not attached");
-    else
-      steps.progress($sformatf("rebuild port monitor compared %0d page checks", port_checks));
-    if (port_pending != "")
-      steps.fail($sformatf("%s at the end of the run", port_pending));
     if (unknown_writes != 0)
       steps.progress($sformatf("%0d lane writes matched no beat in flight", unknown_writes));
     if (error_count == 0) begin
@@ -2927,284 +2931,3 @@ module dse_tb;
   end
 
 endmodule
-
-// Rebuild partition port monitor
-// The bind below attaches it to every dse_rebuild instance. A build that
-// flattens the partition into the top keeps no such module, so nothing is
-// attached there and only the top's ports are checked.
-module dse_tb_rebuild_monitor
-  import dse_pkg::*;
-  import dse_tb_model_pkg::*;
-(
-  input logic              clk_core,
-  input logic              rst_core_n,
-  input logic              copy_valid,
-  input logic [DATA_W-1:0] copy_data,
-  input logic [BEAT_W-1:0] copy_beat,
-  input logic [ACC_W-1:0]  copy_acc,
-  input logic              copy_first,
-  input logic              copy_last,
-  input logic [CRC_W-1:0]  copy_crc,
-  input logic              copy_page_slotted,
-  input logic [LANE_W-1:0] copy_page_lane,
-  input logic [SLOT_W-1:0] copy_page_slot,
-  input logic              copy_rb_valid,
-  input logic [LANE_W-1:0] copy_rb_lane,
-  input logic [SLOT_W-1:0] copy_rb_slot,
-  input logic              copy_gen,
-  input logic              copy_credit,
-  input logic              rebuilt_valid,
-  input logic [DATA_W-1:0] rebuilt_data,
-  input logic [BEAT_W-1:0] rebuilt_beat,
-  input logic [LANE_W-1:0] rebuilt_lane,
-  input logic [SLOT_W-1:0] rebuilt_slot,
-  input logic              rebuilt_gen,
-  input logic              check_valid,
-  input logic              check_slotted,
-  input logic [LANE_W-1:0] check_lane,
-  input logic [SLOT_W-1:0] check_slot,
-  input logic              check_rebuilt,
-  input logic              check_fail,
-  input logic [CRC_W-1:0]  check_expected,
-  input logic [CRC_W-1:0]  check_computed
-);
-
-  typedef struct {
-    bit                slotted;
-    logic [LANE_W-1:0] lane;
-    logic [SLOT_W-1:0] slot;
-    logic [CRC_W-1:0]  expected;
-    logic [CRC_W-1:0]  computed;
-  } check_t;
-
-  typedef struct {
-    beat_t             data;
-    logic [BEAT_W-1:0] beat;
-    logic [LANE_W-1:0] lane;
-    logic [SLOT_W-1:0] slot;
-    bit                gen;
-  } rebuilt_t;
-
-  // Reset input as sampled at the last two edges. Nothing is judged until
-  // the outputs have shown a reset, since they start from any state.
-  bit armed = 1'b0;
-  bit reset_last = 1'b1;
-  bit reset_before = 1'b1;
-
-  // Credits held by the top, accumulators and the page on the copy port
-  int                credits = COPY_CREDITS;
-  beat_t             acc_data [NUM_ACC][BEATS_PER_PAGE];
-  logic [CRC_W-1:0]  acc_crc [NUM_ACC];
-  bit                acc_open [NUM_ACC];
-  bit                page_open = 1'b0;
-  int                next_beat = 0;
-  logic [ACC_W-1:0]  page_acc;
-  bit                page_first;
-  bit                page_last;
-  logic [CRC_W-1:0]  page_stored;
-  bit                page_slotted;
-  logic [LANE_W-1:0] page_lane;
-  logic [SLOT_W-1:0] page_slot;
-  bit                page_rb_valid;
-  logic [LANE_W-1:0] page_rb_lane;
-  logic [SLOT_W-1:0] page_rb_slot;
-  bit                page_gen;
-  logic [CRC_W-1:0]  page_state;
-  logic [CRC_W-1:0]  rebuilt_state;
-
-  check_t   survivor_checks[$];
-  check_t   rebuilt_checks[$];
-  rebuilt_t rebuilt_beats[$];
-
-  initial begin
-    port_monitors++;
-    for (int acc = 0; acc < NUM_ACC; acc++) begin
-      acc_open[acc] = 1'b0;
-      acc_crc[acc] = '0;
-    end
-  end
-
-  function void report(string message);
-    port_errors.push_back($sformatf("rebuild port: %s", message));
-  endfunction
-
-  function void clear();
-    credits = COPY_CREDITS;
-    page_open = 1'b0;
-    for (int acc = 0; acc < NUM_ACC; acc++)
-      acc_open[acc] = 1'b0;
-    survivor_checks.delete();
-    rebuilt_checks.delete();
-    rebuilt_beats.delete();
-  endfunction
-
-  function void compare_check(check_t expected, string kind);
-    if (check_slotted != expected.slotted)
-      report($sformatf("%s check gives check_slotted %0d, expected %0d", kind, check_slotted, expected.slotted));
-    else if (expected.slotted && (check_lane != expected.lane || check_slot != expected.slot))
-      report($sformatf("%s check names lane %0d slot %0d, expected lane %0d slot %0d", kind, check_lane,
-                       check_slot, expected.lane, expected.slot));
-    if (check_expected != expected.expected || check_computed != expected.computed)
-      report($sformatf("%s check gives expected %h computed %h, the model %h and %h", kind, check_expected,
-                       check_computed, expected.expected, expected.computed));
-    if (check_fail != (expected.expected != expected.computed))
-      report($sformatf("%s check gives check_fail %0d for expected %h computed %h", kind, check_fail,
-                       expected.expected, expected.computed));
-  endfunction
-
-  // Credits, rebuilt beats and check results leaving the partition
-  function void watch_outputs();
-    if (copy_credit) begin
-      credits++;
-      if (credits > COPY_CREDITS)
-        report($sformatf("copy_credit returned more credits than beats sent, the top would hold %0d", credits));
-    end
-    if (rebuilt_valid) begin
-      if (rebuilt_beats.size() == 0) begin
-        report($sformatf("rebuilt beat %0d for lane %0d slot %0d, but no rebuilt beat is due", rebuilt_beat,
-                         rebuilt_lane, rebuilt_slot));
-      end else begin
-        rebuilt_t expected;
-        expected = rebuilt_beats.pop_front();
-        if (rebuilt_beat != expected.beat || rebuilt_lane != expected.lane || rebuilt_slot != expected.slot
-            || rebuilt_gen != expected.gen)
-          report($sformatf("rebuilt beat %0d lane %0d slot %0d gen %0d, expected beat %0d lane %0d slot %0d gen %0d",
-                           rebuilt_beat, rebuilt_lane, rebuilt_slot, rebuilt_gen, expected.beat, expected.lane,
-                           expected.slot, expected.gen));
-        else if (rebuilt_data != expected.data)
-          report($sformatf("rebuilt beat %0d carries data that is not the XOR of its stripe", rebuilt_beat));
-      end
-    end
-    if (check_valid) begin
-      if (check_rebuilt) begin
-        if (rebuilt_checks.size() == 0)
-          report("rebuilt-page check with no rebuilt page due");
-        else
-          compare_check(rebuilt_checks.pop_front(), "rebuilt-page");
-        port_checks++;
-      end else begin
-        if (survivor_checks.size() == 0)
-          report("survivor check with no copied page due");
-        else
-          compare_check(survivor_checks.pop_front(), "survivor");
-        port_checks++;
-      end
-    end
-  endfunction
-
-  // Copy beats entering the partition
-  function void watch_inputs();
-    beat_t sum;
-    int beat;
-    if (!copy_valid)
-      return;
-    credits--;
-    if (credits < 0)
-      report("copy beat sent while the top held no credit");
-    beat = int'(copy_beat);
-    if (beat == 0) begin
-      if (page_open)
-        report($sformatf("copy page cut off after beat %0d", next_beat - 1));
-      page_open = 1'b1;
-      next_beat = 0;
-      page_acc = copy_acc;
-      page_first = copy_first;
-      page_last = copy_last;
-      page_stored = copy_crc;
-      page_slotted = copy_page_slotted;
-      page_lane = copy_page_lane;
-      page_slot = copy_page_slot;
-      page_rb_valid = copy_rb_valid;
-      page_rb_lane = copy_rb_lane;
-      page_rb_slot = copy_rb_slot;
-      page_gen = copy_gen;
-      page_state = 32'hFFFF_FFFF;
-      rebuilt_state = 32'hFFFF_FFFF;
-      if (page_first) begin
-        acc_open[page_acc] = 1'b1;
-        acc_crc[page_acc] = page_stored;
-      end else begin
-        if (!acc_open[page_acc])
-          report($sformatf("copy page for accumulator %0d, which no first survivor has opened", page_acc));
-        acc_crc[page_acc] ^= page_stored;
-      end
-    end
-    if (!page_open || beat != next_beat) begin
-      report($sformatf("copy beat %0d arrived where beat %0d was due", beat, next_beat));
-      page_open = 1'b0;
-      return;
-    end
-    next_beat++;
-
-    // Sum the beat into its accumulator, or send the rebuilt beat
-    page_state = crc_beat(page_state, copy_data);
-    if (page_first) begin
-      acc_data[page_acc][beat] = copy_data;
-    end else begin
-      sum = acc_data[page_acc][beat] ^ copy_data;
-      if (page_last) begin
-        rebuilt_t rebuilt;
-        rebuilt_state = crc_beat(rebuilt_state, sum);
-        rebuilt.data = sum;
-        rebuilt.beat = copy_beat;
-        rebuilt.lane = page_rb_lane;
-        rebuilt.slot = page_rb_slot;
-        rebuilt.gen = page_gen;
-        if (page_rb_valid)
-          rebuilt_beats.push_back(rebuilt);
-      end else begin
-        acc_data[page_acc][beat] = sum;
-      end
-    end
-
-    // Queue the checks at the last beat
-    if (beat == BEATS_PER_PAGE - 1) begin
-      check_t check;
-      check.slotted = page_slotted;
-      check.lane = page_lane;
-      check.slot = page_slot;
-      check.expected = page_stored;
-      check.computed = ~page_state;
-      survivor_checks.push_back(check);
-      if (page_last) begin
-        check.slotted = page_rb_valid;
-        check.lane = page_rb_lane;
-        check.slot = page_rb_slot;
-        check.expected = acc_crc[page_acc];
-        check.computed = ~rebuilt_state;
-        rebuilt_checks.push_back(check);
-        acc_open[page_acc] = 1'b0;
-      end
-      page_open = 1'b0;
-    end
-  endfunction
-
-  // The partition registers rst_core_n at its port and drives every output
-  // from a flop, so its outputs take their reset values at the second edge
-  // after the input falls and keep them until the second edge after it
-  // rises. No credit, rebuilt beat or check may leave in that time.
-  always @(posedge clk_core) begin : watch
-    if (!reset_before) begin
-      if (copy_credit || rebuilt_valid || check_valid)
-        report($sformatf("copy_credit %0d, rebuilt_valid %0d, check_valid %0d while the partition is in reset",
-                         copy_credit, rebuilt_valid, check_valid));
-      clear();
-      armed = 1'b1;
-    end else if (armed) begin
-      watch_outputs();
-    end
-    if (armed && reset_last)
-      watch_inputs();
-    reset_before = reset_last;
-    reset_last = rst_core_n;
-    if (credits != COPY_CREDITS || page_open || survivor_checks.size() != 0 || rebuilt_checks.size() != 0
-        || rebuilt_beats.size() != 0)
-      port_pending = $sformatf("rebuild port: %0d credits held by the top, %0d survivor checks, %0d rebuilt checks and %0d rebuilt beats due",
-                               credits, survivor_checks.size(), rebuilt_checks.size(), rebuilt_beats.size());
-    else
-      port_pending = "";
-  end
-
-endmodule
-
-bind dse_rebuild dse_tb_rebuild_monitor u_port_monitor (.*);

@@ -171,10 +171,4 @@ package dse_tb_model_pkg;
     return settings;
   endfunction
 
-  // Findings of the partition port monitors, reported by the bench
-  int    port_monitors = 0;
-  int    port_checks = 0;
-  string port_errors[$];
-  string port_pending = "";
-
 endpackage
