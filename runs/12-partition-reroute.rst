@@ -58,6 +58,15 @@ make the flow split that net, and a fanout limit in the constraints is the
 fix for the next route. The rebuild's setup slack fell from +121.3 to
 +65.9 ps with the larger hold margin and the slew margin.
 
-These runs read a testbench that was being changed at the time, so their
-design, bench, gatesim and mutant results are not counted. The recorded
-runs are listed in the runs table.
+These first runs read a testbench that was being changed at the time, so
+their design, bench, gatesim and mutant results are not counted. Once the
+testbench stood (12 runs, no reach into the design), both partitions were
+judged again with ``signoff run signoff/LEVEL.toml --record``::
+
+  SIGNOFF PASS dse_rebuild: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+  SIGNOFF OPEN dse_lane (not signed off): 26 passed; open: electrical; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+The rebuild partition is signed off. The lane's only open item is the slew
+of the one net above. Mutants: lane 30 of 30 and 20 of 20, rebuild 27 of 30
+and 18 of 20. Coverage of the partition RTL under the top bench: lane 97.0%
+of lines and 96.2% of branches, rebuild 100% and 100%.

@@ -5,8 +5,8 @@ Each row is a run that decided something. Up to run 07, timing is at the slow
 corner (SS, 0.63 V, 100 C) with placement parasitics and ideal clocks, in
 functional mode for WNS and TNS, with the constraints as sign-off reads them
 (scan held off), and hold is the worst hold slack before the clock tree. From
-run 08 on, clocks are propagated; run 10's figures are sign-off's, with
-extracted parasitics, setup at SS and hold at FF. Overflow is the global
+run 08 on, clocks are propagated; the figures of runs 10 and 12 are
+sign-off's, with extracted parasitics, setup at SS and hold at FF. Overflow is the global
 router's, DRC the router's fault count. Area is the utilization (cells,
 buffers, taps and SRAMs over the core) for a partition, and the top's own
 cells over its rows for the top. SRAM timing rests on a typical-only model,
@@ -31,6 +31,10 @@ run    level        stage reached     WNS         TNS          hold      overflo
 10     dse_lane     GDS, sign-off     +8.2 ps     0            +5.5 ps   0         343      52.9%
 10     dse_rebuild  GDS, sign-off     +121.3 ps   0            +4.7 ps   0         148      52.5%
 11     dse_top      clock tree        -162.4 ps   -1,237 ps    +8.0 ps   -         -      stopped at pin access
+12     dse_lane     GDS, sign-off     +12.9 ps    0            +10.0 ps  0         0        53.1%
+12     dse_rebuild  GDS, sign-off     +65.9 ps    0            +4.8 ps   0         0        52.7%
+13     dse_top      clock tree        -159.4 ps   -661 ps      -43.1 ps  0         -      trial base
+13     dse_top      clock tree        -165.2 ps   -2,842 ps    +12.0 ps  -         -      trial clk2
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Shift mode at placement: lane +5,774 ps, rebuild +5,788 ps and top +591 ps of
