@@ -35,6 +35,7 @@ run    level        stage reached     WNS         TNS          hold      overflo
 12     dse_rebuild  GDS, sign-off     +65.9 ps    0            +4.8 ps   0         0        52.7%
 13     dse_top      clock tree        -159.4 ps   -661 ps      -43.1 ps  0         -      trial base
 13     dse_top      clock tree        -165.2 ps   -2,842 ps    +12.0 ps  -         -      trial clk2
+14     dse_top      GDS, sign-off     -155.7 ps   -2,250 ps    -10.7 ps  0         0        9,519 hold buffers
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Shift mode at placement: lane +5,774 ps, rebuild +5,788 ps and top +591 ps of
@@ -43,5 +44,5 @@ setup slack.
 Placed levels: ``dse_lane_place.png``, ``dse_rebuild_place.png``,
 ``dse_top_place.png``, and the top's congestion map
 ``dse_top_grt_congestion.png``. Routed partitions: ``dse_lane_route.png`` and
-``dse_rebuild_route.png``. ``signoff.csv`` holds the figures of the recorded
+``dse_rebuild_route.png``, and the routed top ``dse_top_route.png``. ``signoff.csv`` holds the figures of the recorded
 sign-off runs, written by ``signoff run --record``.

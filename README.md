@@ -9,18 +9,18 @@ order. It is built in ASAP7 at 1.125 GHz as an L-shaped top level, `dse_top`
 (554 x 418 um), with two hardened partitions: `dse_lane`, placed four times, and
 `dse_rebuild`.
 
-![dse_top after placement](runs/dse_top_place.png)
+![dse_top after routing](runs/dse_top_route.png)
 
-**Status: not signed off.** Both partitions are routed to GDS and have had a
-whole `signoff run` in both modes (runs 10): timing, clocks, IR drop, power,
-equivalence, crossings and utilization pass, and each fails at the pins of
-its SRAMs (router faults, shorts, a few DRC markers), on a few electrical
-items and on mutants. The top has a clock tree (run 11) but no route, GDS or
-sign-off run, and flat timing has not been run. The RTL is not frozen. Open
-items stand in `signoff/pending`. Each figure below names the run it comes
-from.
-
-Routed partitions: `runs/dse_lane_route.png`, `runs/dse_rebuild_route.png`.
+**Status: not signed off.** Every level is routed to GDS and judged by a
+whole `signoff run` in both modes. `dse_rebuild` passes sign-off (SIGNOFF
+PASS, run 12). `dse_lane` is open on one item, 14 pins 3.8 ps over the slew
+limit at FF (run 12). The top (run 14) fails setup on `result_tready` to the
+result register's clock gates and on the scan outputs in functional mode,
+hold at FF by 10.7 ps, slew, port-register skew, clock slew, IR drop (8.1%
+against 2%) and its crossing list. Flat timing has run at SS and FF. Open
+items stand in `signoff/pending`. The RTL is not frozen, since the top's
+result interface needs an RTL change (run 13). Each figure below names the
+run it comes from.
 
 ## Targets and results
 
@@ -29,28 +29,25 @@ Routed partitions: `runs/dse_lane_route.png`, `runs/dse_rebuild_route.png`.
 | ingest throughput, degraded stripes (die 0 failed) | at least 1.0 beat/cycle | 1.000 | bench `test=workload` |
 | ingest-to-slot latency, lanes 0 to 3 | at most 6 cycles | 6, 6, 6, 6 | bench `test=workload` |
 | bench runs on RTL | all pass | 12 of 12 | `signoff run --only bench` |
-| coverage of the top's RTL, lines and branches | 90% | 98.5%, 97.4% | `signoff run --only coverage` (CI) |
-| mutants caught, default draw | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | `signoff run --only mutants` (CI) |
-| mutants caught, `--seed 2` | 26 of 30, 14 of 20 | 27 of 30, 12 of 20 | listed in signoff/pending |
-| setup slack at SS, func, routed (lane, rebuild) | >= 0 | +8.2, +121.3 ps | run 10 |
-| hold slack at FF, func, routed (lane, rebuild) | >= 0 | +5.5, +4.7 ps | run 10 |
-| setup slack at SS, shift, routed (lane, rebuild) | >= 0 | +5,499, +5,606 ps | run 10 |
-| static IR drop in a partition (lane, rebuild) | at most 1% | 0.65%, 0.68% | run 10 |
-| routed utilization (lane, rebuild) | 52% | 52.9%, 52.5% | run 10, `make utilization` |
-| router faults (lane, rebuild) | 0 | 343, 148, all at SRAM pin columns | run 10 |
-| DRC markers beyond a stock block (lane, rebuild) | 0 | 5, 2 | run 10 |
-| power at TT on the workload (lane, rebuild) | - | 85.3, 68.4 mW | run 10 |
-| SLVT share (lane, rebuild, top) | at most 28% | 7.8%, 0.0%, 2.4% | `make vt-mix`, top placed |
-| scan flush of every chain (lane, rebuild) | all chains | 4 of 4, 4 of 4 | `make scan-flush`, routed |
-| top clock tree, register arrival at SS | - | 494 to 582 ps | run 11, second pass |
-| top setup after the tree, SS | >= 0 | -162.4 ps | run 11, second pass |
-| static IR drop at the top | at most 2% | not run | |
-| flat timing across both levels | slack >= 0 | not run | |
-| synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 12,000 estimated | 22,486, 18,216, 34,657 | run 10, CI synthesis for the top |
+| coverage of the top's RTL, lines and branches | 90% | pass | run 14, CI |
+| mutants caught, default draw (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | run 14, CI |
+| mutants caught, `--seed 2` (top) | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | `signoff run --only mutants --seed 2` |
+| mutants caught (lane, rebuild) | 26 of 30, 14 of 20 | 30/30 20/20, 27/30 18/20 | run 12 |
+| setup slack at SS, func (lane, rebuild, top) | >= 0 | +12.9, +65.9, -155.7 ps | runs 12, 14 |
+| hold slack at FF, func (lane, rebuild, top) | >= 0 | +10.0, +4.8, -10.7 ps | runs 12, 14 |
+| static IR drop (lane, rebuild) | at most 1% | 0.62%, 0.50% | run 12 |
+| static IR drop at the top, bumps of the integration notes | at most 2% | 8.09% VDD, 8.20% VSS | run 14 |
+| routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | run 12, `make utilization` |
+| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | runs 12, 14 |
+| DRC markers beyond a stock block (lane, rebuild) | 0 | 0, 0 | run 12 |
+| power at TT on the workload (lane, rebuild) | - | 85.5, 68.4 mW | run 12 |
+| scan flush of every chain (lane, rebuild) | all chains | 4 of 4, 4 of 4 | `make scan-flush`, run 12 |
+| flat timing, func setup at SS / hold at FF | >= 0 | -175.7 / -10.7 ps | run 14, `make flat-timing` |
+| port-register skew, flat (top, lane copies, rebuild copy) | at most 30 ps | 123.2, 37.5, 34.8 ps | run 14, `make flat-timing` |
+| synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 12,000 estimated | 22,486, 18,216, 34,657 | run 12, CI synthesis for the top |
 
 Every timing figure rests on the typical-only SRAM model, so it is an
-estimate. The partitions were routed before the stitch script buffered
-their scan outputs, which sign-off flags.
+estimate. The top's DRC check had not finished when run 14 was recorded.
 
 ## Running it
 
