@@ -49,7 +49,13 @@ IR drop, VDD / VSS          8.09% / 8.20% at u_lane2                  2%
 crossings                   1,059 with no entry                       0
 ==========================  ========================================  ==============
 
-The DRC check had not finished when this record was written.
+DRC passes (the deck ran on 471 of the die's 2,352 windows). The verdict::
+
+  SIGNOFF FAIL dse_top (not signed off): 23 passed; failed: crossings, ir, slack, clocks, electrical, record; open: levels
+
+The record check fails because this run was not made with ``--record``, so
+runs/signoff.csv has no row for the top yet. The levels check is open on
+the lane's own open item.
 
 The scan outputs still miss because the chain-end flop's output is one
 repair tree with its functional loads, and the port's branch comes last

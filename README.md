@@ -47,7 +47,8 @@ run it comes from.
 | synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 12,000 estimated | 22,486, 18,216, 34,657 | run 12, CI synthesis for the top |
 
 Every timing figure rests on the typical-only SRAM model, so it is an
-estimate. The top's DRC check had not finished when run 14 was recorded.
+estimate. The top's DRC passes on the deck's sampled windows (run 14). Its
+run was not made with `--record`, so runs/signoff.csv has no top row yet.
 
 ## Running it
 
