@@ -551,22 +551,12 @@ module dse_merge
     end
   end
 
-  // Load the data registers without looking at output_valid, to keep the far link's valid off their enables
-  // Gate the clocks of both entries, so that their flops need no hold multiplexer
-  logic                          main_load;
-  logic                          main_clk;
+  // Load the spare entry without looking at output_valid, to keep the far link's valid off its enable
+  // Gate the spare entry's clock, so that its flops need no hold multiplexer
   logic                          spare_load;
   logic                          spare_clk;
 
-  assign main_load = !main_valid || result_ready || !rst_n;
   assign spare_load = !spare_valid;
-
-  dse_clock_gate u_main_gate (
-    .clk         (clk),
-    .enable      (main_load),
-    .test_enable (scan_enable),
-    .gated_clk   (main_clk)
-  );
 
   dse_clock_gate u_spare_gate (
     .clk         (clk),
@@ -575,16 +565,26 @@ module dse_merge
     .gated_clk   (spare_clk)
   );
 
-  always_ff @(posedge main_clk) begin
+  // Load the main entry through a hold multiplexer, not a clock gate
+  // A gate's enable is checked at the gate's clock pin, a tree level or more
+  // ahead of the registers that it clocks, and result_ready then lost about
+  // 210 ps of its port budget and missed setup by 155.7 ps (run 14).
+  logic                          main_load;
+
+  assign main_load = !main_valid || result_ready;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       main_beat[OUT_W-1:DATA_W] <= '0;
-    end else begin
+    end else if (main_load) begin
       main_beat[OUT_W-1:DATA_W] <= spare_valid ? spare_beat[OUT_W-1:DATA_W] : output_beat[OUT_W-1:DATA_W];
     end
   end
 
-  always_ff @(posedge main_clk) begin
-    main_beat[DATA_W-1:0] <= spare_valid ? spare_beat[DATA_W-1:0] : output_beat[DATA_W-1:0];
+  always_ff @(posedge clk) begin
+    if (main_load) begin
+      main_beat[DATA_W-1:0] <= spare_valid ? spare_beat[DATA_W-1:0] : output_beat[DATA_W-1:0];
+    end
   end
 
   always_ff @(posedge spare_clk) begin
