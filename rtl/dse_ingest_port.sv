@@ -6,7 +6,6 @@ module dse_ingest_port
   input  logic               clk,
   input  logic               rst_n,
   input  logic               port_rst_n,
-  input  logic               scan_enable,
 
   input  logic [DATA_W-1:0]  ingest_tdata,
   input  logic [TUSER_W-1:0] ingest_tuser,
@@ -35,8 +34,6 @@ module dse_ingest_port
   logic                    spare_valid_next;
   logic                    main_load;
   logic                    spare_load;
-  logic                    main_clk;
-  logic                    spare_clk;
   logic [BEAT_ENTRY_W-1:0] pin_beat;
   logic [BEAT_ENTRY_W-1:0] main_beat;
   logic [BEAT_ENTRY_W-1:0] spare_beat;
@@ -74,27 +71,19 @@ module dse_ingest_port
     end
   end
 
-  // Capture the pins into the gated entries
-  dse_clock_gate u_main_gate (
-    .clk         (clk),
-    .enable      (main_load),
-    .test_enable (scan_enable),
-    .gated_clk   (main_clk)
-  );
-
-  dse_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_load),
-    .test_enable (scan_enable),
-    .gated_clk   (spare_clk)
-  );
-
-  always_ff @(posedge main_clk) begin
-    main_beat <= spare_valid ? spare_beat : pin_beat;
+  // Capture the pins into the entries through hold multiplexers
+  // Behind clock gates these port registers stood about 60 ps later than the
+  // other port registers, past the 44.45 ps that port skew allows (run 14).
+  always_ff @(posedge clk) begin
+    if (main_load) begin
+      main_beat <= spare_valid ? spare_beat : pin_beat;
+    end
   end
 
-  always_ff @(posedge spare_clk) begin
-    spare_beat <= pin_beat;
+  always_ff @(posedge clk) begin
+    if (spare_load) begin
+      spare_beat <= pin_beat;
+    end
   end
 
   assign beat_valid = main_valid;

@@ -227,7 +227,6 @@ module dse_top
     .clk           (clk_core),
     .rst_n         (ingest_rst_n),
     .port_rst_n    (core_rst_n),
-    .scan_enable   (scan_enable),
     .ingest_tdata  (ingest_tdata),
     .ingest_tuser  (ingest_tuser),
     .ingest_tlast  (ingest_tlast),
