@@ -57,7 +57,9 @@ Power
 -----
 
 The block has one supply pair, ``VDD`` and ``VSS``. M8 and M9 carry the top
-mesh (1.6 um straps on a 16 um pitch), and the package bumps land on M9.
+mesh (1.8 um straps, a pair every 5.6 um), and the package bumps land on M9.
+M7 straps stand in pairs every 10.8 um, and each partition has two more pairs
+across its centre line, where the static analysis takes in its current.
 
 The bump map used for the IR-drop analysis is a checkerboard on a 50 um grid
 from the die origin. A bump stands at (25 + 50 i, 25 + 50 j) um, on ``VDD``
@@ -66,6 +68,7 @@ pad, and a bump is left out where its pad would pass the die edge or enter
 the notch. That gives 34 bumps on each rail. The analysis feeds each rail at
 three points along every M9 strap of that rail under each of its pads
 (``scripts/bump_sources.py`` writes them into the sign-off configuration).
+With the straps of the present grid that is about ten points a bump.
 
 The IR-drop limit of 3% of the supply is shared between the levels, since
 their drops add: 2% in the top mesh and 1% inside each partition. The top's

@@ -16,6 +16,11 @@ if {![info exists ::env(DSE_IMPLEMENTATION)]} {
   # The enable reaches every scan flop, and only shift mode, at 10 ns, times
   # its setup, so the flow drops that check here.
   set_false_path -setup -from [get_ports scan_enable]
+  # One buffer's 96 loads read 323.8 ps of slew at FF against the 320 ps
+  # limit once routed (run 12), where the global route's estimate had them
+  # under the flow's 256 ps. The flow repairs data nets to 260 ps less its
+  # margin.
+  set_max_transition 260 [current_design]
 }
 
 # Derates

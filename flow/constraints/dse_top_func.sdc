@@ -18,6 +18,16 @@ if {![info exists ::env(DSE_IMPLEMENTATION)]} {
   # The enable reaches every scan flop, and only shift mode, at 10 ns, times
   # its setup, so the flow drops that check here.
   set_false_path -setup -from [get_ports scan_enable]
+  # Sign-off holds clock pins to 60 ps of slew at TT. The flow repairs clock
+  # nets at SS, where slews run about a tenth higher, and to 50 ps, since a
+  # clock net's slew grew by up to a third from the tree's estimate to the
+  # routed one (run 14: 92.7 ps at TT behind the split gates).
+  set_max_transition -clock_path 50 [all_clocks]
+  # Routed nets into the partitions reached 378 ps of slew at SS against the
+  # 320 ps limit, where the global route's estimate had them under the
+  # flow's 256 ps (run 14). The flow repairs data nets to 260 ps less its
+  # margin.
+  set_max_transition 260 [current_design]
 }
 
 # Derates

@@ -22,12 +22,20 @@ export ADDITIONAL_GDS = $(foreach part,$(DSE_PARTITIONS),$(WORK_HOME)/results/as
 
 # Power grid and routing
 export PDN_TCL = $(DSE_ROOT)/flow/scripts/pdn_top.tcl
+export POST_PDN_TCL = $(DSE_ROOT)/flow/scripts/post_pdn_top.tcl
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
+# No rows in the strips of under 6 um between a partition and the core's edge
+export PRE_TAPCELL_TCL = $(DSE_ROOT)/flow/scripts/pre_tapcell.tcl
+export DSE_EDGE_STRIP = 6.0
 
 # Placement
 export PLACE_DENSITY = 0.45
+# Each scan output gets a buffer of its own beside the chain's last flop
+export DSE_SCAN_PORT_TAP = 1
+# Repeaters toward the far loads of the test port held by case analysis
+export DSE_CONSTANT_PORTS = scan_mode
 
 # Clock tree
 # The top's registers spread over the whole L, and a BUFx8 tree put them

@@ -1,5 +1,88 @@
 # Placement follow-up
 
+# Buffer the long nets behind constant test ports
+# A port held by case analysis makes its nets constant, and repair passes
+# them by: in run 14 the inverter behind scan_mode drove 333 um of wire at
+# 902.8 ps of slew. Each load that lies more than a repeater span away gets a
+# chain of buffers along an L from the driver.
+proc ::repeat_toward {net driver_x driver_y loads span master index} {
+  set block [ord::get_db_block]
+  foreach load $loads {
+    lassign [[$load getInst] getLocation] x y
+    set length [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+    set count [expr {$length / $span}]
+    if {$count == 0} {
+      continue
+    }
+    set feed $net
+    for {set k 1} {$k <= $count} {incr k} {
+      set along [expr {$k * $length / ($count + 1)}]
+      set run_x [expr {abs($x - $driver_x)}]
+      if {$along <= $run_x} {
+        set bx [expr {$driver_x + ($x > $driver_x ? $along : -$along)}]
+        set by $driver_y
+      } else {
+        set bx $x
+        set by [expr {$driver_y + ($y > $driver_y ? 1 : -1) * ($along - $run_x)}]
+      }
+      set buffer [odb::dbInst_create $block $master "constant_repeater_${index}_$k"]
+      $buffer setLocation $bx $by
+      $buffer setPlacementStatus PLACED
+      set next [odb::dbNet_create $block "constant_repeater_net_${index}_$k"]
+      [$buffer findITerm A] connect $feed
+      [$buffer findITerm Y] connect $next
+      set feed $next
+    }
+    $load disconnect
+    $load connect $feed
+    incr index
+  }
+  return $index
+}
+
+if {[info exists ::env(DSE_CONSTANT_PORTS)]} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+  set span [expr {80 * [$block getDbUnitsPerMicron]}]
+  set index 0
+  foreach name $::env(DSE_CONSTANT_PORTS) {
+    set port [$block findBTerm $name]
+    set nets [list [$port getNet]]
+    for {set k 0} {$k < [llength $nets]} {incr k} {
+      foreach iterm [[lindex $nets $k] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        }
+      }
+    }
+    foreach net $nets {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        }
+      }
+      if {$driver == ""} {
+        set box [$port getBBox]
+        set origin [list [$box xMin] [$box yMin]]
+      } else {
+        set origin [[$driver getInst] getLocation]
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          lappend loads $iterm
+        }
+      }
+      set index [::repeat_toward $net {*}$origin $loads $span $master $index]
+    }
+  }
+  global_connect
+  detailed_placement
+  utl::info FLW 934 "Added repeaters toward $index far loads of constant ports."
+}
+
 # Repair setup before the tree
 # The stock flow repairs timing only after the clock tree. Wide fanouts such
 # as the core reset leave placement far behind the clock otherwise, and the

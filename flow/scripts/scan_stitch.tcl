@@ -2,6 +2,59 @@
 
 set block [ord::get_db_block]
 
+# Net that feeds a scan output, from a buffer of its own beside the chain's end
+# The chain's last flop also drives functional loads, at times across the die.
+# With the port on that net, repair buffered it as one tree and the port hung
+# at its far end (scan_out[0] missed setup by 182.6 ps in run 14). A buffer
+# beside the flop gives the port a branch that repair times on its own.
+# A level sets DSE_SCAN_PORT_TAP to use it; the partitions, whose chain ends
+# lie beside their ports, go without.
+proc ::scan_port_tap {tail_inst tail index} {
+  if {![info exists ::env(DSE_SCAN_PORT_TAP)]} {
+    return $tail
+  }
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R] "scan_out_tap_$index"]
+  set net [odb::dbNet_create $block "scan_out_tap_net_$index"]
+  lassign [$tail_inst getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $tail
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
+# Put a scan output's port buffers back beside its port
+# Global placement runs before the chains are stitched, so the buffer lies
+# beside the partition pin that drove the port then: in run 15 the buffer of
+# scan_out[3] stood 430 um from its port, and the chain's end reached it
+# through 800 ps of repeaters.
+proc ::scan_port_place {sink out_port} {
+  if {![info exists ::env(DSE_SCAN_PORT_TAP)]} {
+    return
+  }
+  set box [$out_port getBBox]
+  set net [$out_port getNet]
+  for {set depth 0} {$depth < 8} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver == "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return
+    }
+    set inst [$driver getInst]
+    $inst setLocation [$box xMin] [$box yMin]
+    $inst setPlacementStatus PLACED
+    if {[$driver getInst] == [$sink getInst]} {
+      return
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
 # Clock root of a register, through buffers and clock gates
 proc ::scan_clock_root {net} {
   for {set depth 0} {$depth < 32} {incr depth} {
@@ -227,16 +280,18 @@ dict for {clock flops} $domains {
     if {$after_partitions} {
       # Take the partitions' chain end off the port and into the first flop
       lassign [::scan_port_source $out_port] sink source
+      set port_feed [::scan_port_tap $tail_inst $tail $index]
       if {$sink != ""} {
         $sink disconnect
-        $sink connect $tail
+        $sink connect $port_feed
+        ::scan_port_place $sink $out_port
       } else {
         set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
         set port_net [odb::dbNet_create $block "scan_out_net_$index"]
         set box [$out_port getBBox]
         $buffer setLocation [$box xMin] [$box yMin]
         $buffer setPlacementStatus PLACED
-        [$buffer findITerm A] connect $tail
+        [$buffer findITerm A] connect $port_feed
         [$buffer findITerm Y] connect $port_net
         $out_port disconnect
         $out_port connect $port_net
@@ -255,6 +310,7 @@ dict for {clock flops} $domains {
       if {$tied != ""} {
         lassign $tied sink tie
         set tie_net [[$tie findITerm [expr {[string match TIEHI* [[$tie getMaster] getName]] ? "H" : "L"}]] getNet]
+        set port_feed [::scan_port_tap $tail_inst $tail $index]
         if {$sink == ""} {
           # Buffer the port, since sign-off wants a buffer at every port
           set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "scan_out_buffer_$index"]
@@ -262,13 +318,14 @@ dict for {clock flops} $domains {
           set box [$out_port getBBox]
           $buffer setLocation [$box xMin] [$box yMin]
           $buffer setPlacementStatus PLACED
-          [$buffer findITerm A] connect $tail
+          [$buffer findITerm A] connect $port_feed
           [$buffer findITerm Y] connect $port_net
           $out_port disconnect
           $out_port connect $port_net
         } else {
           $sink disconnect
-          $sink connect $tail
+          $sink connect $port_feed
+          ::scan_port_place $sink $out_port
         }
         if {[llength [$tie_net getITerms]] <= 1 && [llength [$tie_net getBTerms]] == 0} {
           odb::dbInst_destroy $tie

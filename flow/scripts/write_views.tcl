@@ -5,7 +5,8 @@ set level $::env(DSE_LEVEL)
 set corner $::env(DSE_CORNER)
 set stage [expr {[info exists ::env(DSE_STAGE)] ? $::env(DSE_STAGE) : "3_place"}]
 set work [expr {[info exists ::env(DSE_WORK)] ? $::env(DSE_WORK) : "$root/build/flow"}]
-set results $work/results/asap7/$level/base
+set variant [expr {[info exists ::env(DSE_VARIANT)] ? $::env(DSE_VARIANT) : "base"}]
+set results $work/results/asap7/$level/$variant
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tag [dict get {slow SS fast FF typical TT} $corner]
 
