@@ -57,7 +57,7 @@ def trace(level, database, work):
                              "problem": fields[4].split(None, 1)[1] if fields[2] == "broken" else "",
                              "segments": [], "names": []}
         elif fields[0] == "segment":
-            chains[int(fields[1])]["segments"].append(fields[2:])
+            chains[int(fields[1])]["segments"].append(line.split()[2:])
         elif fields[0] == "flop":
             chains[int(fields[1])]["names"].append(line.split(None, 2)[2])
     for line in (work / "trace.log").read_text().splitlines():
