@@ -5,8 +5,8 @@ Each row is a run that decided something. Up to run 07, timing is at the slow
 corner (SS, 0.63 V, 100 C) with placement parasitics and ideal clocks, in
 functional mode for WNS and TNS, with the constraints as sign-off reads them
 (scan held off), and hold is the worst hold slack before the clock tree. From
-run 08 on, clocks are propagated; the figures of runs 10 and 12 are
-sign-off's, with extracted parasitics, setup at SS and hold at FF. Overflow is the global
+run 08 on, clocks are propagated; the figures of runs 10, 12, 14 and 15 at
+sign-off are sign-off's, with extracted parasitics, setup at SS and hold at FF. Overflow is the global
 router's, DRC the router's fault count. Area is the utilization (cells,
 buffers, taps and SRAMs over the core) for a partition, and the top's own
 cells over its rows for the top. SRAM timing rests on a typical-only model,
@@ -36,6 +36,9 @@ run    level        stage reached     WNS         TNS          hold      overflo
 13     dse_top      clock tree        -159.4 ps   -661 ps      -43.1 ps  0         -      trial base
 13     dse_top      clock tree        -165.2 ps   -2,842 ps    +12.0 ps  -         -      trial clk2
 14     dse_top      GDS, sign-off     -155.7 ps   -2,250 ps    -10.7 ps  0         0        9,519 hold buffers
+15     dse_top      clock tree        -438.3 ps   -151,476 ps  +12.0 ps  -         -      stopped, see record
+15     dse_top      GDS, sign-off     -69.0 ps    -16,450 ps   -1.8 ps   0         0        10,460 hold buffers
+15     dse_lane     GDS, sign-off     +26.2 ps    0            +1.9 ps   0         0        53.1%
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Shift mode at placement: lane +5,774 ps, rebuild +5,788 ps and top +591 ps of
@@ -44,5 +47,7 @@ setup slack.
 Placed levels: ``dse_lane_place.png``, ``dse_rebuild_place.png``,
 ``dse_top_place.png``, and the top's congestion map
 ``dse_top_grt_congestion.png``. Routed partitions: ``dse_lane_route.png`` and
-``dse_rebuild_route.png``, and the routed top ``dse_top_route.png``. ``signoff.csv`` holds the figures of the recorded
+``dse_rebuild_route.png``, and the routed top of run 15 ``dse_top_route.png``
+(M6 and M7, with the strap pairs across each partition's centre).
+``signoff.csv`` holds the figures of the recorded
 sign-off runs, written by ``signoff run --record``.

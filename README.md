@@ -13,14 +13,16 @@ order. It is built in ASAP7 at 1.125 GHz as an L-shaped top level, `dse_top`
 
 **Status: not signed off.** Every level is routed to GDS and judged by a
 whole `signoff run` in both modes. `dse_rebuild` passes sign-off (SIGNOFF
-PASS, run 12). `dse_lane` is open on one item, 14 pins 3.8 ps over the slew
-limit at FF (run 12). The top (run 14) fails setup on `result_tready` to the
-result register's clock gates and on the scan outputs in functional mode,
-hold at FF by 10.7 ps, slew, port-register skew, clock slew, IR drop (8.1%
-against 2%) and its crossing list. Flat timing has run at SS and FF. Open
-items stand in `signoff/pending`. The RTL is not frozen, since the top's
-result interface needs an RTL change (run 13). Each figure below names the
-run it comes from.
+PASS, run 12), and `dse_lane` passes in run 15 with a tighter slew target in
+its flow. The top of run 15 was built and judged on the lane of run 12, and
+its next run takes the lane of run 15. The top now passes its crossings,
+slew and capacitance limits and DRC, and fails setup by 69.0 ps at SS (the
+result interface, the merge and the rebuild partition's outputs), hold by
+1.8 ps at FF, port-register skew, clock slew and IR drop (2.40% on VDD and
+4.31% on VSS against 2%). Flat timing has run at SS and FF. Open items stand
+in `signoff/pending`. The RTL is not frozen, since the result interface
+still misses its port budget (run 15). Each figure below names the run it
+comes from.
 
 ## Targets and results
 
@@ -29,26 +31,26 @@ run it comes from.
 | ingest throughput, degraded stripes (die 0 failed) | at least 1.0 beat/cycle | 1.000 | bench `test=workload` |
 | ingest-to-slot latency, lanes 0 to 3 | at most 6 cycles | 6, 6, 6, 6 | bench `test=workload` |
 | bench runs on RTL | all pass | 12 of 12 | `signoff run --only bench` |
-| coverage of the top's RTL, lines and branches | 90% | pass | run 14, CI |
-| mutants caught, default draw (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | run 14, CI |
+| coverage of the top's RTL, lines and branches | 90% | 98.5%, 97.5% | run 15, CI |
+| mutants caught, default draw (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two equivalent, see doc/checks.rst) | run 15, CI |
 | mutants caught, `--seed 2` (top) | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | `signoff run --only mutants --seed 2` |
 | mutants caught (lane, rebuild) | 26 of 30, 14 of 20 | 30/30 20/20, 27/30 18/20 | run 12 |
-| setup slack at SS, func (lane, rebuild, top) | >= 0 | +12.9, +65.9, -155.7 ps | runs 12, 14 |
-| hold slack at FF, func (lane, rebuild, top) | >= 0 | +10.0, +4.8, -10.7 ps | runs 12, 14 |
-| static IR drop (lane, rebuild) | at most 1% | 0.62%, 0.50% | run 12 |
-| static IR drop at the top, bumps of the integration notes | at most 2% | 8.09% VDD, 8.20% VSS | run 14 |
-| routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | run 12, `make utilization` |
-| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | runs 12, 14 |
+| setup slack at SS, func (lane, rebuild, top) | >= 0 | +26.2, +65.9, -69.0 ps | runs 15, 12, 15 |
+| hold slack at FF, func (lane, rebuild, top) | >= 0 | +1.9, +4.8, -1.8 ps | runs 15, 12, 15 |
+| static IR drop (lane, rebuild) | at most 1% | 0.65%, 0.50% | runs 15, 12 |
+| static IR drop at the top, bumps of the integration notes | at most 2% | 2.40% VDD, 4.31% VSS | run 15 |
+| routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | runs 15, 12, `make utilization` |
+| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | runs 15, 12, 15 |
 | DRC markers beyond a stock block (lane, rebuild) | 0 | 0, 0 | run 12 |
-| power at TT on the workload (lane, rebuild) | - | 85.5, 68.4 mW | run 12 |
-| scan flush of every chain (lane, rebuild) | all chains | 4 of 4, 4 of 4 | `make scan-flush`, run 12 |
-| flat timing, func setup at SS / hold at FF | >= 0 | -175.7 / -10.7 ps | run 14, `make flat-timing` |
-| port-register skew, flat (top, lane copies, rebuild copy) | at most 30 ps | 123.2, 37.5, 34.8 ps | run 14, `make flat-timing` |
-| synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 12,000 estimated | 22,486, 18,216, 34,657 | run 12, CI synthesis for the top |
+| power at TT on the workload (lane, rebuild, whole top) | - | 85.3, 68.4, 434.3 mW | runs 15, 12, 15 |
+| scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, 6 of 6 | `make scan-flush`, runs 12, 15 |
+| flat timing, func setup at SS / hold at FF | >= 0 | -83.7 / -10.2 ps | run 15, `make flat-timing` |
+| port-register skew, flat (top, lane copies, rebuild copy) | at most 30 ps | 64.3, 37.5 to 43.6, 34.9 ps | run 15, `make flat-timing` |
+| synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 12,000 estimated | 22,486, 18,216, 34,468 | runs 12, 15 (buffers and ties aside) |
 
 Every timing figure rests on the typical-only SRAM model, so it is an
-estimate. The top's DRC passes on the deck's sampled windows (run 14). Its
-run was not made with `--record`, so runs/signoff.csv has no top row yet.
+estimate. The top's DRC passes on the deck's sampled windows (runs 14 and
+15), and its scan chains flush (`make scan-flush LEVEL=dse_top`, run 15).
 
 ## Running it
 
