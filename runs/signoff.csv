@@ -4,18 +4,18 @@ dse_lane,bench_slot_latency_lane0_cycles,6
 dse_lane,bench_slot_latency_lane1_cycles,6
 dse_lane,bench_slot_latency_lane2_cycles,6
 dse_lane,bench_slot_latency_lane3_cycles,6
-dse_lane,cell_area_um2,3864.95
+dse_lane,cell_area_um2,3858.28
 dse_lane,core_area_um2,23337.5
 dse_lane,die_area_um2,23700
 dse_lane,excepted_endpoints,0
 dse_lane,exceptions,2
-dse_lane,hold_slack_ns,0.009995
+dse_lane,hold_slack_ns,0.001881
 dse_lane,period_ns,0.889
-dse_lane,power_mw,85.4657
-dse_lane,setup_slack_ns,0.012936
+dse_lane,power_mw,85.2607
+dse_lane,setup_slack_ns,0.026222
 dse_lane,synth_cells,22486
 dse_lane,timed_endpoints,19932
-dse_lane,wire_length_um,218893
+dse_lane,wire_length_um,219540
 dse_rebuild,bench_ingest_beats_per_cycle,1
 dse_rebuild,bench_slot_latency_lane0_cycles,6
 dse_rebuild,bench_slot_latency_lane1_cycles,6
@@ -33,3 +33,21 @@ dse_rebuild,setup_slack_ns,0.065929
 dse_rebuild,synth_cells,18216
 dse_rebuild,timed_endpoints,20396
 dse_rebuild,wire_length_um,188226
+dse_top,bench_ingest_beats_per_cycle,1
+dse_top,bench_slot_latency_lane0_cycles,6
+dse_top,bench_slot_latency_lane1_cycles,6
+dse_top,bench_slot_latency_lane2_cycles,6
+dse_top,bench_slot_latency_lane3_cycles,6
+dse_top,cell_area_um2,8869.12
+dse_top,core_area_um2,230495
+dse_top,die_area_um2,231572
+dse_top,excepted_endpoints,4362
+dse_top,exceptions,25
+dse_top,hold_slack_ns,-0.001832
+dse_top,max_delays_ns,7.889
+dse_top,period_ns,0.889
+dse_top,power_mw,434.34
+dse_top,setup_slack_ns,-0.069033
+dse_top,synth_cells,36745
+dse_top,timed_endpoints,49676
+dse_top,wire_length_um,827490
