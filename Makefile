@@ -24,10 +24,11 @@ bench-ci:
 # Every level from a clean checkout to GDS, judged by the sign-off command
 # and the project's own checks
 SIGNOFF_LEVELS = dse_lane dse_rebuild dse_top
+SIGNOFF_FLAGS ?=
 signoff: handoff
 	status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level || status=1; \
+	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level $(SIGNOFF_FLAGS) || status=1; \
 	done; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status

@@ -5,6 +5,7 @@ export FLOW_HOME
 FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
 FLOW_WORK ?= $(FLOW_ROOT)/build/flow
 FLOW_CORES ?= 4
+dse_top_CORES ?= 12
 OPENROAD ?= openroad
 
 # The platform overwrites DONT_USE_CELLS, so it goes on make's command line.
@@ -15,7 +16,7 @@ FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
 flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
-  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(FLOW_CORES) \
+  WORK_HOME=$(FLOW_WORK) NUM_CORES=$(or $($(1)_CORES),$(FLOW_CORES)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'
 flow_floorplan = cd $(FLOW_ROOT) && $(OPENROAD) -python -exit flow/scripts/floorplan.py \
   --level $(1) --work $(FLOW_WORK)
