@@ -23,12 +23,26 @@ bench-ci:
 
 # Every level from a clean checkout to GDS, judged by the sign-off command
 # and the project's own checks
-SIGNOFF_LEVELS = dse_lane dse_rebuild dse_top
+# Each partition's sign-off starts once its views are written, so it runs
+# beside the top's flow, and the top's sign-off beside the own checks. A
+# failure is noted and the other runs go on; the target fails at the end.
 SIGNOFF_FLAGS ?=
-signoff: handoff
-	status=0; \
-	for level in $(SIGNOFF_LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --out build/signoff/$$level $(SIGNOFF_FLAGS) || status=1; \
-	done; \
-	$(MAKE) --no-print-directory checks || status=1; \
-	exit $$status
+SIGNOFF_FAILED = build/signoff/failed
+signoff_level = mkdir -p build/signoff && \
+  ($(SIGNOFF) run signoff/$(1).toml --out build/signoff/$(1) $(SIGNOFF_FLAGS) || echo $(1) >> $(SIGNOFF_FAILED))
+
+.PHONY: signoff-dse_lane signoff-dse_rebuild signoff-dse_top signoff-checks
+signoff-dse_lane: lane-views
+	$(call signoff_level,dse_lane)
+signoff-dse_rebuild: rebuild-views
+	$(call signoff_level,dse_rebuild)
+signoff-dse_top: handoff
+	$(call signoff_level,dse_top)
+signoff-checks: handoff
+	$(MAKE) --no-print-directory checks || echo checks >> $(SIGNOFF_FAILED)
+
+signoff:
+	@mkdir -p build/signoff && rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory -j4 signoff-dse_lane signoff-dse_rebuild signoff-dse_top signoff-checks
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed: $$(sort $(SIGNOFF_FAILED) | tr '\n' ' ')"; exit 1; fi
+	@echo "signoff: every level and check passed"

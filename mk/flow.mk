@@ -14,7 +14,8 @@ OPENROAD ?= openroad
 # no flop to them, since their function has the scan mux.
 FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
 
-flow_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The platform's flow runs its steps one at a time, also under make -j.
+flow_orfs = $(MAKE) -j1 --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(FLOW_ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(FLOW_WORK) NUM_CORES=$(or $($(1)_CORES),$(FLOW_CORES)) \
   DONT_USE_CELLS='$(FLOW_DONT_USE)'

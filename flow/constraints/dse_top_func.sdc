@@ -36,6 +36,14 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# Flat timing found the lanes' outputs up to 20 ps earlier at FF than their
+# views give (lane 1 into station 1: -10.2 ps flat, +10.4 ps on the views,
+# run 15). The flow therefore repairs hold with the partitions' arcs
+# shortened by a further tenth, about 20 ps on a lane's outputs at FF.
+if {[info exists ::env(DSE_IMPLEMENTATION)]} {
+  set_timing_derate -early -cell_delay 0.85 [get_cells {u_lane0 u_lane1 u_lane2 u_lane3 u_rebuild}]
+}
+
 # Port drive and load
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]

@@ -25,7 +25,11 @@ export PDN_TCL = $(DSE_ROOT)/flow/scripts/pdn_top.tcl
 export POST_PDN_TCL = $(DSE_ROOT)/flow/scripts/post_pdn_top.tcl
 export MAX_ROUTING_LAYER = M7
 export MACRO_ROWS_HALO_X = 2.0
-export MACRO_ROWS_HALO_Y = 2.0
+# Rows start 2.28 um above the lanes' north edges, on a VDD rail. At 2.0 the
+# first row's VSS rail above lane 1 had no M2-M5 via for 59 um (pdngen
+# stops the M5 straps one rail higher there), and a clock buffer on it read
+# 4.31% of VSS drop (run 15).
+export MACRO_ROWS_HALO_Y = 2.28
 # No rows in the strips of under 6 um between a partition and the core's edge
 export PRE_TAPCELL_TCL = $(DSE_ROOT)/flow/scripts/pre_tapcell.tcl
 export DSE_EDGE_STRIP = 6.0
@@ -34,6 +38,8 @@ export DSE_EDGE_STRIP = 6.0
 export PLACE_DENSITY = 0.45
 # Each scan output gets a buffer of its own beside the chain's last flop
 export DSE_SCAN_PORT_TAP = 1
+# A buffer beside each partition output pin
+export DSE_PARTITION_OUTPUT_BUFFER = BUFx6f_ASAP7_75t_L
 # Repeaters toward the far loads of the test port held by case analysis
 export DSE_CONSTANT_PORTS = scan_mode
 
@@ -41,9 +47,17 @@ export DSE_CONSTANT_PORTS = scan_mode
 # The top's registers spread over the whole L, and a BUFx8 tree put them
 # between 566 and 701 ps at the slow corner. BUFx12f carries the longer
 # branches with fewer levels.
+# The builder's own choice of 20 sinks within 50 um gave routed leaf nets of
+# up to 25 sinks and 70 um, whose far pins reached 104.9 ps of slew at TT
+# against 60 (run 15). Leaves take at most 12 sinks within 35 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 12 -sink_clustering_max_diameter 35 \
   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export DSE_GATE_SPLIT = 20
+# Leaves of input registers that come early get a buffer ahead of their loads
+export DSE_PORT_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
+export DSE_PORT_LEAF_MARGIN = 10
+export DSE_PORT_LEAF_INPUTS = ingest_* result_tready
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(DSE_ROOT)/flow/scripts/pre_final_report.tcl

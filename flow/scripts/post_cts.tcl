@@ -365,6 +365,101 @@ foreach entry $macro_buffers {
   utl::info FLW 922 "[$inst getName]/$pin clocked at [format %.1f $arrival] ps for a target of [format %.1f $target] ps, from $tap through $repeaters repeaters."
 }
 
+# Bring early input registers back to the register mean
+# Port budgets count from the mean register arrival. After the tree, the
+# leaves that clock the ingest and result registers came 60 to 85 ps before
+# it (run 16), which those inputs' budgets lose. A buffer goes ahead of the
+# loads of each such leaf, up to three rounds, until its registers are
+# within DSE_PORT_LEAF_MARGIN ps of the mean. Leaves that also clock a gate
+# or a buffer are left alone.
+if {[info exists ::env(DSE_PORT_LEAF_BUFFER)]} {
+  # Registers whose D input an input port reaches through logic alone
+  set nets {}
+  foreach pattern $::env(DSE_PORT_LEAF_INPUTS) {
+    foreach port [$block getBTerms] {
+      if {[string match $pattern [$port getName]] && [$port getNet] != "NULL"} {
+        lappend nets [$port getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  set leaf_nets {}
+  for {set k 0} {$k < [llength $nets]} {incr k} {
+    foreach iterm [[lindex $nets $k] getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [dict exists $seen [$inst getName]] || [[$inst getMaster] isBlock]} {
+        continue
+      }
+      set clock [$inst findITerm CLK]
+      if {$clock != "NULL"} {
+        if {[[$iterm getMTerm] getName] == "D" && [$clock getNet] != "NULL" && \
+            [lsearch -exact $leaf_nets [$clock getNet]] < 0} {
+          lappend leaf_nets [$clock getNet]
+        }
+        continue
+      }
+      dict set seen [$inst getName] 1
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] != "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+  set margin $::env(DSE_PORT_LEAF_MARGIN)
+  set inserted 0
+  for {set round 1} {$round <= 3} {incr round} {
+    set early {}
+    foreach net $leaf_nets {
+      set loads {}
+      set arrivals {}
+      set only_registers 1
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] != "CLK" || [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+          set only_registers 0
+          break
+        }
+        lappend loads $iterm
+        lappend arrivals [::clock_arrival_ps [get_pins [[$iterm getInst] getName]/CLK]]
+      }
+      if {$only_registers && [llength $loads] && [::mean_of $arrivals] < $register_mean - $margin} {
+        lappend early [list $net $loads [::mean_of $arrivals]]
+      }
+    }
+    if {![llength $early]} {
+      break
+    }
+    set next {}
+    foreach entry $early {
+      lassign $entry net loads arrival
+      set xs {}
+      set ys {}
+      set pins {}
+      foreach iterm $loads {
+        lassign [[$iterm getInst] getLocation] x y
+        lappend xs $x
+        lappend ys $y
+        lappend pins [get_pins [[$iterm getInst] getName]/CLK]
+      }
+      set dbu [$block getDbUnitsPerMicron]
+      insert_buffer -buffer_cell $::env(DSE_PORT_LEAF_BUFFER) -net [get_nets [$net getName]] -load_pins $pins \
+        -location [list [expr {[::mean_of $xs] / $dbu}] [expr {[::mean_of $ys] / $dbu}]] \
+        -buffer_name port_leaf_buffer_$inserted -net_name port_leaf_$inserted
+      set moved [[lindex $loads 0] getNet]
+      $moved setSigType CLOCK
+      lappend next $moved
+      incr inserted
+    }
+    set leaf_nets $next
+    estimate_parasitics -placement
+    utl::info FLW 936 "Round $round: delayed [llength $early] leaves of input registers that came before the register mean."
+  }
+  utl::info FLW 936 "Inserted $inserted buffers ahead of input register leaves."
+}
+
 # Time port budgets against the built tree
 set ::clock_tree_built 1
 read_sdc $::env(DSE_SDC_FILE)

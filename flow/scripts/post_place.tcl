@@ -83,6 +83,66 @@ if {[info exists ::env(DSE_CONSTANT_PORTS)]} {
   utl::info FLW 934 "Added repeaters toward $index far loads of constant ports."
 }
 
+# Buffer each partition output just outside its pin
+# A partition drives its outputs through the small buffers of its own port
+# buffering, and at the top they met wires of up to 15 fF: rebuilt_data left
+# the rebuild partition 626 ps after its clock pin at SS, against 406 ps for
+# a pin with a short wire (run 16 at the clock tree, rebuild to crossbar
+# -44.0 ps). A buffer beside each output pin takes the top's wire instead.
+if {[info exists ::env(DSE_PARTITION_OUTPUT_BUFFER)]} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(DSE_PARTITION_OUTPUT_BUFFER)]
+  set reach [expr {round(2.5 * [$block getDbUnitsPerMicron])}]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net == "NULL" || [$net getSigType] != "SIGNAL"} {
+        continue
+      }
+      set loads {}
+      foreach other [$net getITerms] {
+        if {[$other getInst] != $inst} {
+          lappend loads $other
+        }
+      }
+      if {![llength $loads] || [llength [$net getBTerms]]} {
+        continue
+      }
+
+      # Step out of the partition across its nearest edge
+      lassign [$iterm getAvgXY] found x y
+      set gaps [list [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}] \
+        [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}]]
+      switch [lsearch $gaps [tcl::mathfunc::min {*}$gaps]] {
+        0 { set x [expr {[$box xMin] - $reach}] }
+        1 { set x [expr {[$box xMax] + $reach}] }
+        2 { set y [expr {[$box yMin] - $reach}] }
+        3 { set y [expr {[$box yMax] + $reach}] }
+      }
+
+      set buffer [odb::dbInst_create $block $master "partition_output_buffer_$count"]
+      set wire [odb::dbNet_create $block "partition_output_$count"]
+      foreach load $loads {
+        $load disconnect
+        $load connect $wire
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $wire
+      $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+      $buffer setPlacementStatus PLACED
+      incr count
+    }
+  }
+  global_connect
+  detailed_placement
+  utl::info FLW 935 "Buffered $count partition outputs beside their pins."
+}
+
 # Repair setup before the tree
 # The stock flow repairs timing only after the clock tree. Wide fanouts such
 # as the core reset leave placement far behind the clock otherwise, and the
