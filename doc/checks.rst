@@ -304,6 +304,16 @@ covered by any check:
   it as well.
 * A port register whose clock pin has no clock arrival is left out of the skew
   and counted in the session log only.
+* The floorplan's regions for the two reset synchronizers do not bind the
+  placers, which keep a cell in a region only as a member of the region's
+  group. With a group, the top's global placement diverged (GPL-0304) in a
+  trial that gave the result register a region of its own (run 16), so the
+  regions stay without one. The synchronizers still land within 3 um of
+  their regions.
+* Flat timing finds the lanes' outputs up to 20 ps earlier at FF than the
+  lanes' timing views give. The cause is not known. The top's flow covers it
+  with a shorter early derate on the partitions' arcs for hold repair, and
+  only flat timing shows whether that was enough.
 * The routed netlists have clock tree load cells (``clkload*``) whose outputs
   are unconnected. OpenSTA counts each as a driver without parasitics, so flat
   timing leaves drivers without loads out of its parasitics check.

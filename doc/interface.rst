@@ -406,3 +406,20 @@ in a cycle whose parity equals that of its beat number, and is written back
 three cycles after its read, so each SRAM makes one access per cycle even with
 back-to-back beats to one accumulator. Rebuilt beats leave in beat order while
 the last survivor arrives, and cannot be held.
+
+Freeze
+------
+
+The RTL of every level is frozen, and so is the outline below. A later RTL
+change needs a reason from a sign-off or flat timing report, a design review
+finding or a failing test, and its record gives that reason. The outline is
+the one that the 52% utilization target gives from the routed partitions.
+
+=============  ======================================  ==========================
+item           frozen figure                           measured on
+=============  ======================================  ==========================
+dse_top        554 x 418 um, notch from (332, 209)     the partitions and channels
+dse_lane       158 x 150 um                            53.1% routed (run 15)
+dse_rebuild    102 x 179 um                            52.7% routed (run 12)
+channels       12 um between partitions                ``make channels``
+=============  ======================================  ==========================

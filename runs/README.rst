@@ -5,7 +5,7 @@ Each row is a run that decided something. Up to run 07, timing is at the slow
 corner (SS, 0.63 V, 100 C) with placement parasitics and ideal clocks, in
 functional mode for WNS and TNS, with the constraints as sign-off reads them
 (scan held off), and hold is the worst hold slack before the clock tree. From
-run 08 on, clocks are propagated; the figures of runs 10, 12, 14 and 15 at
+run 08 on, clocks are propagated; the figures of runs 10, 12, 14, 15 and 16 at
 sign-off are sign-off's, with extracted parasitics, setup at SS and hold at FF. Overflow is the global
 router's, DRC the router's fault count. Area is the utilization (cells,
 buffers, taps and SRAMs over the core) for a partition, and the top's own
@@ -39,6 +39,14 @@ run    level        stage reached     WNS         TNS          hold      overflo
 15     dse_top      clock tree        -438.3 ps   -151,476 ps  +12.0 ps  -         -      stopped, see record
 15     dse_top      GDS, sign-off     -69.0 ps    -16,450 ps   -1.8 ps   0         0        10,460 hold buffers
 15     dse_lane     GDS, sign-off     +26.2 ps    0            +1.9 ps   0         0        53.1%
+16     dse_top      clock tree        -58.9 ps    -            +12.0 ps  -         -      trial a, lane of run 15
+16     dse_top      clock tree        -56.1 ps    -            +11.5 ps  -         -      trial b
+16     dse_top      placement         -           -            -         -         -      stopped, GPL-0304
+16     dse_top      clock tree        -56.1 ps    -            +12.0 ps  -         -      trial c
+16     dse_top      clock tree        -312.1 ps   -            +6.1 ps   -         -      trial d, moved result register
+16     dse_lane     GDS, sign-off     +26.2 ps    0            +1.9 ps   0         0      53.1%, clean checkout
+16     dse_rebuild  GDS, sign-off     +65.9 ps    0            +4.8 ps   0         0      52.7%, clean checkout
+16     dse_top      GDS, sign-off     -57.2 ps    -10,670 ps   -6.2 ps   0         0      5,312 hold buffers
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Shift mode at placement: lane +5,774 ps, rebuild +5,788 ps and top +591 ps of
@@ -47,7 +55,7 @@ setup slack.
 Placed levels: ``dse_lane_place.png``, ``dse_rebuild_place.png``,
 ``dse_top_place.png``, and the top's congestion map
 ``dse_top_grt_congestion.png``. Routed partitions: ``dse_lane_route.png`` and
-``dse_rebuild_route.png``, and the routed top of run 15 ``dse_top_route.png``
+``dse_rebuild_route.png``, and the routed top of run 16 ``dse_top_route.png``
 (M6 and M7, with the strap pairs across each partition's centre).
 ``signoff.csv`` holds the figures of the recorded
 sign-off runs, written by ``signoff run --record``.

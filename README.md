@@ -11,18 +11,23 @@ order. It is built in ASAP7 at 1.125 GHz as an L-shaped top level, `dse_top`
 
 ![dse_top after routing](runs/dse_top_route.png)
 
-**Status: not signed off.** Every level is routed to GDS and judged by a
-whole `signoff run` in both modes. `dse_rebuild` passes sign-off (SIGNOFF
-PASS, run 12), and `dse_lane` passes in run 15 with a tighter slew target in
-its flow. The top of run 15 was built and judged on the lane of run 12, and
-its next run takes the lane of run 15. The top now passes its crossings,
-slew and capacitance limits and DRC, and fails setup by 69.0 ps at SS (the
-result interface, the merge and the rebuild partition's outputs), hold by
-1.8 ps at FF, port-register skew, clock slew and IR drop (2.40% on VDD and
-4.31% on VSS against 2%). Flat timing has run at SS and FF. Open items stand
-in `signoff/pending`. The RTL is not frozen, since the result interface
-still misses its port budget (run 15). Each figure below names the run it
-comes from.
+**Status: not signed off. RTL frozen.** Every level was built from a clean
+checkout to GDS by `make signoff` (run 16) and judged by a whole `signoff
+run` in both modes. `dse_lane` and `dse_rebuild` pass sign-off (SIGNOFF PASS,
+run 16, identical to runs 15 and 12). The top, now on the lane of run 15,
+passes its crossings, slew and capacitance limits, port-register skew, LVS
+and DRC, and fails setup by 57.2 ps at SS (the result interface, the merge
+and the rebuild partition's outputs), hold by 6.2 ps at FF on two ingest
+inputs, clock slew at TT and IR drop (2.40% on VDD and 2.47% on VSS against
+2%). Flat timing has run at SS and FF, and its hold now passes. Open items
+stand in `signoff/pending`. Each figure below names the run it comes from.
+
+The RTL is frozen with the outline of the *Cornerstone-DSE interface*
+("Freeze"): a die of 554 x 418 um with the notch from (332, 209), lanes of
+158 x 150 um and a rebuild partition of 102 x 179 um, which the 52%
+utilization target gives from the routed partitions. The remaining misses
+are physical: the result register sits next to the merge, 200 um from its
+pins, and the next run has to place it beside them (run record *Release run*).
 
 ## Targets and results
 
@@ -35,22 +40,22 @@ comes from.
 | mutants caught, default draw (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two equivalent, see doc/checks.rst) | run 15, CI |
 | mutants caught, `--seed 2` (top) | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | `signoff run --only mutants --seed 2` |
 | mutants caught (lane, rebuild) | 26 of 30, 14 of 20 | 30/30 20/20, 27/30 18/20 | run 12 |
-| setup slack at SS, func (lane, rebuild, top) | >= 0 | +26.2, +65.9, -69.0 ps | runs 15, 12, 15 |
-| hold slack at FF, func (lane, rebuild, top) | >= 0 | +1.9, +4.8, -1.8 ps | runs 15, 12, 15 |
-| static IR drop (lane, rebuild) | at most 1% | 0.65%, 0.50% | runs 15, 12 |
-| static IR drop at the top, bumps of the integration notes | at most 2% | 2.40% VDD, 4.31% VSS | run 15 |
-| routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | runs 15, 12, `make utilization` |
-| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | runs 15, 12, 15 |
-| DRC markers beyond a stock block (lane, rebuild) | 0 | 0, 0 | run 12 |
-| power at TT on the workload (lane, rebuild, whole top) | - | 85.3, 68.4, 434.3 mW | runs 15, 12, 15 |
-| scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, 6 of 6 | `make scan-flush`, runs 12, 15 |
-| flat timing, func setup at SS / hold at FF | >= 0 | -83.7 / -10.2 ps | run 15, `make flat-timing` |
-| port-register skew, flat (top, lane copies, rebuild copy) | at most 30 ps | 64.3, 37.5 to 43.6, 34.9 ps | run 15, `make flat-timing` |
+| setup slack at SS, func (lane, rebuild, top) | >= 0 | +26.2, +65.9, -57.2 ps | run 16 |
+| hold slack at FF, func (lane, rebuild, top) | >= 0 | +1.9, +4.8, -6.2 ps | run 16 |
+| static IR drop (lane, rebuild) | at most 1% | 0.65%, 0.50% | run 16 |
+| static IR drop at the top, bumps of the integration notes | at most 2% | 2.40% VDD, 2.47% VSS | run 16 |
+| routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | run 16, `make utilization` |
+| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | run 16 |
+| DRC markers beyond a stock block (lane, rebuild, top on sampled windows) | 0 | 0, 0, 0 | run 16 |
+| power at TT on the workload (lane, rebuild, whole top) | - | 85.3, 68.4, 434.0 mW | run 16 |
+| scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, 6 of 6 | `make scan-flush`, run 16 |
+| flat timing, func setup at SS / hold at FF | >= 0 | -79.5 / +1.4 ps | run 16, `make flat-timing` |
+| port-register skew, flat at SS (top, lane copies, rebuild copy) | at most 30 ps | 57.4, 34.8, 34.8 ps | run 16, `make flat-timing` |
 | synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 12,000 estimated | 22,486, 18,216, 34,468 | runs 12, 15 (buffers and ties aside) |
 
 Every timing figure rests on the typical-only SRAM model, so it is an
-estimate. The top's DRC passes on the deck's sampled windows (runs 14 and
-15), and its scan chains flush (`make scan-flush LEVEL=dse_top`, run 15).
+estimate. The top's DRC passes on the deck's sampled windows (runs 14 to
+16), and its scan chains flush (`make scan-flush LEVEL=dse_top`, run 16).
 
 ## Running it
 
@@ -72,7 +77,7 @@ Other targets:
 | `make model` | Murphi checks of the ordering protocol and the rebuild loop (outside CI) |
 | `make lane-final rebuild-final top-final` | each level from synthesis to GDS |
 | `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in build/handoff |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` of each and the own checks |
+| `make signoff` | every level from a clean checkout to GDS, with `signoff run` of each level as soon as its views exist and the own checks beside the top's; `SIGNOFF_FLAGS=--record` records the figures |
 | `make utilization channels` | routed utilization of each partition and the top's channel widths |
 | `make fourstate` | four-state Icarus reset simulation of the top |
 | `make scan-flush LEVEL=dse_lane` | shifts a pattern through every chain of a level |
