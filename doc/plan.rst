@@ -192,6 +192,11 @@ its pins facing that column. The strip under the notch holds only the ingest
 register. Ingest enters on the notch's south-facing edge, results leave on the
 south edge, and APB and test enter on the west edge.
 
+The result register and the event flops that sample ``result_tready`` are
+placed in ten rows above the result pins, each under its pin, before global
+placement. Left to the placer, the register sat next to the merge, 200 um
+from its pins, and both 445 ps result budgets crossed the hub column.
+
 The figures of the floorplan are computed by the floorplan script from the
 synthesized areas, the wire counts and the frozen outline, and are given in
 *Cornerstone-DSE port budgets and floorplan figures*.

@@ -121,3 +121,11 @@ flow-ci:
 	$(call flow_setup_check,dse_lane,3_place,func)
 	$(call flow_setup_check,dse_lane,3_place,shift)
 	$(call flow_floorplan_check,dse_lane,3_place)
+
+# Setup triage of the top at a stage, with sign-off's constraints at SS
+TRIAGE_STAGE ?= 4_cts
+.PHONY: top-triage
+top-triage:
+	cd $(FLOW_ROOT) && DSE_WORK=$(FLOW_WORK) DSE_STAGE=$(TRIAGE_STAGE) \
+	  DSE_TRIAGE_OUT=$(FLOW_WORK)/reports/asap7/dse_top/base/triage_$(TRIAGE_STAGE) \
+	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/triage_paths.tcl

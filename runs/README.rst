@@ -5,8 +5,10 @@ Each row is a run that decided something. Up to run 07, timing is at the slow
 corner (SS, 0.63 V, 100 C) with placement parasitics and ideal clocks, in
 functional mode for WNS and TNS, with the constraints as sign-off reads them
 (scan held off), and hold is the worst hold slack before the clock tree. From
-run 08 on, clocks are propagated; the figures of runs 10, 12, 14, 15 and 16 at
-sign-off are sign-off's, with extracted parasitics, setup at SS and hold at FF. Overflow is the global
+run 08 on, clocks are propagated; the figures of runs 10, 12, 14, 15, 16 and
+17 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
+at FF, and those at the clock tree are the flow's own after repair, with both
+corners loaded. Overflow is the global
 router's, DRC the router's fault count. Area is the utilization (cells,
 buffers, taps and SRAMs over the core) for a partition, and the top's own
 cells over its rows for the top. SRAM timing rests on a typical-only model,
@@ -47,6 +49,12 @@ run    level        stage reached     WNS         TNS          hold      overflo
 16     dse_lane     GDS, sign-off     +26.2 ps    0            +1.9 ps   0         0      53.1%, clean checkout
 16     dse_rebuild  GDS, sign-off     +65.9 ps    0            +4.8 ps   0         0      52.7%, clean checkout
 16     dse_top      GDS, sign-off     -57.2 ps    -10,670 ps   -6.2 ps   0         0      5,312 hold buffers
+17     dse_lane     GDS, sign-off     +26.2 ps    0            +1.9 ps   0         0      53.1%, clean checkout
+17     dse_rebuild  GDS, sign-off     +65.9 ps    0            +4.8 ps   0         0      52.7%, clean checkout
+17     dse_top      clock tree        -56.1 ps    -11,598 ps   +12.0 ps  -         -      baseline, run 16's flow
+17     dse_top      clock tree        -47.4 ps    -591 ps      +9.5 ps   -         -      trial a, held register
+17     dse_top      placement         -           -            -         -         -      stopped, DPL-0033
+17     dse_top      clock tree        -99.9 ps    -34,066 ps   -         -         -      trial b, stopped in repair
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Shift mode at placement: lane +5,774 ps, rebuild +5,788 ps and top +591 ps of

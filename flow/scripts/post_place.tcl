@@ -1,5 +1,19 @@
 # Placement follow-up
 
+# Release the registers held beside their pins
+if {[info exists ::env(DSE_HELD_REGISTERS)]} {
+  set released 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    foreach pattern $::env(DSE_HELD_REGISTERS) {
+      if {[$inst getPlacementStatus] == "LOCKED" && [string match $pattern [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        incr released
+      }
+    }
+  }
+  utl::info FLW 942 "Released $released held registers."
+}
+
 # Buffer the long nets behind constant test ports
 # A port held by case analysis makes its nets constant, and repair passes
 # them by: in run 14 the inverter behind scan_mode drove 333 um of wire at
