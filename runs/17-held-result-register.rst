@@ -73,6 +73,7 @@ The baseline's misses fall in the groups of run 16 (triage)::
    71  ingest_tvalid -> u_ingest     -11.9 ps
    24  u_rebuild -> u_crossbar       -20.9 ps
     4  result outputs                 -7.6 ps
+    3  u_lane3 -> u_rebuild          -35.5 ps
 
 In trial a only ``result_tready`` misses in numbers: its 16 event flops
 stayed beside the merge, and the worst path now runs from the pin through
@@ -81,6 +82,8 @@ an AND3 and six buffers over 360 um to them::
   -61.3 ps  result_tready -> u_merge.ev_status_seq[1] (235.3, 166.6)
   -44.1 ps  result_tready -> u_merge.spare_valid
    -5.1 ps  result_tready -> u_merge.result_data[73], 34 endpoints
+   -8.6 ps  u_lane3 -> u_rebuild, 1 endpoint
+   -7.8 ps  scan_in[0] -> u_lane0, 1 endpoint
 
 The groups from the rebuild partition and the ingest inputs and the result
 outputs no longer miss. Trial a needed 1,941 more hold buffers than the
