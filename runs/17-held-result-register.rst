@@ -3,8 +3,9 @@ Held result register
 
 This run has two parts. The partitions were built again by ``make signoff
 SIGNOFF_FLAGS=--record`` from a clean checkout on a replaced machine, and
-the top was taken through placement and the clock tree in trials that hold
-the result register beside its pins. The top was not routed in this run.
+the top was taken through placement, the clock tree and global route in
+trials that hold the result register beside its pins. The top was not
+detail-routed in this run.
 
 Partitions from a clean checkout
 --------------------------------
@@ -89,6 +90,18 @@ The groups from the rebuild partition and the ingest inputs and the result
 outputs no longer miss. Trial a needed 1,941 more hold buffers than the
 baseline; they were not traced to their paths in this run.
 
+Trial a was then taken through global route on 12 threads: no overflow
+(9.67% of the resources), 514 more hold buffers, and the flow's setup after
+repair at -48.9 ps, TNS -700 ps, 21 endpoints. ``make top-triage
+TRIAGE_STAGE=5_1_grt`` on that database::
+
+  wns max -58.86
+  tns max -995.05
+  Failing endpoints by unit: 68
+      52  result_tready -> u_merge
+      15  ingest_tvalid -> u_ingest
+       1  u_lane3 -> u_rebuild
+
 Trial b also held ``result_valid`` and the 18 event flops
 (``ev_status_seq``, ``ev_status_sent``, ``ev_row_sent``) beside
 ``result_tready``, in ten rows with a gap of a cell's width
@@ -117,7 +130,7 @@ column.
 What was not done
 -----------------
 
-- The top was not routed with the held register, so sign-off, flat timing,
-  IR drop and clock slew of run 16 stand for the top.
+- The top was not detail-routed with the held register, so sign-off, flat
+  timing, IR drop and clock slew of run 16 stand for the top.
 - The hold buffers that the held register added were not traced to their
   paths.

@@ -53,6 +53,7 @@ run    level        stage reached     WNS         TNS          hold      overflo
 17     dse_rebuild  GDS, sign-off     +65.9 ps    0            +4.8 ps   0         0      52.7%, clean checkout
 17     dse_top      clock tree        -56.1 ps    -11,598 ps   +12.0 ps  -         -      baseline, run 16's flow
 17     dse_top      clock tree        -47.4 ps    -591 ps      +9.5 ps   -         -      trial a, held register
+17     dse_top      global route      -48.9 ps    -700 ps      -         0         -      trial a, 514 more hold buffers
 17     dse_top      placement         -           -            -         -         -      stopped, DPL-0033
 17     dse_top      clock tree        -99.9 ps    -34,066 ps   -         -         -      trial b, stopped in repair
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================

@@ -27,12 +27,13 @@ The RTL is frozen with the outline of the *Cornerstone-DSE interface*
 158 x 150 um and a rebuild partition of 102 x 179 um, which the 52%
 utilization target gives from the routed partitions. The remaining misses
 are physical. In run 16 the result register sat next to the merge, 200 um
-from its pins. The top's flow now fixes it, with the event flops that sample
-`result_tready`, in rows beside the result pins before global placement
-(run 17). At the clock tree the flow's setup miss fell from -56.1 ps in
-543 endpoints to -47.4 ps in 18, and only paths from `result_tready` still
-miss there. The top has not yet been routed with this flow, so
-the top's figures below are those of run 16. Run 17 also built both
+from its pins. The top's flow now fixes it in rows beside the result pins
+before global placement (run 17). At the clock tree the flow's setup miss
+fell from -56.1 ps in 543 endpoints to -47.4 ps in 18, nearly all of them
+paths from `result_tready` to event flops that stayed beside the merge, and
+at global route, with no overflow, it stood at -48.9 ps in 21. The top has
+not yet been detail-routed with this flow, so the top's figures below are
+those of run 16. Run 17 also built both
 partitions again from a clean checkout, with the sign-off figures of run 16.
 
 ## Targets and results
