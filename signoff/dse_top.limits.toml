@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 24000
+cells = 70000
 
 [limits]
 ir_drop_pct = 2.0
@@ -70,3 +70,7 @@ max = 6
 [[goal]]
 figure = "bench_slot_latency_lane3_cycles"
 max = 6
+
+[[goal]]
+figure = "die_area_um2"
+max = 231572
