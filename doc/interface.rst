@@ -177,6 +177,21 @@ into the lane that holds the page, a page's output beats leave on consecutive
 cycles. The engine never waits for ``result_tready`` to rise before it
 raises ``result_tvalid``.
 
+A beat is taken only at a clock edge where both ``result_tvalid`` and
+``result_tready`` are high, as AXI4-Stream defines it, so no beat leaves
+while ``result_tready`` is low and none is sent twice. The engine keeps its
+last two beats in a result stage of two entries beside the south-edge pins.
+``result_tready`` is sampled only by that stage's read pointer and its two
+valid flags, and the outputs come from the entry under the read pointer
+through one multiplexer. When ``result_tready`` falls, the offered beat stays
+on the port and the next one waits in the other entry. When it rises again,
+the offered beat is taken at that edge and the waiting one is on the port in
+the next cycle, so a page's beats still leave on consecutive cycles if
+``result_tready`` stays high. Toggling ``result_tready`` every cycle sends a
+beat on every edge where it is high. ``ROWS_MATCHED`` and ``FIRST_CRC_ERROR``
+count a beat at the third clock edge after the one that takes it, so read them
+with the stream idle.
+
 Registers
 ---------
 

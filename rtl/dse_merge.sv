@@ -527,86 +527,104 @@ module dse_merge
   assign output_beat = status_wait ? {output_last, output_user, {(DATA_W-STATUS_W){1'b0}}, head_status}
                                    : {output_last, output_user, beat_data};
 
-  // Keep a spare entry behind the result register, so result_ready reaches only local flops and never the match links
-  logic                          main_valid;
-  logic                          spare_valid;
-  logic [OUT_W-1:0]              main_beat;
-  logic [OUT_W-1:0]              spare_beat;
+  // Result stage of two entries, read and written in turn
+  // result_ready reaches only the read pointer and the two valid flags,
+  // which sit beside its pin, so the 445 ps that the port leaves it no
+  // longer has to reach the 281 flops of a beat (run 16: -57.2 ps at SS).
+  // The outputs come from the entry under the read pointer through one
+  // multiplexer, and a beat is offered until it is taken, as AXI4-Stream
+  // requires.
+  logic [1:0]                    result_entry_valid;
+  logic                          result_read;
+  logic                          result_write;
+  logic [1:0][OUT_W-1:0]         result_beat;
+  logic                          result_sent;
 
-  assign output_ready = !spare_valid;
+  assign output_ready = !result_entry_valid[result_write];
+  assign result_sent = result_entry_valid[result_read] && result_ready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_valid <= 1'b0;
-      spare_valid <= 1'b0;
+      result_entry_valid <= 2'b00;
+      result_read <= 1'b0;
+      result_write <= 1'b0;
     end else begin
-      if (!main_valid || result_ready) begin
-        main_valid <= spare_valid || output_valid;
+      if (output_valid && output_ready) begin
+        result_entry_valid[result_write] <= 1'b1;
+        result_write <= !result_write;
       end
-      if (main_valid && !result_ready && output_valid && !spare_valid) begin
-        spare_valid <= 1'b1;
-      end else if (result_ready) begin
-        spare_valid <= 1'b0;
+      if (result_sent) begin
+        result_entry_valid[result_read] <= 1'b0;
+        result_read <= !result_read;
       end
     end
   end
 
-  // Load the spare entry without looking at output_valid, to keep the far link's valid off its enable
-  // Gate the spare entry's clock, so that its flops need no hold multiplexer
-  logic                          spare_load;
-  logic                          spare_clk;
+  // Load an empty entry without looking at output_valid, to keep the far link's valid off its enable
+  // The data bits sit on a gated clock, so they need no hold multiplexer.
+  // The user and last bits are reset, so the outputs are never unknown.
+  logic [1:0]                    result_load;
+  logic [1:0]                    result_clk;
 
-  assign spare_load = !spare_valid;
+  for (genvar e = 0; e < 2; e++) begin : g_result_entry
+    assign result_load[e] = !result_entry_valid[e] && result_write == e;
 
-  dse_clock_gate u_spare_gate (
-    .clk         (clk),
-    .enable      (spare_load),
-    .test_enable (scan_enable),
-    .gated_clk   (spare_clk)
-  );
+    dse_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (result_load[e]),
+      .test_enable (scan_enable),
+      .gated_clk   (result_clk[e])
+    );
 
-  // Load the main entry through a hold multiplexer, not a clock gate
-  // A gate's enable is checked at the gate's clock pin, a tree level or more
-  // ahead of the registers that it clocks, and result_ready then lost about
-  // 210 ps of its port budget and missed setup by 155.7 ps (run 14).
-  logic                          main_load;
+    always_ff @(posedge result_clk[e]) begin
+      result_beat[e][DATA_W-1:0] <= output_beat[DATA_W-1:0];
+    end
 
-  assign main_load = !main_valid || result_ready;
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        result_beat[e][OUT_W-1:DATA_W] <= '0;
+      end else if (result_load[e]) begin
+        result_beat[e][OUT_W-1:DATA_W] <= output_beat[OUT_W-1:DATA_W];
+      end
+    end
+  end
+
+  assign result_valid = result_entry_valid[result_read];
+  assign result_data = result_beat[result_read][DATA_W-1:0];
+  assign result_user = result_beat[result_read][DATA_W+:RESULT_USER_W];
+  assign result_last = result_beat[result_read][OUT_W-1];
+
+  // Count sent rows and status beats a cycle after the transfer
+  // The sent entry keeps its beat for that cycle, since an emptied entry is
+  // loaded at the next edge at the earliest.
+  logic                          sent_last_cycle;
+  logic                          sent_entry;
+  logic [RESULT_USER_W-1:0]      sent_user;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      main_beat[OUT_W-1:DATA_W] <= '0;
-    end else if (main_load) begin
-      main_beat[OUT_W-1:DATA_W] <= spare_valid ? spare_beat[OUT_W-1:DATA_W] : output_beat[OUT_W-1:DATA_W];
+      sent_last_cycle <= 1'b0;
+    end else begin
+      sent_last_cycle <= result_sent;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (main_load) begin
-      main_beat[DATA_W-1:0] <= spare_valid ? spare_beat[DATA_W-1:0] : output_beat[DATA_W-1:0];
-    end
+    sent_entry <= result_read;
   end
 
-  always_ff @(posedge spare_clk) begin
-    spare_beat <= output_beat;
-  end
+  assign sent_user = result_beat[sent_entry][DATA_W+:RESULT_USER_W];
 
-  assign result_valid = main_valid;
-  assign result_data = main_beat[DATA_W-1:0];
-  assign result_user = main_beat[DATA_W+:RESULT_USER_W];
-  assign result_last = main_beat[OUT_W-1];
-
-  // Count sent rows and status beats
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ev_row_sent <= 1'b0;
       ev_status_sent <= 1'b0;
       ev_status_seq <= '0;
     end else begin
-      ev_row_sent <= result_valid && result_ready && result_user[USER_HALF] && !result_user[USER_STATUS];
-      ev_status_sent <= result_valid && result_ready && result_user[USER_STATUS];
-      if (result_valid && result_ready && result_user[USER_STATUS]) begin
-        ev_status_seq <= result_user[SEQ_W-1:0];
+      ev_row_sent <= sent_last_cycle && sent_user[USER_HALF] && !sent_user[USER_STATUS];
+      ev_status_sent <= sent_last_cycle && sent_user[USER_STATUS];
+      if (sent_last_cycle && sent_user[USER_STATUS]) begin
+        ev_status_seq <= sent_user[SEQ_W-1:0];
       end
     end
   end
