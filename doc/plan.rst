@@ -192,10 +192,18 @@ its pins facing that column. The strip under the notch holds only the ingest
 register. Ingest enters on the notch's south-facing edge, results leave on the
 south edge, and APB and test enter on the west edge.
 
-The result register and the event flops that sample ``result_tready`` are
-placed in ten rows above the result pins, each under its pin, before global
-placement. Left to the placer, the register sat next to the merge, 200 um
-from its pins, and both 445 ps result budgets crossed the hub column.
+The two entries of the result stage are placed in twelve rows above the
+result pins, each flop under the pin that it drives, before global placement.
+Left to the placer, the result register sat next to the merge, 200 um from
+its pins, and both 445 ps result budgets crossed the hub column (run 16).
+Only the stage's read pointer and valid flags sample ``result_tready``, so
+the input's budget no longer has to reach the 281 flops of a beat. The
+stage and the port's behaviour are described in *Cornerstone-DSE
+interface*, section "Result stream". The stage replaced a result register
+whose enable came from ``result_tready`` after RTL freeze, because the
+sign-off report of run 16 showed setup at -57.2 ps from ``result_tready`` to
+that register, and placing the register beside its pins still left -61.3 ps
+at the event flops that also sampled it (run 17).
 
 The figures of the floorplan are computed by the floorplan script from the
 synthesized areas, the wire counts and the frozen outline, and are given in
@@ -210,6 +218,35 @@ scan netlist with 20% growth for the clock tree, buffers and repair, divided by
 the 52% target. Inside a partition the SRAMs (16.72 x 42 um) stand in two
 facing columns of three on each side, with their pin edges toward a gap of 10
 to 12 um.
+
+Top size
+~~~~~~~~
+
+The top's own logic is planned at 35,000 cells, and its sign-off limit on
+cells is 70,000. The first estimate of 12,000 left out three things that the
+architecture needs: the match skid in each of the four stations (two entries
+of about 270 bits each, so that a lane's match link never waits on the
+merge), the merge with its reorder table, status records and result stage,
+and the held settings set with its snapshot for the counters. Synthesis of
+run 18 gives 35,732 cells, or 33,676 without its 2,051 buffers and ties. A
+synthesis of each unit on its own with RVT cells only (scripts/unit_sizes.sh,
+run 18) divides it as follows:
+
+=====================================  =======  =======
+unit                                   cells    flops
+=====================================  =======  =======
+four stations, each with its skid      9,036    4,540
+settings, held set, loader, counters   4,826    2,524
+merge                                  5,947    1,693
+crossbar                               3,786    1,080
+tracker, stripe table, slot allocator  3,642    880
+ingest port                            2,944    653
+=====================================  =======  =======
+
+The units add up to 30,181 cells, against 29,056 when the same synthesis
+takes the top as a whole, because constants and shared terms cross the unit
+edges there. The unit table of run 01 shows the same order, with the
+stations and the merge as the largest units.
 
 Wire counts
 ~~~~~~~~~~~
