@@ -36,14 +36,13 @@ export DSE_EDGE_STRIP = 6.0
 
 # Placement
 export PLACE_DENSITY = 0.45
-# The result register is fixed in rows beside the result pins before
-# global placement and released after detailed placement. Holding the event
-# flops that sample result_tready there too (DSE_HELD_NEAR) gave a worse
-# tree and placement in run 17.
+# The result stage's two entries are fixed in rows beside the result pins
+# before global placement and released after detailed placement. Its 562
+# flops fill about 60% of twelve rows under the pins.
 export PRE_GLOBAL_PLACE_TCL = $(DSE_ROOT)/flow/scripts/pre_global_place.tcl
 export DSE_HELD_REGISTERS = u_merge.result_*
 export DSE_HELD_BAND_FROM = 1.0
-export DSE_HELD_ROWS = 8
+export DSE_HELD_ROWS = 12
 # Each scan output gets a buffer of its own beside the chain's last flop
 export DSE_SCAN_PORT_TAP = 1
 # A buffer beside each partition output pin

@@ -3,7 +3,8 @@
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Find the port that each register drives, through inverters and buffers
+# Find the port that each register drives, through combinational cells
+# The result stage drives its pins through a multiplexer per bit.
 proc ::driven_port {inst} {
   set nets {}
   foreach iterm [$inst getITerms] {
@@ -20,8 +21,12 @@ proc ::driven_port {inst} {
     }
     foreach iterm [$net getITerms] {
       set load [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(INV|BUF)} [[$load getMaster] getName]]} {
-        lappend nets [[$load findITerm Y] getNet]
+      set master [$load getMaster]
+      if {[$iterm isInputSignal] && ![$master isBlock] && ![regexp {^(SDF|DFF|ICG|DHL|DLL)} [$master getName]]} {
+        set output [$load findITerm Y]
+        if {$output != "NULL" && [$output getNet] != "NULL"} {
+          lappend nets [$output getNet]
+        }
       }
     }
   }
@@ -97,44 +102,72 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Deal the registers to the rows in pin order and place each under its pin
-# The placer's repair can upsize a fixed cell in place. The result register
-# kept its sizes, but 16 event flops placed side by side were upsized into
-# each other (DPL-0033 in run 17).
+# Deal the registers to the rows in pin order
 set site [[[lindex $rows 0 1] getSite] getWidth]
-set row_end [dict create]
-foreach entry $rows {
-  dict set row_end [lindex $entry 0] [[[lindex $entry 1] getBBox] xMin]
-}
+set dealt [dict create]
 set index 0
 foreach target $targets {
-  lassign $target pin_x inst
-  lassign [lindex $rows [expr {$index % $row_count}]] y row
-  set width [[$inst getMaster] getWidth]
-  set origin_x [[$row getBBox] xMin]
-  set x [expr {max($pin_x - $width / 2, [dict get $row_end $y] + $site)}]
-  set x [expr {min($x, [[$row getBBox] xMax] - $width * ($row_count + [llength $targets] - $index) / $row_count)}]
-  set x [expr {max($x, [dict get $row_end $y] + $site)}]
-  set x [expr {$origin_x + (($x - $origin_x + $site - 1) / $site) * $site}]
+  dict lappend dealt [expr {$index % $row_count}] $target
+  incr index
+}
+
+# Move a cell east or west, site by site, off the fixed cells of its row
+proc ::clear_of {x width spans origin site direction} {
   set moved 1
   while {$moved} {
     set moved 0
-    foreach span [expr {[dict exists $blocked $y] ? [dict get $blocked $y] : {}}] {
+    foreach span $spans {
       lassign $span from to
       if {$x < $to && $x + $width > $from} {
-        set x [expr {$origin_x + (($to - $origin_x + $site - 1) / $site) * $site}]
+        if {$direction > 0} {
+          set x [expr {$origin + (($to - $origin + $site - 1) / $site) * $site}]
+        } else {
+          set x [expr {$origin + (($from - $width - $origin) / $site) * $site}]
+        }
         set moved 1
       }
     }
   }
-  if {$x + $width > [[$row getBBox] xMax]} {
-    utl::error FLW 941 "The held registers overflow the row at [expr {double($y) / $dbu}] um."
+  return $x
+}
+
+# Place each row's registers under their pins, one site apart
+# A pass from the west puts each cell at its pin or after its neighbour, and
+# a pass from the east pulls back the cells whose pins lie past the row's
+# end. The placer's repair can upsize a fixed cell in place. The result
+# register kept its sizes, but 16 event flops placed side by side were
+# upsized into each other (DPL-0033 in run 17).
+for {set r 0} {$r < $row_count} {incr r} {
+  lassign [lindex $rows $r] y row
+  set origin_x [[$row getBBox] xMin]
+  set end_x [[$row getBBox] xMax]
+  set spans [expr {[dict exists $blocked $y] ? [dict get $blocked $y] : {}}]
+  set cells {}
+  set next_x $origin_x
+  foreach target [expr {[dict exists $dealt $r] ? [dict get $dealt $r] : {}}] {
+    lassign $target pin_x inst
+    set width [[$inst getMaster] getWidth]
+    set x [expr {max($pin_x - $width / 2, $next_x)}]
+    set x [expr {$origin_x + (($x - $origin_x + $site - 1) / $site) * $site}]
+    set x [::clear_of $x $width $spans $origin_x $site 1]
+    lappend cells [list $inst $x $width]
+    set next_x [expr {$x + $width + $site}]
   }
-  $inst setOrient [$row getOrient]
-  $inst setLocation $x $y
-  $inst setPlacementStatus LOCKED
-  dict set row_end $y [expr {$x + $width}]
-  incr index
+  set limit $end_x
+  for {set k [expr {[llength $cells] - 1}]} {$k >= 0} {incr k -1} {
+    lassign [lindex $cells $k] inst x width
+    if {$x + $width > $limit} {
+      set x [expr {$origin_x + (($limit - $width - $origin_x) / $site) * $site}]
+      set x [::clear_of $x $width $spans $origin_x $site -1]
+    }
+    if {$x < $origin_x} {
+      utl::error FLW 941 "The held registers overflow the row at [expr {double($y) / $dbu}] um."
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    set limit [expr {$x - $site}]
+  }
 }
 utl::info FLW 940 "Fixed [llength $targets] registers in $row_count rows beside their pins\
   ([format %.1f [expr {double($low_x) / $dbu}]] to [format %.1f [expr {double($high_x) / $dbu}]] um)."
