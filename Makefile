@@ -13,7 +13,7 @@ include mk/ci.mk
 .PHONY: test model-test bench-ci early-ci signoff
 
 # Checks run on every landing
-test: model-test bench-ci flow-ci early-ci
+test: model-test bench-ci flow-ci early-ci floorplan-ci
 
 model-test:
 	$(PYTHON) -m pytest -q tests

@@ -30,3 +30,50 @@ early-ci: ci-top-synth ci-rebuild-synth
 	$(SIGNOFF) run signoff/dse_lane.toml --early $(FLOW_WORK)/results/asap7/dse_lane/base/3_place.odb --out build/signoff/ci_early_lane
 	$(SIGNOFF) run signoff/dse_rebuild.toml --early $(CI_WORK)/results/asap7/dse_rebuild/base/1_2_yosys.v --out build/signoff/ci_early_rebuild
 	$(SIGNOFF) run signoff/dse_top_early.toml --early $(CI_WORK)/results/asap7/dse_top/base/1_2_yosys.v --out build/signoff/ci_early_top
+
+# Top floorplan regenerated from the frozen outline and the synthesized top,
+# against the record of the flow's floorplan database
+FLOORPLAN_RECORD = flow/floorplan/dse_top_record.txt
+CI_RECORD = $(CI_WORK)/floorplan_record/dse_top_record.txt
+floorplan_regenerate = $(OPENROAD) -python -exit scripts/floorplan_record.py \
+  --netlist $(CI_WORK)/results/asap7/dse_top/base/1_2_yosys.v \
+  --stub $(CI_WORK)/stubs/dse_lane.v --stub $(CI_WORK)/stubs/dse_rebuild.v
+
+.PHONY: floorplan-ci ci-floorplan-record ci-floorplan-record-selftest ci-ingest-order ci-ingest-order-selftest
+
+floorplan-ci: ci-floorplan-record ci-floorplan-record-selftest ci-ingest-order ci-ingest-order-selftest
+
+ci-floorplan-record: ci-top-synth
+	$(floorplan_regenerate) --work $(CI_WORK)/floorplan_record --out $(CI_RECORD) --compare $(FLOORPLAN_RECORD)
+
+# Expect exit status 1 and the moved notch in the report from an outline
+# whose notch is raised 6 um
+ci-floorplan-record-selftest: ci-top-synth
+	@mkdir -p $(CI_WORK); \
+	log=$(CI_WORK)/floorplan_record_selftest.log; \
+	$(floorplan_regenerate) --work $(CI_WORK)/floorplan_record_selftest \
+	  --outline tests/cases/outline_notch_raised.yaml --compare $(FLOORPLAN_RECORD) | tee $$log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 1 ] && grep -q "regenerated: notch 332.000 215.000 554.000 418.000" $$log; then \
+	  echo "ci-floorplan-record-selftest: pass, the raised notch was caught"; \
+	else \
+	  echo "ci-floorplan-record-selftest: FAIL, expected exit status 1 and the raised notch, got status $$status"; exit 1; \
+	fi
+
+# Ingest pins of the regenerated floorplan against the stated pin order
+ci-ingest-order: ci-floorplan-record
+	$(PYTHON) scripts/ingest_pin_order.py --record $(CI_RECORD) --check doc/ingest_pin_order.rst
+
+# Expect exit status 1 and an edge fault at ingest_tdata[100] alone
+ci-ingest-order-selftest:
+	@mkdir -p $(CI_WORK); \
+	log=$(CI_WORK)/ingest_order_selftest.log; \
+	$(PYTHON) scripts/ingest_pin_order.py --record tests/cases/ingest_pin_moved_record.txt \
+	  --check doc/ingest_pin_order.rst | tee $$log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 1 ] && grep -q "FAIL edge: 1 off it: ingest_tdata\[100\] on notch_west" $$log; then \
+	  echo "ci-ingest-order-selftest: pass, the pin on the notch's west-facing edge was caught"; \
+	else \
+	  echo "ci-ingest-order-selftest: FAIL, expected exit status 1 and ingest_tdata[100] off the edge," \
+	    "got status $$status"; exit 1; \
+	fi
