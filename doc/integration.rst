@@ -1,84 +1,417 @@
 Cornerstone-DSE integration notes
 =================================
 
-``dse_top`` is delivered as a hardened block for the SSD controller's die. It
-occupies an L-shaped outline of 554 x 418 um with the northeast notch (from
-x = 332 um, y = 209 um) left empty on every layer for the LDPC decoder array.
-The block contains the four lanes and the rebuild partition as hardened
-instances of their own.
+``dse_top`` is delivered to the SSD controller's die as one hardened block in
+ASAP7. It occupies an L-shaped outline of 554 x 418 um. The northeast notch,
+from x = 332 um, y = 209 um to the corner, is left empty on every layer for the
+LDPC decoder array. The block contains four placements of the lane partition
+``dse_lane`` and one of the rebuild partition ``dse_rebuild``, each a hardened
+block of its own, and 56 single-port SRAMs (``fakeram_256x64``) inside them.
+The block routes signals on M1 to M7 and carries its supply mesh on M8 and M9.
+What the block does at its ports and registers is specified in
+*Cornerstone-DSE interface*, and these notes do not repeat it.
+
+The block is not signed off yet. The partitions pass sign-off (run 16, and
+again from a clean checkout in run 17). The top's last routed build is that of
+run 16, and every top-level figure in these notes comes from it. Since then the
+result stream has been given a result stage of two entries beside its pins
+(*Cornerstone-DSE interface*, section "Result stream"). The port list and the
+AXI4-Stream behaviour are unchanged, but the top has not yet been routed with
+the new stage, so the top's timing, clock and IR-drop figures below are still
+those of run 16 and will change. The items that remain open are listed at the
+end.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of every level into ``build/handoff/LEVEL``.
-The block is integrated from the ``dse_top`` set. The partition sets are
-delivered so that the block can be timed flat.
+``make handoff`` runs every level through the flow to its timing views and then
+writes the hand-off into ``build/handoff``. ``make handoff-collect`` does the
+second step alone, from the views already in the build. The script behind both
+(``scripts/handoff_manifest.py``) fails when an input is missing, when a view
+names another level or a Liberty file another corner, or when the partitions in
+the top's GDS differ from their own GDS. It builds the hand-off in a folder
+beside ``build/handoff`` and renames it at the end, so a failed run leaves no
+hand-off behind.
 
-======================  =====================================================
-File                    Content
-======================  =====================================================
-``LEVEL.gds``           Layout, partitions and cells merged in
-``LEVEL.lef``           Abstract with pins and obstructions
-``LEVEL_slow.lib``      Timing view at SS, 0.63 V, 100 C (one session)
-``LEVEL_typical.lib``   Timing view at TT, 0.7 V, 25 C (one session)
-``LEVEL_fast.lib``      Timing view at FF, 0.77 V, 0 C (one session)
-``LEVEL.v``             Final netlist
-``LEVEL.spef``          Extracted parasitics of the final layout
-``LEVEL_func.sdc``      Functional-mode constraints
-``LEVEL_shift.sdc``     Scan shift-mode constraints
-======================  =====================================================
+==============================  =========================  ================================================
+file                            levels                     content
+==============================  =========================  ================================================
+``dse_top/dse_top.gds``         ``dse_top``                layout of the assembled engine, both partitions
+                                                           merged in
+``LEVEL/LEVEL.lef``             all three                  abstract with pins and the layout's own shapes
+                                                           as obstructions
+``LEVEL/LEVEL_slow.lib``        all three                  timing view at SS, 0.63 V, 100 C
+``LEVEL/LEVEL_typical.lib``     all three                  timing view at TT, 0.70 V, 25 C
+``LEVEL/LEVEL_fast.lib``        all three                  timing view at FF, 0.77 V, 0 C
+``LEVEL/LEVEL_CORNER.latency``  all three                  mean ``clk_core`` arrival at the level's
+                                                           registers, in ps
+``LEVEL/LEVEL.v``               all three                  routed netlist
+``LEVEL/LEVEL.spef``            all three                  parasitics of the routed layout
+``LEVEL/LEVEL_func.sdc``        all three                  functional-mode constraints
+``LEVEL/LEVEL_shift.sdc``       all three                  scan shift-mode constraints
+``doc/*.rst``                   -                          the interface specification, these notes, the
+                                                           port budgets and the ingest pin order
+``manifest.txt``                -                          every file with its size, SHA-256 checksum and
+                                                           content, and notes on the GDS, SPEF and SDC
+``SHA256SUMS``                  -                          checksums in the format of ``sha256sum -c``
+==============================  =========================  ================================================
 
-Each timing view is written in an OpenROAD session that loads that corner
-alone. With several corners loaded, the fast view would take the slow
-clock-to-output and hide hold misses at the next level up.
+You integrate the block from the ``dse_top`` set. The partition sets are there
+so that you can time the block flat and check the partitions' abstracts.
 
-Clocks and latency
-------------------
+Layout
+~~~~~~
 
-``clk_core`` runs at 889 ps and ``clk_apb`` at 5 ns. The views carry the
-block's own clock latency in their arcs. The mean register latency of each
-partition is also written beside its views (``LEVEL_CORNER.latency``, in ps),
-and the top's clock tree hook drives each partition's clock pin from a tap of
-the top tree that leads the top's registers by that amount.
+The flow writes the top's GDS with the partitions' own GDS read in. The script
+reads that GDS with KLayout and checks that ``dse_top`` places ``dse_lane`` four
+times and ``dse_rebuild`` once, and that each partition cell holds the same
+shapes and child cells as the partition's own GDS. When a partition cell is
+empty, the script merges the partition's GDS into it and checks the result the
+same way. The manifest states which of the two happened.
 
-A partition's clock pin sits far from the early taps of the top tree, so the
-hook feeds it through repeaters (``BUFx12f`` every 80 um along an L from the
-tap) and a ``BUFx4f`` at the pin. Clock gates of more than 20 registers are
-cloned before the tree is built, one clone beside each group of at most 20,
-so that the tree below each gate stays shallow and the gate's clock arrives
-close to its registers' clock.
+``fakeram_256x64`` has no GDS. The platform provides only its LEF and a typical
+Liberty view, so it stays a black box in the assembled layout: an empty cell,
+placed 56 times, that takes its outline and pins from the LEF. Sign-off ran DRC
+and LVS with these SRAMs taken as their LEF pins. You must supply the SRAM's
+layout from its provider before tape-out, and check it again in place.
 
-Port budgets in the constraints count from the mean clock arrival at the
-block's registers, so the integrating level must place its own launching and
-capturing registers within the same budgets (see the port tables in the
-interface specification).
+Timing views and parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each Liberty view is written by OpenSTA's ``write_timing_model`` in a session
+that loads its own corner alone, since with several corners loaded the fast view
+would take the slow clock-to-output and hide hold misses at the next level. The
+views are written without a driving cell on the clock, so that the clock
+buffer's delay is not counted into every arc. The clock insertion delay of the
+level is carried in the arcs.
+
+The SPEF of each level is the extraction that the flow makes of the routed
+layout with OpenRCX and the platform's rules (``rcx_patterns.rules``). Those
+rules hold a single model, and the platform has no other RC corner, so each
+level has one SPEF and it serves the SS, TT and FF views alike. Sign-off
+extracts afresh for each corner, and its three files are identical to each
+other and to the flow's SPEF apart from the date line (compared on the
+partitions of run 17). The script fails if the rules ever hold more than one
+model.
+
+To time the block flat, read the Liberty files of a corner together with the
+platform's ``fakeram_256x64.lib``, read the three netlists and link
+``dse_top``. Then read ``dse_top.spef``, and each partition's SPEF with
+``-path`` and each of its instances (``u_lane0`` to ``u_lane3``,
+``u_rebuild``). Derate the SRAM arcs by 0.90 early and 1.10 late yourself,
+because the top's constraints see the partitions as abstracts and cannot name
+their SRAMs. ``make flat-timing`` does the same on the build.
+
+Constraints
+~~~~~~~~~~~
+
+The constraints are arranged by mode. The functional mode times ``clk_core`` at
+889 ps and ``clk_apb`` at 5.0 ns. The shift mode times both at 10 ns. Setup
+uncertainty is 27 ps and hold uncertainty 8 ps, with 5% derates early and late
+on cells and nets.
+
+Every SDC sources ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, which
+anchors each port budget at the mean clock arrival of the level's own
+registers. Before the clock tree it gives ``-clock`` alone, and on a routed
+layout it adds a ``-reference_pin`` at that mean, so you must set
+``::clock_tree_built`` to 1 before you read the SDC of a routed level. If you
+do not have that file, replace the call with ``-clock clk_core`` (or
+``clk_apb``) and add the level's insertion delay from its ``.latency`` file to
+your own side of each budget. Read the SDC with ``DSE_IMPLEMENTATION`` and
+``DSE_WRITE_VIEWS`` unset in the environment, since those select the flow's
+variants.
+
+Clocks
+------
+
+==============  =====================  ==========  =============================================
+clock           port side              shift       notes
+==============  =====================  ==========  =============================================
+``clk_core``    notch's south-facing   10 ns       889 ps (1.125 GHz) in functional mode, the
+                edge, beside ingest                only clock of the partitions
+``clk_apb``     west edge              10 ns       5.0 ns (200 MHz) in functional mode,
+                                                   asynchronous to ``clk_core``
+==============  =====================  ==========  =============================================
+
+The two clocks meet only in the settings block, through the commit and snapshot
+handshakes and the reset synchronizers. You may drive them from unrelated
+sources and need not balance one against the other.
+
+Port budgets count from the mean clock arrival at the block's registers, so a
+register of yours that talks to a port must see its clock edge at the same time
+as the block's registers do. That time is the arrival at the block's
+``clk_core`` pin plus the block's insertion delay, so your tree must reach the
+block's pin earlier than your own registers by that delay.
+
+Insertion delay
+~~~~~~~~~~~~~~~
+
+The mean register latency of each partition is measured from its ``clk_core``
+pin and written beside its views. The figures are those of the views of run 17,
+whose partitions repeat the sign-off figures of run 16 to the last digit.
+
+===============  ========  ========  ========
+partition        SS        TT        FF
+===============  ========  ========  ========
+``dse_lane``     268.3 ps  203.4 ps  165.9 ps
+``dse_rebuild``  240.0 ps  179.4 ps  144.5 ps
+===============  ========  ========  ========
+
+The top's tree drives each partition's clock pin from a tap that leads the top's
+own registers by the partition's SS figure, so that the partition's registers
+line up with the top's. A clock pin far from the early taps is fed through
+``BUFx12f`` repeaters every 80 um and a ``BUFx4f`` at the pin.
+
+For the top, run 16 gives these figures at SS, from its clock tree step and its
+flat timing. No run records the top's insertion delay at TT or FF, or any
+figure of ``clk_apb``. The ``dse_top_CORNER.latency`` files give the mean at
+each corner once the top is routed again.
+
+========================================================  ===================
+figure (``clk_core``, SS)                                 run 16
+========================================================  ===================
+registers of the top, earliest to latest                  417.3 to 555.4 ps
+mean register arrival of the top                          508.3 ps
+lane 0 and lane 3 clock pins after their targets          58 and 74 ps
+rebuild partition's clock pin after its target            33 ps
+port-register skew, top (flat timing)                     57.4 ps
+port-register skew, each partition copy (flat timing)     34.8 ps
+========================================================  ===================
+
+The port budgets allow 30 ps of skew at the port registers, so both skew figures
+are open. Holding the result register beside its pins moved the top's mean
+register arrival to 584.3 ps at SS at the clock tree (run 17, trial a), so
+expect the routed figure to change.
+
+Ports and budgets
+-----------------
+
+Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 5 fF in the
+constraints. The budget is what your side of the port may use, counted from the
+common clock edge at the registers.
+
+=======================================  ==============  ==================  ========
+ports                                    side            budget, functional  shift
+=======================================  ==============  ==================  ========
+``ingest_*``                             notch's         311 ps in and out   4.0 ns
+                                         south-facing
+                                         edge
+``result_*``                             south edge,     445 ps in and out   4.0 ns
+                                         under the hub
+                                         column
+``apb_*``                                west edge       2.0 ns in and out   4.0 ns
+``scan_in[3:0]``, ``scan_out[3:0]``      west edge       356 ps              4.0 ns
+``scan_in[5:4]``, ``scan_out[5:4]``      west edge       2.0 ns              4.0 ns
+=======================================  ==============  ==================  ========
+
+The budgets are derived in *Cornerstone-DSE port budgets and floorplan
+figures*.
+
+Ingest pins
+-----------
+
+The ingest interface enters on the notch's south-facing edge (y = 209 um),
+next to the decoder array that delivers the pages. Its 327 pins are M5
+shapes of 0.024 x 0.5 um, placed west to east in this order:
+
+===================================  =====  ==================
+pins                                 count  x (um)
+===================================  =====  ==================
+``ingest_tdata[0]`` to ``[255]``     256    335.628 to 503.052
+``ingest_tlast``                     1      503.724
+``ingest_tready``                    1      504.348
+``ingest_tuser[0]`` to ``[67]``      68     505.020 to 549.036
+``ingest_tvalid``                    1      549.660
+===================================  =====  ==================
+
+The pins are spread evenly along the edge and each is set on its nearest M5
+track, so the pitch alternates between 0.624 and 0.672 um (0.657 um on
+average). ``clk_core`` and ``rst_core_n`` are placed west of the bus on the
+same edge, at x = 334.332 and 335.004 um.
+
+*dse_top ingest pin order* gives every ingest pin with its bit, direction,
+layer, x position and pitch to its western neighbour. It is written by
+scripts/ingest_pin_order.py from the placed top, and its first lines name
+the database that it was read from. Place the decoder's output pins at the
+same x positions, so that every bit reaches its pin on a straight M5 wire and
+the bus needs no reordering at the boundary. CI regenerates the top's
+floorplan from the frozen outline and checks that every ingest pin lies on
+this edge, in the table's order and at the table's layer and x position
+(``make ci-ingest-order``). After a change to the top's ports or outline,
+write the table again from the placed top with the command in its first
+lines.
+
+Resets
+------
+
+Both resets are active low and are synchronized in their own domain, assertion
+and release alike. A reset therefore takes effect only while its clock runs,
+and the ports change only after a clock edge. Each partition takes a further
+registered copy of the synchronized core reset, and the minimum lengths below
+count that stage.
+
+==============  ============  ================  ==========================================
+reset           clock         minimum low time  ports held
+==============  ============  ================  ==========================================
+``rst_core_n``  ``clk_core``  4 ``clk_core``    ``ingest_tready`` and ``result_tvalid``
+                              cycles            are 0 from the third ``clk_core`` edge after
+                                                the fall, every other output is known from
+                                                the fifth
+``rst_apb_n``   ``clk_apb``   4 ``clk_apb``     ``apb_pready`` is 0 from the third
+                              cycles            ``clk_apb`` edge after the fall
+==============  ============  ================  ==========================================
+
+Either reset may be asserted alone, and traffic in the other domain goes on.
+What each reset clears, and how the block restarts after it, is given in
+*Cornerstone-DSE interface*, section "Resets".
+
+In functional mode each reset pin reaches only the first stage of its
+synchronizer, placed beside the pin. The constraints bound that wire by 889 ps
+(``rst_core_n``) and 2.0 ns (``rst_apb_n``) from the pin, and drop its hold
+check, since the input is asynchronous. With ``scan_mode`` at 1 the
+synchronizers are bypassed, and each reset pin then reaches every register of
+its clock within the 5.0 ns that the shift constraints allow.
 
 Power
 -----
 
-The block has one supply pair, ``VDD`` and ``VSS``. M8 and M9 carry the top
-mesh (1.8 um straps, a pair every 5.6 um), and the package bumps land on M9.
-M7 straps stand in pairs every 10.8 um, and each partition has two more pairs
-across its centre line, where the static analysis takes in its current.
+The block has one supply pair, ``VDD`` and ``VSS``. The top's mesh uses M8 and
+M9 (1.8 um straps, a pair every 5.6 um), and the package bumps land on M9. M7
+straps stand in pairs every 10.8 um, and each partition has two more pairs
+across its centre line. The partitions have their supply pins on M6, which the
+mesh reaches through stacked vias.
 
-The bump map used for the IR-drop analysis is a checkerboard on a 50 um grid
-from the die origin. A bump stands at (25 + 50 i, 25 + 50 j) um, on ``VDD``
-where i + j is even and on ``VSS`` where it is odd. Each bump has a 16 um
-pad, and a bump is left out where its pad would pass the die edge or enter
-the notch. That gives 34 bumps on each rail. The analysis feeds each rail at
-three points along every M9 strap of that rail under each of its pads
-(``scripts/bump_sources.py`` writes them into the sign-off configuration).
-With the straps of the present grid that is about ten points a bump.
+The bump map is a checkerboard on a 50 um grid from the die origin. A bump
+stands at (25 + 50 i, 25 + 50 j) um, on ``VDD`` where i + j is even and on
+``VSS`` where it is odd. Each bump has a 16 um pad, and a bump is left out where
+its pad would pass the die edge or enter the notch.
 
-The IR-drop limit of 3% of the supply is shared between the levels, since
-their drops add: 2% in the top mesh and 1% inside each partition. The top's
-analysis charges each partition with the power of its own sign-off run, and
-each SRAM with 3.5 mW.
+======  =====  ============================================================
+rail    bumps  positions
+======  =====  ============================================================
+VDD     34     i + j even, i from 0 to 10, j from 0 to 7, none with
+               i >= 6 and j >= 4
+VSS     34     i + j odd, the same range and exclusion
+======  =====  ============================================================
+
+The static IR-drop limit of 3% of the supply is shared between the levels,
+since their drops add. The top's mesh may drop 2% and each partition 1%. The
+top's analysis feeds each rail at three points along every M9 strap of that
+rail under each of its pads, about ten points a bump
+(``scripts/bump_sources.py`` writes them into the sign-off configuration), and
+charges each partition with the power of its own sign-off run.
+
+===============  ======  ===========  ========================
+level            limit   static drop  power at TT, workload
+===============  ======  ===========  ========================
+``dse_lane``     1%      0.65%        85.3 mW
+``dse_rebuild``  1%      0.50%        68.4 mW
+``dse_top``      2%      2.40% VDD,   434.0 mW, whole block
+                         2.47% VSS
+===============  ======  ===========  ========================
+
+All figures are from run 16. The top's drop is open (see below). Added to a
+lane's 0.65%, the top's 2.47% on VSS gives 3.12%, over the 3% of the whole.
 
 Scan
 ----
 
-The top has six scan chains (``scan_in[5:0]``, ``scan_out[5:0]``) and each
-partition four, which the top stitches into its own. ``scan_mode`` bypasses
-the reset synchronizers, and ``scan_enable`` selects shift. Shift runs at
-100 MHz with 4.0 ns of input and output budget at the tester.
+The block has six scan chains. Chains 0 to 3 are on ``clk_core`` and run through
+one chain of every partition before the top's own flops. Chains 4 and 5 are on
+``clk_apb`` and hold only top flops. No chain mixes the two clocks or ends on a
+synchronizer's first stage. Every chain flop is an ASAP7 scan flop with only a
+``QN`` output, so each flop inverts the shifted data.
+
+=====  ============  =============================================  ===========
+chain  clock         path from ``scan_in[i]`` to ``scan_out[i]``    flops
+=====  ============  =============================================  ===========
+0      ``clk_core``  ``u_lane0``, ``u_lane1``, ``u_lane2``,         7,832
+                     ``u_lane3`` and ``u_rebuild`` chain 0,
+                     then 2,313 top flops
+1      ``clk_core``  the same partitions' chain 1, 2,314 top flops  7,834
+2      ``clk_core``  the same partitions' chain 2, 2,314 top flops  7,833
+3      ``clk_core``  the same partitions' chain 3, 2,314 top flops  7,838
+4      ``clk_apb``   top flops only                                 968
+5      ``clk_apb``   top flops only                                 968
+=====  ============  =============================================  ===========
+
+A lane's chains hold 1,091, 1,091, 1,091 and 1,092 flops, and the rebuild
+partition's 1,155, 1,156, 1,155 and 1,156 (stitching logs of run 17). The top's
+own counts come from the stitching log of run 17's trial a, which had the RTL of
+run 16. The result stage adds flops to the top, so its counts will change with
+the next routed build. Every chain of every level passed the scan flush in
+run 16 (4, 4 and 6 chains).
+
+To shift, hold ``scan_enable``, ``scan_mode`` and both resets at 1 and run both
+clocks at 100 MHz. The tester drives and strobes every port 4.0 ns from the
+shift edge, which leaves 6.0 ns of the 10 ns cycle for its own skew and the
+package. A full load of the longest chain takes 7,838 cycles, 78.4 us.
+
+No mode times a change of ``scan_enable`` at speed. The shift mode holds it at
+1 and the functional mode at 0. Allow it at least one whole 10 ns cycle to
+settle before the next clock edge. That margin has not been checked by any
+run. In functional mode the scan ports carry nothing, and their constraints
+give them 40% of their chain's clock period (356 ps on ``clk_core``, 2.0 ns on
+``clk_apb``).
+
+Estimates from the SRAM model
+-----------------------------
+
+The platform's ``fakeram_256x64`` comes with a typical Liberty view only, no
+power and no layout. Every figure that involves the SRAMs is therefore an
+estimate:
+
+- Every timing figure of every level, since the SRAM arcs are the typical
+  ones, derated by 10% early and late at SS and FF alike. The partitions' SS
+  and FF views carry those arcs into the top.
+- The SRAM clock lead of 110 ps over the register mean inside each partition,
+  which covers the 50 ps of input hold that the model asks for.
+- Power and IR drop, which count 3.5 mW for each SRAM (196 mW for all 56)
+  because the model carries no power.
+- DRC and LVS, which see each SRAM as its LEF pins and obstructions.
+
+Open items
+----------
+
+The top's rows in ``signoff/pending`` stand as follows. All figures are from
+run 16, on the result interface before the result stage.
+
+======================  ================================================================
+item                    state
+======================  ================================================================
+setup at SS             -57.2 ps in 503 endpoints: ``result_tready`` to the merge's
+                        result register -57.2 ps (295), inside the merge -52.3 ps (151),
+                        rebuild partition to crossbar -25.5 ps (57). Output setup -3.9 ps
+                        at ``result_tuser[17]``.
+hold at FF              -6.2 ps on two ``ingest_tuser`` inputs into the ingest spare
+                        entry
+clock slew at TT        73.7 ps against 60 ps on 65 pins at the far ends of leaf nets,
+                        worst at ``u_station2.lane_cfg_data[7]``
+static IR drop          2.40% on VDD at ``u_lane1`` and 2.47% on VSS at ``u_lane2``,
+                        against 2%, at the points where the analysis takes in each
+                        lane's current
+flat timing             functional setup -79.5 ps at SS (494 endpoints), hold +1.4 ps
+                        at FF, shift mode passes at SS and FF. Port-register skew
+                        57.4 ps at the top and 34.8 ps in each partition copy, against
+                        30 ps.
+======================  ================================================================
+
+The result stage is the change made for the first row. Before it, holding the
+old result register beside its pins brought the flow's setup at the clock tree
+from -56.1 ps in 543 endpoints to -47.4 ps in 18, and to -48.9 ps in 21 at
+global route, with the worst paths from ``result_tready`` to event flops that
+stayed beside the merge (run 17, trial a). The top has not been
+detail-routed since run 16.
+
+These items of the hand-off itself are also open:
+
+- The top's views (GDS, LEF, Liberty, netlist, SPEF, latency) do not exist in
+  the present build, because the top is not routed. ``make handoff`` builds
+  them, and until it has run on the new RTL, no top view matches the result
+  stage.
+- Lanes 0 and 3 receive their clock 58 and 74 ps after their targets (run 16).
+  This was not addressed.
+- There is one RC corner only, so the SPEF gives no minimum or maximum
+  extraction for hold or setup.
+- The SDC files need ``/opt/signoff/sdc.tcl`` (see Constraints).
+- ``fakeram_256x64`` has no layout (see Layout).

@@ -86,18 +86,15 @@ rebuild-views: rebuild-final
 top-views: top-final
 	$(foreach corner,slow fast typical,$(call flow_views,dse_top,$(corner)) &&) true
 
-# Hand-off views of every level: GDS, LEF, Liberty, netlist, SPEF and SDC
-HANDOFF = $(FLOW_ROOT)/build/handoff
+# Hand-off views of every level, with the engine's GDS assembled and a manifest
+# handoff-collect takes the views of the build as they are, without the flow.
+HANDOFF ?= $(FLOW_ROOT)/build/handoff
+handoff_collect = cd $(FLOW_ROOT) && $(PYTHON) scripts/handoff_manifest.py --work $(FLOW_WORK) --out $(HANDOFF)
+.PHONY: handoff-collect
 handoff: lane-views rebuild-views top-views
-	$(foreach level,dse_lane dse_rebuild dse_top,\
-	  mkdir -p $(HANDOFF)/$(level) && \
-	  cd $(FLOW_WORK)/results/asap7/$(level)/base && \
-	  cp 6_final.gds $(HANDOFF)/$(level)/$(level).gds && \
-	  cp 6_final.v $(HANDOFF)/$(level)/$(level).v && \
-	  cp 6_final.spef $(HANDOFF)/$(level)/$(level).spef && \
-	  cp $(level).lef $(level)_slow.lib $(level)_typical.lib $(level)_fast.lib $(HANDOFF)/$(level)/ && \
-	  cp $(FLOW_ROOT)/flow/constraints/$(level)_func.sdc $(FLOW_ROOT)/flow/constraints/$(level)_shift.sdc $(HANDOFF)/$(level)/ &&) true
-	@echo "handoff: views in $(HANDOFF)"
+	$(handoff_collect)
+handoff-collect:
+	$(handoff_collect)
 
 # Global route of the placed top, with its congestion map
 top-grt: top-place
