@@ -41,7 +41,7 @@ floorplan_regenerate = $(OPENROAD) -python -exit scripts/floorplan_record.py \
 
 .PHONY: floorplan-ci ci-floorplan-record ci-floorplan-record-selftest ci-ingest-order ci-ingest-order-selftest
 
-floorplan-ci: ci-floorplan-record ci-floorplan-record-selftest ci-ingest-order ci-ingest-order-selftest
+floorplan-ci: ci-floorplan-record ci-floorplan-record-selftest ci-ingest-order ci-ingest-order-selftest ci-handoff-selftest
 
 ci-floorplan-record: ci-top-synth
 	$(floorplan_regenerate) --work $(CI_WORK)/floorplan_record --out $(CI_RECORD) --compare $(FLOORPLAN_RECORD)
@@ -76,4 +76,17 @@ ci-ingest-order-selftest:
 	else \
 	  echo "ci-ingest-order-selftest: FAIL, expected exit status 1 and ingest_tdata[100] off the edge," \
 	    "got status $$status"; exit 1; \
+	fi
+
+# Expect exit status 2 from a hand-off whose views are missing
+.PHONY: ci-handoff-selftest
+ci-handoff-selftest:
+	@mkdir -p $(CI_WORK); \
+	log=$(CI_WORK)/handoff_selftest.log; \
+	$(PYTHON) scripts/handoff_manifest.py --work $(CI_WORK)/handoff_none --out $(CI_WORK)/handoff_selftest | tee $$log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 2 ] && grep -q "HANDOFF FAIL: 30 of 40 inputs missing" $$log && [ ! -e $(CI_WORK)/handoff_selftest ]; then \
+	  echo "ci-handoff-selftest: pass, the missing views were caught and no hand-off was left"; \
+	else \
+	  echo "ci-handoff-selftest: FAIL, expected exit status 2 and 30 missing inputs, got status $$status"; exit 1; \
 	fi
