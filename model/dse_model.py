@@ -442,3 +442,60 @@ class Engine:
     @property
     def pending_pages(self):
         return sorted(self.slots)
+
+
+# Result port
+
+RESULT_ENTRIES = 2
+COUNTER_LAG_EDGES = 3
+
+
+@dataclass(frozen=True)
+class PortCycle:
+    valid: bool
+    beat: object
+    ready: bool
+
+
+def result_port(beats, ready, arrival=None):
+    """Play result beats through the two-entry result stage.
+
+    ready[c] is result_tready in cycle c, sampled at edge c that ends it.
+    arrival[i] is the first edge at which beat i can enter the stage, 0 for
+    every beat by default. Returns the port in each cycle and the taken
+    beats as (edge, index) pairs.
+    """
+    if arrival is None:
+        arrival = [0] * len(beats)
+    entries = []
+    following = 0
+    cycles = []
+    taken = []
+    for edge, level in enumerate(ready):
+        offered = entries[0] if entries else None
+        cycles.append(PortCycle(offered is not None,
+                                None if offered is None else beats[offered], bool(level)))
+
+        # An entry emptied at this edge takes a beat from the next edge on
+        free = len(entries) < RESULT_ENTRIES
+        if offered is not None and level:
+            taken.append((edge, entries.pop(0)))
+        if free and following < len(beats) and arrival[following] <= edge:
+            entries.append(following)
+            following += 1
+    return cycles, taken
+
+
+def counted_at(beats, taken, edge):
+    """ROWS_MATCHED and FIRST_CRC_ERROR as they stand just after an edge."""
+    rows = 0
+    first_error = None
+    for taken_edge, index in taken:
+        if taken_edge + COUNTER_LAG_EDGES > edge:
+            break
+        beat = beats[index]
+        if beat.status and first_error is None:
+            first_error = beat.sequence
+        elif not beat.status and beat.half:
+            rows += 1
+    return rows, first_error

@@ -397,3 +397,217 @@ def test_at_most_six_pages_of_the_next_stripe():
     send(engine, following[:6])
     with pytest.raises(m.ContractError):
         send(engine, following[6:7])
+
+
+# Result port
+
+HOLD = 300
+
+
+def page_beats(sequence, rows, status=False):
+    beats = [m.ResultBeat(sequence << 8 | 2 * row + half, sequence, row, half)
+             for row in range(rows) for half in range(2)]
+    if status:
+        beats.append(m.ResultBeat(0xBAD, sequence, status=1))
+    closing = beats[-1]
+    beats[-1] = m.ResultBeat(closing.data, closing.sequence, closing.row, closing.half, closing.status, 1)
+    return beats
+
+
+def toggling(cycles, first=0):
+    return [(first + c) % 2 for c in range(cycles)]
+
+
+def port_faults(beats, cycles, taken):
+    """Break the result stream rules that a trace shows, as text."""
+    faults = []
+    edges = {edge for edge, _ in taken}
+    for edge, index in taken:
+        if not cycles[edge].ready:
+            faults.append(f"beat {index} taken at edge {edge} with result_tready low")
+        elif not cycles[edge].valid or cycles[edge].beat != beats[index]:
+            faults.append(f"beat {index} taken at edge {edge} but not offered")
+    for edge, cycle in enumerate(cycles):
+        if cycle.valid and cycle.ready and edge not in edges:
+            faults.append(f"offered beat not taken at edge {edge} with result_tready high")
+        if cycle.valid and not cycle.ready and edge + 1 < len(cycles):
+            following = cycles[edge + 1]
+            if not following.valid:
+                faults.append(f"result_tvalid fell after edge {edge} with result_tready low")
+            elif following.beat != cycle.beat:
+                faults.append(f"beat changed after edge {edge} with result_tready low")
+    seen = set()
+    for _, index in taken:
+        if index in seen:
+            faults.append(f"beat {index} taken twice")
+        elif index != len(seen):
+            faults.append(f"beat {len(seen)} lost before beat {index}")
+        seen.add(index)
+    if len(seen) < len(beats):
+        faults.append(f"{len(beats) - len(seen)} beats never taken")
+    return faults
+
+
+def missed_edges(beats, cycles, taken):
+    """Edges with result_tready high inside a page's output that took nothing."""
+    edges = dict(taken)
+    missed = []
+    leaving = False
+    for edge, cycle in enumerate(cycles):
+        if edge in edges:
+            leaving = not beats[edges[edge]].last
+        elif leaving and cycle.ready:
+            missed.append(edge)
+    return missed
+
+
+def taken_edges(taken):
+    return [edge for edge, _ in taken]
+
+
+def test_port_beats_leave_on_consecutive_edges():
+    beats = page_beats(7, 5)
+    cycles, taken = m.result_port(beats, [1] * 14)
+    assert port_faults(beats, cycles, taken) == []
+    assert taken_edges(taken) == list(range(1, 11))
+
+
+def test_port_ready_toggling_mid_page():
+    beats = page_beats(3, 8)
+    ready = [1] * 4 + toggling(24) + [1] * 12
+    cycles, taken = m.result_port(beats, ready)
+    assert port_faults(beats, cycles, taken) == []
+    assert missed_edges(beats, cycles, taken) == []
+    high = [edge for edge in range(4, 28) if ready[edge]]
+    assert [edge for edge in taken_edges(taken) if 4 <= edge < 28] == high
+
+
+@pytest.mark.parametrize("status", [False, True])
+@pytest.mark.parametrize("first", [0, 1])
+def test_port_ready_toggling_at_page_ends(status, first):
+    leading = page_beats(1, 3, status)
+    following = page_beats(2, 4)
+    beats = leading + following
+    arrival = [0] * len(leading) + [20 + n for n in range(len(following))]
+    cycles, taken = m.result_port(beats, toggling(60, first), arrival)
+    assert port_faults(beats, cycles, taken) == []
+    assert missed_edges(beats, cycles, taken) == []
+    lasts = [index for _, index in taken if beats[index].last]
+    assert lasts == [len(leading) - 1, len(beats) - 1]
+
+
+def test_port_ready_held_low_mid_page():
+    beats = page_beats(4, 6)
+    ready = [1] * 4 + [0] * HOLD + [1] * 16
+    cycles, taken = m.result_port(beats, ready)
+    assert port_faults(beats, cycles, taken) == []
+    assert [edge for edge in taken_edges(taken) if 4 <= edge < 4 + HOLD] == []
+    held = {cycle.beat for cycle in cycles[4:4 + HOLD]}
+    assert held == {beats[3]} and all(cycle.valid for cycle in cycles[4:4 + HOLD])
+
+    # The offered beat goes at the rising edge and the waiting one at the next
+    after = [(edge, index) for edge, index in taken if edge >= 4 + HOLD]
+    assert after[:2] == [(4 + HOLD, 3), (5 + HOLD, 4)]
+
+
+@pytest.mark.parametrize("left, status", [
+    (1, False),   # tlast beat on the port
+    (1, True),    # status beat on the port
+    (2, True),    # last row beat on the port, status beat waiting
+    (0, True),    # just after tlast, the next page arrives in the hold
+])
+def test_port_ready_held_low_at_page_ends(left, status):
+    leading = page_beats(5, 4, status)
+    following = page_beats(6, 3)
+    beats = leading + following
+    arrival = [0] * len(leading) + [40 + n for n in range(len(following))]
+    sent = len(leading) - left
+    ready = [0] + [1] * sent + [0] * HOLD + [1] * 20
+    cycles, taken = m.result_port(beats, ready, arrival)
+    assert port_faults(beats, cycles, taken) == []
+    hold = range(sent + 1, sent + 1 + HOLD)
+    assert [edge for edge in taken_edges(taken) if edge in hold] == []
+    waiting = beats[sent]
+    assert all(cycles[edge].valid and cycles[edge].beat == waiting for edge in hold[45:])
+    assert [index for _, index in taken] == list(range(len(beats)))
+
+
+def test_port_with_engine_beats():
+    rng = random.Random(18)
+    failed = 3
+    engine = engine_with(failed_map=1 << failed)
+    stripe = random_stripe(rng, 1, 500)
+    tags, page = stripe[6]
+    stripe[6] = (m.Tags(tags.sequence, tags.stripe, tags.die, tags.crc ^ 1), page)
+    send(engine, [pair for die, pair in enumerate(stripe) if die != failed])
+    beats = engine.results
+    assert sum(beat.status for beat in beats) == 2
+
+    # Toggle for a while, hold around the first status beat, then toggle to the end
+    status_index = next(index for index, beat in enumerate(beats) if beat.status)
+    ready = [1] * status_index + [0] * HOLD + toggling(4 * len(beats), 1)
+    cycles, taken = m.result_port(beats, ready)
+    assert port_faults(beats, cycles, taken) == []
+    assert missed_edges(beats, cycles, taken) == []
+    assert cycles[status_index + HOLD - 1].beat == beats[status_index - 1]
+    assert cycles[status_index + HOLD - 1].valid
+
+
+def test_port_counters_lag_three_edges():
+    beats = page_beats(9, 2, status=True)
+    cycles, taken = m.result_port(beats, [1] * 10)
+    edges = taken_edges(taken)
+    assert m.counted_at(beats, taken, edges[1] + 2) == (0, None)
+    assert m.counted_at(beats, taken, edges[1] + 3) == (1, None)
+    assert m.counted_at(beats, taken, edges[4] + 2) == (2, None)
+    assert m.counted_at(beats, taken, edges[4] + 3) == (2, 9)
+
+
+def _repeat(taken):
+    return taken[:3] + [(taken[3][0], taken[2][1])] + taken[4:]
+
+
+def _lose(taken):
+    return taken[:2] + [(edge, index + 1) for edge, index in taken[2:-1]]
+
+
+def _early(taken):
+    return [(edge - 1, index) for edge, index in taken]
+
+
+def _change(cycles):
+    cycles[6] = m.PortCycle(True, cycles[12].beat, cycles[6].ready)
+    return cycles
+
+
+def _drop(cycles):
+    cycles[7] = m.PortCycle(False, None, cycles[7].ready)
+    return cycles
+
+
+@pytest.mark.parametrize("name, spoil_taken, spoil_cycles, fault", [
+    ("repeated beat", _repeat, None, "twice"),
+    ("lost beat", _lose, None, "lost"),
+    ("taken with ready low", _early, None, "result_tready low"),
+    ("changed while held", None, _change, "beat changed"),
+    ("valid fell while held", None, _drop, "result_tvalid fell"),
+])
+def test_port_rules_catch_bad_traces(name, spoil_taken, spoil_cycles, fault):
+    beats = page_beats(2, 6)
+    ready = [1] * 4 + [0] * 6 + toggling(20)
+    cycles, taken = m.result_port(beats, ready)
+    assert port_faults(beats, cycles, taken) == []
+    if spoil_taken:
+        taken = spoil_taken(taken)
+    if spoil_cycles:
+        cycles = spoil_cycles(list(cycles))
+    faults = port_faults(beats, cycles, taken)
+    assert any(fault in text for text in faults), (name, faults)
+
+
+def test_port_toggle_check_catches_a_missed_edge():
+    beats = page_beats(2, 6)
+    cycles, taken = m.result_port(beats, [1] * 3 + toggling(20))
+    assert missed_edges(beats, cycles, taken) == []
+    skipped = taken[:3] + [(edge + 2, index) for edge, index in taken[3:]]
+    assert missed_edges(beats, cycles, skipped) == [taken[3][0]]
