@@ -126,3 +126,17 @@ top-triage:
 	cd $(FLOW_ROOT) && DSE_WORK=$(FLOW_WORK) DSE_STAGE=$(TRIAGE_STAGE) \
 	  DSE_TRIAGE_OUT=$(FLOW_WORK)/reports/asap7/dse_top/base/triage_$(TRIAGE_STAGE) \
 	  $(OPENROAD) -exit -no_init -threads $(FLOW_CORES) flow/scripts/triage_paths.tcl
+
+# Layout pictures in runs/, placement from each level's placed database and
+# routing from its final one
+# Every picture is drawn again on each call. The top's routing picture needs
+# the routed top, so the target fails there while the top is not routed.
+PYTHON_EXE ?= python3
+PICTURE_LEVELS = dse_lane dse_rebuild dse_top
+picture = cd $(FLOW_ROOT) && $(PYTHON_EXE) flow/scripts/snapshot.py $(1) \
+  $(FLOW_WORK)/results/asap7/$(1)/base/$(3).odb --$(2) runs/$(1)_$(2).png --openroad $(OPENROAD)
+.PHONY: pictures
+pictures:
+	$(foreach level,$(PICTURE_LEVELS),\
+	  $(call picture,$(level),place,3_place) && \
+	  $(call picture,$(level),route,6_final) &&) true
