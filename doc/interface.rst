@@ -188,7 +188,8 @@ on the port and the next one waits in the other entry. When it rises again,
 the offered beat is taken at that edge and the waiting one is on the port in
 the next cycle, so a page's beats still leave on consecutive cycles if
 ``result_tready`` stays high. Toggling ``result_tready`` every cycle sends a
-beat on every edge where it is high. ``ROWS_MATCHED`` and ``FIRST_CRC_ERROR``
+beat on every edge where it is high, except while a page is being written
+into the lane that holds the leaving page, as above. ``ROWS_MATCHED`` and ``FIRST_CRC_ERROR``
 count a beat at the third clock edge after the one that takes it, so read them
 with the stream idle.
 

@@ -47,6 +47,11 @@ module dse_tb;
   localparam int READY_LOW = 2;
   localparam int READY_CREDITS = 3;
   localparam int READY_BURSTS = 4;
+  localparam int READY_TOGGLE = 5;
+
+  // Result ready patterns
+  localparam int HOLD_CYCLES = 300;
+  localparam int DRAIN_LIMIT = 4000;
 
   // Ports of the design
   logic                     clk_core;
@@ -191,6 +196,7 @@ module dse_tb;
   int      lane_latency[NUM_LANES];
   int      lane_beats[NUM_LANES];
   int      unknown_writes = 0;
+  int      pages_writing[NUM_LANES];
   bit      probe_strict = 1'b0;
   int      trace_lane = -1;
   int      lane_trace[$];
@@ -240,6 +246,18 @@ module dse_tb;
   int      page_gaps = 0;
   bit      waiting_valid = 1'b0;
   result_t waiting_beat;
+  bit      ready_mid = 1'b0;
+  bit      toggle_cycle = 1'b0;
+  int      toggle_edges = 0;
+  int      toggle_write_misses = 0;
+  int      stable_edges = 0;
+
+  // Beats predicted by the bench model and beats taken at the port
+  int      beats_predicted = 0;
+  int      beats_taken = 0;
+  bit      any_taken = 1'b0;
+  result_t last_taken;
+  realtime last_taken_time = 0.0;
 
   // APB master
   // One process drives the bus and the tasks queue requests to it. It drives
@@ -497,6 +515,13 @@ module dse_tb;
                        write.lane));
       if (write.data != page_beats[index][63:0])
         return;
+
+      // Count the pages whose first beat is in a lane and whose last is not
+      if (beat == 0)
+        pages_writing[write.lane]++;
+      if (beat == BEATS_PER_PAGE - 1)
+        pages_writing[write.lane]--;
+
       if (trace_lane == write.lane)
         lane_trace.push_back(data);
       if (accept_time.exists(index)) begin
@@ -691,6 +716,7 @@ module dse_tb;
       end
       if (expected_beats.size() > 0)
         expected_beats[expected_beats.size() - 1].last = 1'b1;
+      beats_predicted += expected_beats.size();
     endfunction
 
     function void page_consumed(logic [15:0] seq);
@@ -762,6 +788,22 @@ module dse_tb;
       broken_page = 1'b0;
       expected_beats.delete();
       page_consumed(current_seq);
+    endfunction
+
+    // Count a beat taken at the port. No two beats share their tags, so a
+    // copy of the beat taken before is the same beat sent again.
+    function void take_result_beat(beat_t data, logic [RESULT_USER_W-1:0] user, bit last);
+      beats_taken++;
+      if (any_taken && user == last_taken.user && last == last_taken.last && data == last_taken.data) begin
+        fail($sformatf("beat (%s) taken twice, at %0.3f ns and now", describe_user(user, last), last_taken_time));
+        return;
+      end
+      any_taken = 1'b1;
+      last_taken.data = data;
+      last_taken.user = user;
+      last_taken.last = last;
+      last_taken_time = $realtime;
+      check_result_beat(data, user, last);
     endfunction
 
     function void check_result_beat(beat_t data, logic [RESULT_USER_W-1:0] user, bit last);
@@ -1000,6 +1042,10 @@ module dse_tb;
         expected.push_back(model_stalls);
       end
 
+      // Compare only with the stream idle, since a beat is counted three edges after it is taken
+      if (result_tvalid || expected_beats.size() != 0 || entries_consumed != entries_created || !all_sent())
+        fail($sformatf("counters read while the result stream is busy, %s waits", next_expected()));
+
       // Poll until the snapshot catches up, since reads can lag the core
       start = $realtime;
       do begin
@@ -1140,14 +1186,40 @@ module dse_tb;
         @(posedge clk_core);
     endtask
 
+    function string next_expected();
+      if (expected_beats.size() > 0)
+        return $sformatf("beat (%s)", describe_user(expected_beats[0].user, expected_beats[0].last));
+      return $sformatf("page seq %h", head_seq);
+    endfunction
+
     // Wait until every page sent so far has been checked on the result stream
     task wait_results_done();
+      int taken;
+      int ready_cycles;
       wait_all_sent();
       if (any_stripe_open())
         fail("a stripe is still open in the bench model after the last page was sent");
-      while (entries_consumed != entries_created || expected_beats.size() != 0)
+
+      // Give up on a beat that stays away while result_tready is high
+      taken = beats_taken;
+      ready_cycles = 0;
+      while (entries_consumed != entries_created || expected_beats.size() != 0) begin
         @(posedge clk_core);
+        if (beats_taken != taken) begin
+          taken = beats_taken;
+          ready_cycles = 0;
+        end else if (result_tready) begin
+          ready_cycles++;
+        end
+        if (ready_cycles >= DRAIN_LIMIT) begin
+          fail($sformatf("no beat taken in %0d cycles with result_tready high, %s still predicted", DRAIN_LIMIT,
+                         next_expected()));
+          return;
+        end
+      end
       wait_cycles(200);
+      if (beats_taken != beats_predicted)
+        fail($sformatf("%0d result beats taken, %0d predicted", beats_taken, beats_predicted));
     endtask
 
     function void begin_stream(logic [15:0] base);
@@ -1200,6 +1272,10 @@ module dse_tb;
       consumed_seq.delete();
       expected_beats.delete();
       slotted_data.delete();
+      pages_writing = '{default: 0};
+      beats_predicted = 0;
+      beats_taken = 0;
+      any_taken = 1'b0;
       head_started = 1'b0;
       entries_created = 0;
       entries_consumed = 0;
@@ -1599,6 +1675,7 @@ module dse_tb;
       int high_page;
       int dense_id;
       stage = "setup";
+      dse_tb_probe_pkg::enable = 1'b1;
       set_id = new_settings(30, 60);
       commit(set_id, die_mask(0), 1'b0, 1'b0);
       next_base = 16'(rand32());
@@ -1694,6 +1771,190 @@ module dse_tb;
       wait_results_done();
       ready_mode = READY_ALWAYS;
       check_counters(1'b1);
+
+      // Toggled and held result_tready, with a CRC error in every stripe
+      stage = "ready patterns";
+      set_id = new_settings(30, 60);
+      commit(set_id, die_mask(0), 1'b0, 1'b0);
+      first = stripes.size();
+      for (int k = 0; k < 3; k++) begin
+        void'(next_stripe(set_id, 8, 20));
+        corrupt_stored_crc(page_of(first + k, data_die_near(first + k, 8)));
+      end
+      plan_stripes(first, 3, 0, 6, 0, 0);
+      progress("3 degraded stripes with a wrong stored CRC in each, result_tready toggled and held");
+      ready_patterns();
+      wait_results_done();
+      check_counters(1'b1);
+    endtask
+
+    // Result ready patterns
+
+    // Beats still to be taken of the page that is leaving
+    function int beats_left();
+      return page_in_output ? expected_beats.size() : 0;
+    endfunction
+
+    function bit status_page();
+      return expected_beats.size() > 0 && expected_beats[expected_beats.size() - 1].user[23];
+    endfunction
+
+    function bit pattern_fits(int pattern, int left, bit status);
+      case (pattern)
+        0:       return !status && left >= 16;
+        1:       return !status && left >= 8;
+        2:       return !status && left >= 1 && left <= 3;
+        3:       return !status && left >= 2;
+        4:       return !status && left >= 1;
+        5:       return status && left >= 1 && left <= 4;
+        6:       return status && left >= 2;
+        default: return status && left >= 3;
+      endcase
+    endfunction
+
+    function string ingest_state();
+      return drive_page >= 0 ? "ingest busy" : "ingest idle";
+    endfunction
+
+    // Toggle result_tready every cycle, then raise it for good
+    task toggle_ready(int cycles, string where);
+      int edges;
+      int write_misses;
+      int taken;
+      edges = toggle_edges;
+      write_misses = toggle_write_misses;
+      taken = beats_taken;
+      ready_mode = READY_TOGGLE;
+      repeat (cycles) @(negedge clk_core);
+      ready_mode = READY_ALWAYS;
+      progress($sformatf("result_tready toggled %s for %0d cycles: %0d high edges inside a page, %0d beats taken",
+                         where, cycles, toggle_edges - edges, beats_taken - taken));
+      progress($sformatf("%0d of these edges had no beat while a page was written into the leaving page's lane",
+                         toggle_write_misses - write_misses));
+      if (toggle_edges == edges)
+        fail($sformatf("result_tready toggled %s without an edge inside a page", where));
+    endtask
+
+    // Let some beats go, hold result_tready low, then raise it for good.
+    // A left count below 0 asks for the hold just after a page's last beat.
+    task hold_ready(int credits, int left, bit offered, int release_beats, string where);
+      int taken;
+      int stable;
+      int waited;
+      int release_count;
+      ready_credits = credits;
+      ready_mode = READY_CREDITS;
+      waited = 0;
+      do begin
+        @(negedge clk_core);
+        waited++;
+      end while ((ready_credits > 0 || result_tready) && waited < DRAIN_LIMIT);
+      if (ready_credits > 0) begin
+        fail($sformatf("%0d of %0d beats before the hold %s were not taken in %0d cycles", ready_credits, credits,
+                       where, DRAIN_LIMIT));
+        ready_mode = READY_ALWAYS;
+        return;
+      end
+
+      // Check that the hold begins where it was meant to
+      if (left < 0 && !last_taken.last)
+        fail($sformatf("hold %s began before the page's last beat was taken", where));
+      else if (left >= 0 && (expected_beats.size() != left || !page_in_output))
+        fail($sformatf("hold %s began with %0d beats of page seq %h left, %0d planned", where,
+                       expected_beats.size(), current_seq, left));
+
+      taken = beats_taken;
+      stable = stable_edges;
+      repeat (HOLD_CYCLES) @(negedge clk_core);
+      if (beats_taken != taken)
+        fail($sformatf("%0d beats taken while result_tready was held low %s", beats_taken - taken, where));
+      if (offered && !result_tvalid)
+        fail($sformatf("result_tvalid is low after %0d cycles with result_tready held low %s", HOLD_CYCLES, where));
+      if (result_tvalid) begin
+        load_head();
+        if (expected_beats.size() == 0)
+          fail($sformatf("beat (%s) offered after the hold %s, none predicted",
+                         describe_user(result_tuser, result_tlast), where));
+        else if (result_tuser != expected_beats[0].user || result_tlast != expected_beats[0].last)
+          fail($sformatf("beat (%s) offered after the hold %s, %s predicted", describe_user(result_tuser, result_tlast),
+                         where, next_expected()));
+        else if (result_tdata != expected_beats[0].data)
+          fail($sformatf("tdata of beat (%s) offered after the hold %s differs from the prediction",
+                         describe_user(result_tuser, result_tlast), where));
+      end
+      progress($sformatf("result_tready held low %s for %0d cycles, %s at its end: beat (%s) stable for %0d edges",
+                         where, HOLD_CYCLES, ingest_state(), result_tvalid ? describe_user(result_tuser, result_tlast)
+                         : "none offered", stable_edges - stable));
+
+      // The offered beat goes at the rising edge and the waiting one at the next
+      release_count = result_tvalid ? release_beats : 0;
+      ready_mode = READY_ALWAYS;
+      for (int k = 0; k <= release_count; k++) begin
+        string edge_name;
+        @(negedge clk_core);
+        if (k == 0)
+          edge_name = "its last edge";
+        else if (k == 1)
+          edge_name = "the rising edge";
+        else
+          edge_name = "the edge after the rising one";
+        if (beats_taken != taken + k) begin
+          fail($sformatf("%0d beats taken from the hold %s up to %s, %0d expected", beats_taken - taken, where,
+                         edge_name, k));
+          break;
+        end
+      end
+    endtask
+
+    // Apply every pattern once, each where the page now leaving allows it
+    task ready_patterns();
+      string names[8];
+      bit toggled[8];
+      bit applied[8];
+      int pending;
+      names = '{"in mid-page", "in mid-page", "at a page end", "on a page's last beat", "after a page's last beat",
+                "at a status beat", "on a status beat", "on the beat before a status beat"};
+      toggled = '{1'b1, 1'b0, 1'b1, 1'b0, 1'b0, 1'b1, 1'b0, 1'b0};
+      applied = '{default: 1'b0};
+      pending = 8;
+      while (pending > 0) begin
+        int left;
+        bit status;
+        int pick;
+        string where;
+        @(negedge clk_core);
+        left = beats_left();
+        status = status_page();
+        pick = -1;
+        for (int k = 0; k < 8; k++)
+          if (pick < 0 && !applied[k] && pattern_fits(k, left, status))
+            pick = k;
+        if (pick < 0) begin
+          if (all_sent() && entries_consumed == entries_created && expected_beats.size() == 0) begin
+            string missing;
+            missing = "";
+            for (int k = 0; k < 8; k++)
+              if (!applied[k])
+                missing = {missing, toggled[k] ? " toggled " : " held low ", names[k]};
+            fail($sformatf("stream drained before these result_tready patterns:%s", missing));
+            return;
+          end
+          continue;
+        end
+        applied[pick] = 1'b1;
+        pending--;
+        where = $sformatf("%s (page seq %h with %0d beats left, %s)", names[pick], current_seq, left, ingest_state());
+        case (pick)
+          0:       toggle_ready(2 * left + 20, where);
+          1:       hold_ready(left / 2, left - left / 2, 1'b1, 2, where);
+          2:       toggle_ready(80, where);
+          3:       hold_ready(left - 1, 1, 1'b1, 1, where);
+          4:       hold_ready(left, -1, 1'b0, 1, where);
+          5:       toggle_ready(80, where);
+          6:       hold_ready(left - 1, 1, 1'b1, 1, where);
+          default: hold_ready(left - 2, 2, 1'b1, 2, where);
+        endcase
+      end
     endtask
 
     // CRC errors in survivors, parity and a healthy stripe
@@ -2726,7 +2987,9 @@ module dse_tb;
   end
 
   // Slot writes seen by the SRAM models
-  always @(posedge clk_core) begin : probe_monitor
+  // Take them at the falling edge, so that the result checks at the next
+  // rising edge know every write made up to the one before.
+  always @(negedge clk_core) begin : probe_monitor
     while (dse_tb_probe_pkg::writes.size() > 0)
       steps.handle_write(dse_tb_probe_pkg::writes.pop_front());
   end
@@ -2768,6 +3031,7 @@ module dse_tb;
   always @(posedge clk_core) begin : ready_driver
     if (ready_mode == READY_CREDITS && result_tvalid && result_tready && ready_credits > 0)
       ready_credits--;
+    toggle_cycle <= ready_mode == READY_TOGGLE;
     case (ready_mode)
       READY_ALWAYS:  result_tready <= 1'b1;
       READY_RANDOM:  result_tready <= rand_below(100) < ready_percent;
@@ -2780,14 +3044,24 @@ module dse_tb;
         ready_run--;
         result_tready <= ready_level;
       end
+      READY_TOGGLE: begin
+        ready_level = !ready_level;
+        result_tready <= ready_level;
+      end
       default:       result_tready <= 1'b0;
     endcase
+  end
+
+  // Level of result_tready in mid-cycle, for the edge that ends the cycle
+  always @(negedge clk_core) begin : ready_sampler
+    ready_mid = result_tready;
   end
 
   // Result stream checks
   always @(posedge clk_core) begin : result_monitor
     if (monitor_on) begin
       if (waiting_valid) begin
+        stable_edges++;
         if (!result_tvalid)
           steps.fail($sformatf("result_tvalid fell before the beat (%s) was taken",
                          steps.describe_user(waiting_beat.user, waiting_beat.last)));
@@ -2797,8 +3071,26 @@ module dse_tb;
                          steps.describe_user(waiting_beat.user, waiting_beat.last),
                          steps.describe_user(result_tuser, result_tlast)));
       end
-      if (result_tvalid && result_tready)
-        steps.check_result_beat(result_tdata, result_tuser, result_tlast);
+      if (toggle_cycle && result_tready && page_in_output) begin
+        int lane;
+        toggle_edges++;
+        lane = steps.lane_of(current_data);
+        if (lane < 0)
+          steps.fail($sformatf("lane of page seq %h unknown at an edge with result_tready high, toggling",
+                         current_seq));
+        else if (!result_tvalid && pages_writing[lane] > 0)
+          toggle_write_misses++;
+        else if (!result_tvalid)
+          steps.fail($sformatf(
+              "no beat at a toggled high edge of result_tready while page seq %h left lane %0d, with no page written into it",
+              current_seq, lane));
+      end
+      if (result_tvalid && result_tready) begin
+        if (!ready_mid)
+          steps.fail($sformatf("beat (%s) counted as sent at an edge where result_tready was low",
+                         steps.describe_user(result_tuser, result_tlast)));
+        steps.take_result_beat(result_tdata, result_tuser, result_tlast);
+      end
       steps.track_gaps();
       waiting_valid = result_tvalid && !result_tready;
       waiting_beat.data = result_tdata;
