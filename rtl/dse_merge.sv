@@ -540,7 +540,6 @@ module dse_merge
   logic [1:0][OUT_W-1:0]         result_beat;
   logic                          result_sent;
 
-  assign output_ready = !result_entry_valid[result_write];
   assign result_sent = result_entry_valid[result_read] && result_ready;
 
   always_ff @(posedge clk) begin
@@ -556,6 +555,37 @@ module dse_merge
       if (result_sent) begin
         result_entry_valid[result_read] <= 1'b0;
         result_read <= !result_read;
+      end
+    end
+  end
+
+  // Keep a copy of the stage's pointers and flags beside the merge
+  // The stage sits at the south-edge pins, 200 um from the merge, and its
+  // flags feed the match links' ready and the stations' clock gates. Read
+  // from the stage, they missed setup by 64.7 ps at SS (run 18 at global
+  // route). The copy takes the same inputs, so it always equals the stage,
+  // and the keep attribute stops synthesis from merging the two.
+  (* keep *) logic [1:0]         ready_entry_valid;
+  (* keep *) logic               ready_read;
+  (* keep *) logic               ready_write;
+  logic                          ready_sent;
+
+  assign ready_sent = ready_entry_valid[ready_read] && result_ready;
+  assign output_ready = !ready_entry_valid[ready_write];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_entry_valid <= 2'b00;
+      ready_read <= 1'b0;
+      ready_write <= 1'b0;
+    end else begin
+      if (output_valid && output_ready) begin
+        ready_entry_valid[ready_write] <= 1'b1;
+        ready_write <= !ready_write;
+      end
+      if (ready_sent) begin
+        ready_entry_valid[ready_read] <= 1'b0;
+        ready_read <= !ready_read;
       end
     end
   end
@@ -642,6 +672,9 @@ module dse_merge
   end
 
   always_ff @(posedge clk) begin
+    if (reset_seen && rst_n) begin
+      assert (ready_entry_valid == result_entry_valid && ready_read == result_read && ready_write == result_write);
+    end
     if (reset_seen && rst_n && take) begin
       assert (open_slot[0] == match_slot[open_lane[0]]);
     end
