@@ -50,9 +50,15 @@ module dse_crossbar
       end
     end
 
+    // Open every lane's gate on a rebuilt beat, whichever lane it goes to
+    // The gate's clones sit by the lane's pins, 350 um from the rebuild
+    // partition, and the lane decode with its select tree left that enable
+    // 69.5 ps short at SS (run 18 at global route). A lane that the beat
+    // does not go to loads the ingest side with wr_valid low, which the lane
+    // ignores.
     dse_clock_gate u_gate (
       .clk         (clk),
-      .enable      (rebuilt_hit[lane] || ingest_hit[lane]),
+      .enable      (rebuilt_valid || (ingest_valid && ingest_lane == LANE_W'(lane))),
       .test_enable (scan_enable),
       .gated_clk   (lane_clk)
     );
