@@ -182,8 +182,8 @@ A beat is taken only at a clock edge where both ``result_tvalid`` and
 while ``result_tready`` is low and none is sent twice. The engine keeps its
 last two beats in a result stage of two entries beside the south-edge pins.
 ``result_tready`` is sampled only by that stage's read pointer and its two
-valid flags, and the outputs come from the entry under the read pointer
-through one multiplexer. When ``result_tready`` falls, the offered beat stays
+valid flags, and by a copy of them beside the merge, and the outputs come
+from the entry under the read pointer through one multiplexer. When ``result_tready`` falls, the offered beat stays
 on the port and the next one waits in the other entry. When it rises again,
 the offered beat is taken at that edge and the waiting one is on the port in
 the next cycle, so a page's beats still leave on consecutive cycles if

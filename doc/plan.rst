@@ -196,8 +196,9 @@ The two entries of the result stage are placed in twelve rows above the
 result pins, each flop under the pin that it drives, before global placement.
 Left to the placer, the result register sat next to the merge, 200 um from
 its pins, and both 445 ps result budgets crossed the hub column (run 16).
-Only the stage's read pointer and valid flags sample ``result_tready``, so
-the input's budget no longer has to reach the 281 flops of a beat. The
+Only the stage's read pointer and valid flags sample ``result_tready``, with
+a copy of them beside the merge that drives the match links' ready, so the
+input's budget no longer has to reach the 281 flops of a beat. The
 stage and the port's behaviour are described in *Cornerstone-DSE
 interface*, section "Result stream". The stage replaced a result register
 whose enable came from ``result_tready`` after RTL freeze, because the
