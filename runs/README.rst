@@ -56,6 +56,9 @@ run    level        stage reached     WNS         TNS          hold      overflo
 17     dse_top      global route      -48.9 ps    -700 ps      -         0         -      trial a, 514 more hold buffers
 17     dse_top      placement         -           -            -         -         -      stopped, DPL-0033
 17     dse_top      clock tree        -99.9 ps    -34,066 ps   -         -         -      trial b, stopped in repair
+18     dse_top      placement         0           0            -         -         -      result stage, triage
+18     dse_top      clock tree        -24.1 ps    -180 ps      -         -         -      8,901 hold buffers
+18     dse_top      global route      -68.4 ps    -1,632 ps    -         0         -      stopped before routing
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Shift mode at placement: lane +5,774 ps, rebuild +5,788 ps and top +591 ps of
