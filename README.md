@@ -22,19 +22,19 @@ inputs, clock slew at TT and IR drop (2.40% on VDD and 2.47% on VSS against
 2%). Flat timing has run at SS and FF, and its hold now passes. Open items
 stand in `signoff/pending`. Each figure below names the run it comes from.
 
-The RTL is frozen with the outline of the *Cornerstone-DSE interface*
-("Freeze"): a die of 554 x 418 um with the notch from (332, 209), lanes of
-158 x 150 um and a rebuild partition of 102 x 179 um, which the 52%
-utilization target gives from the routed partitions. The remaining misses
-are physical. In run 16 the result register sat next to the merge, 200 um
-from its pins. The top's flow now fixes it in rows beside the result pins
-before global placement (run 17). At the clock tree the flow's setup miss
-fell from -56.1 ps in 543 endpoints to -47.4 ps in 18, nearly all of them
-paths from `result_tready` to event flops that stayed beside the merge, and
-at global route, with no overflow, it stood at -48.9 ps in 21. The top has
-not yet been detail-routed with this flow, so the top's figures below are
-those of run 16. Run 17 also built both
-partitions again from a clean checkout, with the sign-off figures of run 16.
+The outline is frozen with the *Cornerstone-DSE interface* ("Freeze"): a die
+of 554 x 418 um with the notch from (332, 209), lanes of 158 x 150 um and a
+rebuild partition of 102 x 179 um. Three RTL changes were made after freeze,
+each for a miss in a report, and none changes a port or the function at the
+ports. The result port now leaves from a two-entry result stage beside its
+pins, so `result_tready` reaches three flops there and a copy of them beside
+the merge instead of 300 flops (run 16's sign-off: -57.2 ps from
+`result_tready`), and each lane's crossbar gate opens on any rebuilt beat
+(run 18: -69.5 ps from the rebuild partition's `rebuilt_lane`). Run 18 took
+the result stage to global route, with no overflow, at -69.5 ps in 93
+endpoints, and read the two causes that the later changes address. The top
+has not yet been detail-routed with the result stage, so the top's figures
+below are those of run 16.
 
 ## Targets and results
 
@@ -58,7 +58,7 @@ partitions again from a clean checkout, with the sign-off figures of run 16.
 | scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, 6 of 6 | `make scan-flush`, run 16 |
 | flat timing, func setup at SS / hold at FF | >= 0 | -79.5 / +1.4 ps | run 16, `make flat-timing` |
 | port-register skew, flat at SS (top, lane copies, rebuild copy) | at most 30 ps | 57.4, 34.8, 34.8 ps | run 16, `make flat-timing` |
-| synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 12,000 estimated | 22,486, 18,216, 34,468 | runs 12, 15 (buffers and ties aside) |
+| synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 35,000 planned | 22,486, 18,216, 33,676 | runs 12, 18 (buffers and ties aside) |
 
 Every timing figure rests on the typical-only SRAM model, so it is an
 estimate. The top's DRC passes on the deck's sampled windows (runs 14 to
@@ -74,8 +74,11 @@ It runs the reference model's tests, `signoff run signoff/dse_top.toml --only
 lock,design,bench,mutants,coverage`, the flow of `dse_lane` through placement with its
 constraint and floorplan checks, and `signoff run --early` on every level (the
 lane on its placement, the rebuild partition and the top on their synthesized
-netlists, the top against port-only stubs of the partitions). It takes about
-15 minutes on 15 cores.
+netlists, the top against port-only stubs of the partitions). It also
+regenerates the top's floorplan from the frozen outline and compares it with
+the record of the flow's floorplan, checks the ingest pin order against its
+table, and runs the hand-off script on missing views. It takes about 25
+minutes on 15 cores.
 
 Other targets:
 
@@ -83,7 +86,10 @@ Other targets:
 |---|---|
 | `make model` | Murphi checks of the ordering protocol and the rebuild loop (outside CI) |
 | `make lane-final rebuild-final top-final` | each level from synthesis to GDS |
-| `make handoff` | GDS, LEF, Liberty, netlist, SPEF and SDC of every level in build/handoff |
+| `make handoff` | GDS of the assembled engine, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode of every level in build/handoff, with a manifest of sizes and checksums (`make handoff-collect` takes the views already built) |
+| `make pictures` | placement and routing pictures of every level in runs/ |
+| `make top-triage TRIAGE_STAGE=5_1_grt` | setup misses of the top at a stage, grouped by unit, with sign-off's constraints |
+| `scripts/unit_sizes.sh` | cells and flops of each unit of the top's own logic |
 | `make signoff` | every level from a clean checkout to GDS, with `signoff run` of each level as soon as its views exist and the own checks beside the top's; `SIGNOFF_FLAGS=--record` records the figures |
 | `make utilization channels` | routed utilization of each partition and the top's channel widths |
 | `make fourstate` | four-state Icarus reset simulation of the top |
@@ -120,7 +126,8 @@ The project needs these installed tools, and installs nothing else but pytest:
 | doc/budgets.rst | outline, partition sizes, spine and strip, port budgets |
 | doc/protocol_model.rst | what the Murphi models check and leave out |
 | doc/checks.rst | the project's own checks and their known weaknesses |
-| doc/integration.rst | hand-off views, clocks, bump map and scan for chip integration |
+| doc/integration.rst | hand-off views, clocks and insertion delay, resets, scan, bump map, ingest pins and open items for chip integration |
+| doc/ingest_pin_order.rst | every ingest pin with its layer and position, generated from the placed top |
 | runs/README.rst | run table and run records |
 
 ## Layout of the repository
