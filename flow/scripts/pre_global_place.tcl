@@ -111,18 +111,19 @@ foreach target $targets {
   incr index
 }
 
-# Move a cell east or west, site by site, off the fixed cells of its row
-proc ::clear_of {x width spans origin site direction} {
+# Move a cell east or west off the fixed cells of its row, keeping a gap
+# east of it
+proc ::clear_of {x width gap spans origin site direction} {
   set moved 1
   while {$moved} {
     set moved 0
     foreach span $spans {
       lassign $span from to
-      if {$x < $to && $x + $width > $from} {
+      if {$x < $to && $x + $width + $gap > $from} {
         if {$direction > 0} {
           set x [expr {$origin + (($to - $origin + $site - 1) / $site) * $site}]
         } else {
-          set x [expr {$origin + (($from - $width - $origin) / $site) * $site}]
+          set x [expr {$origin + (($from - $width - $gap - $origin) / $site) * $site}]
         }
         set moved 1
       }
@@ -131,12 +132,14 @@ proc ::clear_of {x width spans origin site direction} {
   return $x
 }
 
-# Place each row's registers under their pins, one site apart
+# Place each row's registers under their pins, six sites apart
 # A pass from the west puts each cell at its pin or after its neighbour, and
 # a pass from the east pulls back the cells whose pins lie past the row's
-# end. The placer's repair can upsize a fixed cell in place. The result
-# register kept its sizes, but 16 event flops placed side by side were
-# upsized into each other (DPL-0033 in run 17).
+# end. The placer's repair can upsize a fixed cell in place, to the east:
+# 16 event flops placed side by side were upsized into each other (DPL-0033
+# in run 17), and a stage flop one site from a tap into the tap (run 18).
+# Six sites hold the growth from SDFHx1 to SDFHx4.
+set gap [expr {6 * $site}]
 for {set r 0} {$r < $row_count} {incr r} {
   lassign [lindex $rows $r] y row
   set origin_x [[$row getBBox] xMin]
@@ -149,16 +152,16 @@ for {set r 0} {$r < $row_count} {incr r} {
     set width [[$inst getMaster] getWidth]
     set x [expr {max($pin_x - $width / 2, $next_x)}]
     set x [expr {$origin_x + (($x - $origin_x + $site - 1) / $site) * $site}]
-    set x [::clear_of $x $width $spans $origin_x $site 1]
+    set x [::clear_of $x $width $gap $spans $origin_x $site 1]
     lappend cells [list $inst $x $width]
-    set next_x [expr {$x + $width + $site}]
+    set next_x [expr {$x + $width + $gap}]
   }
-  set limit $end_x
+  set limit [expr {$end_x - $gap}]
   for {set k [expr {[llength $cells] - 1}]} {$k >= 0} {incr k -1} {
     lassign [lindex $cells $k] inst x width
     if {$x + $width > $limit} {
       set x [expr {$origin_x + (($limit - $width - $origin_x) / $site) * $site}]
-      set x [::clear_of $x $width $spans $origin_x $site -1]
+      set x [::clear_of $x $width $gap $spans $origin_x $site -1]
     }
     if {$x < $origin_x} {
       utl::error FLW 941 "The held registers overflow the row at [expr {double($y) / $dbu}] um."
@@ -166,7 +169,7 @@ for {set r 0} {$r < $row_count} {incr r} {
     $inst setOrient [$row getOrient]
     $inst setLocation $x $y
     $inst setPlacementStatus LOCKED
-    set limit [expr {$x - $site}]
+    set limit [expr {$x - $gap}]
   }
 }
 utl::info FLW 940 "Fixed [llength $targets] registers in $row_count rows beside their pins\
