@@ -2,10 +2,12 @@ Result stage at the pins
 ========================
 
 This run takes the top through placement, the clock tree and global route
-with the result port rebuilt in RTL, and was stopped at the start of
-detailed routing because global route left the top 69.5 ps short. The
-partitions are those of run 17 (their views unchanged), and the top was not
-detail-routed, so the top's sign-off figures are still those of run 16.
+twice with the result port rebuilt in RTL. The first trial was stopped at
+the start of detailed routing because global route left the top 69.5 ps
+short. The second, with the two fixes read from the first trial's paths,
+reached global route 5.6 ps short in 11 endpoints. The partitions are those
+of run 17 (their views unchanged), and the top was not detail-routed in
+either trial, so the top's sign-off figures are still those of run 16.
 
 Cause
 -----
@@ -84,6 +86,38 @@ Two causes were read from the paths:
 
 Both changes are in RTL; the bench passes with them.
 
+Second trial
+------------
+
+The second trial adds both changes. Its first try stopped at detailed
+placement (DPL-0033): repair had upsized the stage flop at a row's east end
+into the tap beside it. The hook now keeps six sites east of each held flop,
+the growth from SDFHx1 to SDFHx4. Synthesis gives 36,286 cells.
+
+=============  ============================  ===========================  ============
+stage          flow: WNS, TNS, endpoints     triage: WNS, TNS, endpoints  hold buffers
+=============  ============================  ===========================  ============
+clock tree     +1.4 ps, 0, 0                 -                            245
+global route   +5.7 ps, 0, 0                 -5.6 ps, -27.4 ps, 11        12 more
+=============  ============================  ===========================  ============
+
+Global route had no overflow (9.67%). The flow's figures include its 5 ps
+setup margin. The eleven misses at global route (triage) are the result
+outputs::
+
+  10  u_merge.result_read -> result_tdata[]   -5.6 ps
+   1  u_core_reset -> result_tvalid           -0.3 ps
+
+The read pointer drives the select of 281 output multiplexers, so its buffer
+tree lies on every output path. Hold with sign-off's constraints at FF, on
+the same database (a local script, not sign-off), is -11.0 ps in 4 endpoints,
+all from ``result_tready`` into the stage's flags, read pointer and
+``sent_last_cycle``. Shift mode holds at +5.1 ps.
+
+The hold buffers fell from 8,901 in the first trial to 257. The cause was
+not traced: both trials have the same tree settings, and the first trial's
+worst hold misses at the tree were on scan paths into the stage.
+
 Open
 ----
 
@@ -94,4 +128,9 @@ Open
   delay is set. The top's tree balances every register to the partitions'
   insertion delay, with six delay buffers ahead of the register tree. This is
   the clock-structure item in ``signoff/pending``.
-- Detailed routing, sign-off, flat timing and IR were not run on this top.
+- Detailed routing, sign-off, flat timing and IR were not run on either
+  trial: at about 2.5 h for detailed routing and 1 h for sign-off on this
+  machine, the second trial could not reach its verdict within the session.
+- The output misses point at the read pointer's fanout; copies of the
+  pointer, each driving a share of the multiplexers, would take its tree off
+  the output paths.
