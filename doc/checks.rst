@@ -271,6 +271,33 @@ lanes 3 and 2, and the edge margins of about 4 um. Lane 2 abuts the notch.
 its channel to lane 0 to 22 um.
 
 
+Checks in CI on the floorplan and the hand-off
+----------------------------------------------
+
+Three more checks run in ``make test`` on every landing, each with a
+self-test on a bad input that must fail:
+
+=========================  =====================================  ====================================
+target                     checks                                 bad input of the self-test
+=========================  =====================================  ====================================
+``ci-floorplan-record``    the floorplan that the floorplan       ``tests/cases/outline_notch_raised.yaml``,
+                           script writes from the frozen          the notch raised 6 um
+                           outline equals the record of the
+                           flow's floorplan
+                           (``flow/floorplan/dse_top_record.txt``)
+``ci-ingest-order``        every ingest pin lies on the notch's   ``tests/cases/ingest_pin_moved_record.txt``,
+                           south-facing edge in the order, layer  ``ingest_tdata[100]`` on the notch's
+                           and x of *dse_top ingest pin order*    west-facing edge
+``ci-handoff-selftest``    the hand-off script fails with         an empty build folder
+                           status 2 and leaves no hand-off when
+                           views are missing
+=========================  =====================================  ====================================
+
+The floorplan record and the pin table are generated files, each with the
+command that wrote it in its first lines. CI links the top against port-only
+stubs of the partitions, so the floorplan script's budget figures there
+differ slightly from the flow's; the record holds no budget figure.
+
 Known weaknesses
 ----------------
 
