@@ -97,8 +97,8 @@ the growth from SDFHx1 to SDFHx4. Synthesis gives 36,286 cells.
 =============  ============================  ===========================  ============
 stage          flow: WNS, TNS, endpoints     triage: WNS, TNS, endpoints  hold buffers
 =============  ============================  ===========================  ============
-clock tree     +1.4 ps, 0, 0                 -                            245
-global route   +5.7 ps, 0, 0                 -5.6 ps, -27.4 ps, 11        12 more
+clock tree     +1.4 ps, 0, 0                 -                            245 inserts
+global route   +5.7 ps, 0, 0                 -5.6 ps, -27.4 ps, 11        9,001 cells
 =============  ============================  ===========================  ============
 
 Global route had no overflow (9.67%). The flow's figures include its 5 ps
@@ -114,15 +114,20 @@ the same database (a local script, not sign-off), is -11.0 ps in 4 endpoints,
 all from ``result_tready`` into the stage's flags, read pointer and
 ``sent_last_cycle``. Shift mode holds at +5.1 ps.
 
-The hold buffers fell from 8,901 in the first trial to 257. The cause was
-not traced: both trials have the same tree settings, and the first trial's
-worst hold misses at the tree were on scan paths into the stage.
+The hold-buffer figures of this record and of earlier runs are the
+repair's RSZ-0032 log lines, which count inserts, and one insert can place
+several cells. Counted in the database at global route, the second trial
+holds 9,001 HB hold cells against the 245 and 12 inserts that its log
+reports, so those log figures understate the hold cells and do not compare
+across trials. A count by group of run 17 trial a's tree database gave
+9,401 hold cells (its log: 6,649), about 7,000 of them on scan links.
 
 Open
 ----
 
-- Hold buffers rose from 4,708 (run 17 baseline) and 6,649 (run 17 trial a)
-  to 8,901. The input ``result_tready`` carries two hold buffers (230 ps) to
+- Hold buffers, by the log's count, rose from 4,708 (run 17 baseline) and
+  6,649 (run 17 trial a) to 8,901 in the first trial; see the note on counts
+  above. The input ``result_tready`` carries two hold buffers (230 ps) to
   the read pointer, because the stage's clock arrives about 120 ps after the
   top's mean register arrival, against which the port's zero minimum input
   delay is set. The top's tree balances every register to the partitions'

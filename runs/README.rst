@@ -57,10 +57,10 @@ run    level        stage reached     WNS         TNS          hold      overflo
 17     dse_top      placement         -           -            -         -         -      stopped, DPL-0033
 17     dse_top      clock tree        -99.9 ps    -34,066 ps   -         -         -      trial b, stopped in repair
 18     dse_top      placement         0           0            -         -         -      result stage, triage
-18     dse_top      clock tree        -24.1 ps    -180 ps      -         -         -      8,901 hold buffers
+18     dse_top      clock tree        -24.1 ps    -180 ps      -         -         -      8,901 hold inserts (log)
 18     dse_top      global route      -68.4 ps    -1,632 ps    -         0         -      stopped before routing
 18     dse_top      placement         -           -            -         -         -      stopped, DPL-0033
-18     dse_top      clock tree        +1.4 ps     0            -         -         -      second trial, 245 hold buffers
+18     dse_top      clock tree        +1.4 ps     0            -         -         -      second trial, 245 hold inserts (log)
 18     dse_top      global route      +5.7 ps     0            +0.4 ps   0         -      second trial, triage -5.6 ps in 11
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 

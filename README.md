@@ -32,7 +32,7 @@ the merge instead of 300 flops (run 16's sign-off: -57.2 ps from
 `result_tready`), and each lane's crossbar gate opens on any rebuilt beat
 (run 18: -69.5 ps from the rebuild partition's `rebuilt_lane`). With all
 three, run 18's second trial reached global route with no overflow, the
-flow's setup and hold met, 257 hold buffers (5,312 in run 16), and sign-off's
+flow's setup and hold met, 9,001 hold cells in the database, and sign-off's
 constraints 5.6 ps short at SS in 11 result outputs (run 16's sign-off:
 -57.2 ps in 503 endpoints). The top has not yet been detail-routed with the
 result stage, so the top's figures below are those of run 16.
