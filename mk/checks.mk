@@ -120,3 +120,24 @@ channels-selftest:
 	else \
 	  echo "channels-selftest: FAIL, expected exit status 1 from the widened channel, got $$status"; exit 1; \
 	fi
+
+# Where the top's static IR drop lies, from the voltage files of the top's
+# sign-off run: at each partition's terminal, among the top's cells within
+# IR_RADIUS um of it, and among the top's cells elsewhere, which it holds to
+# the top's 2% share of the drop
+IR_DIR ?= build/signoff/dse_top/ir
+IR_RADIUS ?= 5
+.PHONY: ir-breakdown ir-breakdown-selftest
+ir-breakdown:
+	$(PYTHON) scripts/ir_breakdown.py $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv \
+	  --radius $(IR_RADIUS) --limit 2.0
+
+# Expect exit status 1 from a top cell at 2.21% away from every partition
+ir-breakdown-selftest:
+	@status=0; \
+	$(PYTHON) scripts/ir_breakdown.py tests/cases/ir_top_cell_drop.csv --radius 5 --limit 2.0 || status=$$?; \
+	if [ $$status -eq 1 ]; then \
+	  echo "ir-breakdown-selftest: pass, the top cell at 2.21% was caught"; \
+	else \
+	  echo "ir-breakdown-selftest: FAIL, expected exit status 1 from the top cell at 2.21%, got $$status"; exit 1; \
+	fi

@@ -75,7 +75,40 @@ lane-final: lane-place
 rebuild-final: rebuild-place
 	$(call flow_orfs,dse_rebuild) finish
 top-final: top-place
+	$(call flow_orfs,dse_top) $(TOP_RESULTS)/5_1_grt.odb
+	$(top_eco)
 	$(call flow_orfs,dse_top) finish
+
+# Timing ECO of the globally routed top with sign-off's constraints
+# The stage keeps the flow's database as 5_1_grt_flow.odb and writes the
+# repaired one as 5_1_grt.odb, which detailed routing then takes. It runs
+# again only on a new global route. Repairing after detailed routing would
+# cost a second detailed route of the whole level (flow/scripts/eco.tcl).
+TOP_RESULTS = $(FLOW_WORK)/results/asap7/dse_top/base
+TOP_ECO_REPORT = $(FLOW_WORK)/reports/asap7/dse_top/base/eco
+ECO_HOLD_MARGIN ?= 5
+ECO_SETUP_MARGIN ?= 5
+ECO_CLOCK_SLEW ?= 75
+top_eco_part = DSE_WORK=$(FLOW_WORK) DSE_LEVEL=dse_top DSE_ECO_STAGE=grt DSE_ECO_PART=$(1) \
+    DSE_ECO_FROM=$(2) DSE_ECO_TO=$(3) \
+    DSE_ECO_THREADS=$(dse_top_CORES) DSE_ECO_REPORT=$(TOP_ECO_REPORT) \
+    DSE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DSE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
+    DSE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+    $(OPENROAD) -exit -no_init flow/scripts/eco.tcl > $(TOP_ECO_REPORT)/eco_$(1).log 2>&1 || \
+      { echo "top-eco: the $(1) part failed, see $(TOP_ECO_REPORT)/eco_$(1).log"; \
+        rm -f $(TOP_RESULTS)/5_1_grt_flow.odb; exit 1; }; \
+    grep FLW-095 $(TOP_ECO_REPORT)/eco_$(1).log
+top_eco = cd $(FLOW_ROOT) && \
+  if [ ! -f $(TOP_RESULTS)/5_1_grt_flow.odb ] || \
+     [ $(TOP_RESULTS)/5_1_grt.odb -nt $(TOP_RESULTS)/5_1_grt_flow.odb ]; then \
+    cp $(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt_flow.odb && \
+    mkdir -p $(TOP_ECO_REPORT) && \
+    $(call top_eco_part,clock,$(TOP_RESULTS)/5_1_grt_flow.odb,$(TOP_RESULTS)/5_1_grt_clock.odb) && \
+    $(call top_eco_part,timing,$(TOP_RESULTS)/5_1_grt_clock.odb,$(TOP_RESULTS)/5_1_grt_eco.odb) && \
+    mv $(TOP_RESULTS)/5_1_grt_eco.odb $(TOP_RESULTS)/5_1_grt.odb && touch $(TOP_RESULTS)/5_1_grt_flow.odb; \
+  else \
+    echo "top-eco: the globally routed top has its ECO already"; \
+  fi
 
 # Views of the routed levels, one session per corner
 # With several corners loaded, the fast view would get the slow clock-to-output.

@@ -1,29 +1,42 @@
-# Timing and electrical ECO on a routed level
+# Timing ECO of the top with sign-off's constraints, before or after routing
 #
-# The flow repairs at global route against estimated wires. In the lane of
-# run 12, 14 loads of one buffer still read 323.8 ps of slew at FF against
-# the 320 ps limit. This stage reads the routed database with
-# its extracted parasitics at both corners, repairs slew, capacitance, hold
-# and setup with the flow's margins, legalizes the new and resized cells
-# among the fillers, and routes again every net whose pins changed or
-# moved. It writes 6_1_fill.odb of its own flow variant, from which the
-# flow's final report and GDS steps run as usual.
+# The flow repairs hold and setup with the implementation constraints, which
+# leave scan_enable free and shorten the partitions' arcs at FF. This stage
+# times the database with sign-off's functional constraints at SS and FF and
+# repairs what is still short: hold by delay cells, setup by sizing and
+# buffering, and clock buffers whose far pins are slow, each with a margin.
+# Every cell that the repair neither adds nor resizes stays locked, so that
+# legalization moves only the new and resized cells.
 #
-# Not part of the flow: in both trials the router took the whole level up
-# again instead of the changed nets (run 15: the top of run 14 with 510,275
-# violations at a fifth of the first pass, the lane of run 12 with 343,773 at
-# three tenths), which costs a full detailed route. The levels take their
-# repairs before routing instead. Run by hand with DSE_WORK, DSE_LEVEL,
-# DSE_ECO_FROM, DSE_ECO_TO, DSE_ECO_THREADS, DSE_ECO_REPORT, DSE_SDC_FILE,
-# DONT_USE_CELLS and the flow's four repair margins in the environment.
+# DSE_ECO_STAGE = grt (the flow's stage): on the globally routed database,
+# with wires estimated from the global route; the changed nets are routed
+# globally again and the database is written back for detailed routing.
+# DSE_ECO_STAGE = route: on the routed and filled database, with parasitics
+# extracted from its wires; the changed nets lose their wires and are routed
+# again. The detailed router then works through the whole level however few
+# nets changed (a trial on the rebuild partition with 101 changed nets read
+# 284,434 violations at three tenths of its first pass, after 14 minutes of
+# pin access), so the flow runs the stage at global route, where it costs
+# minutes.
+#
+# Environment: DSE_WORK, DSE_LEVEL, DSE_ECO_STAGE, DSE_ECO_PART, DSE_ECO_FROM and
+# DSE_ECO_TO (databases), DSE_ECO_THREADS, DSE_ECO_REPORT (folder),
+# DSE_ECO_HOLD_MARGIN and DSE_ECO_SETUP_MARGIN (ps), DSE_ECO_CLOCK_SLEW (ps
+# at SS, optional), DETAILED_ROUTE_END_ITERATION (route stage),
+# DONT_USE_CELLS, FLOW_HOME.
 
+set root [file normalize [file join [file dirname [info script]] .. ..]]
 set work $::env(DSE_WORK)
 set level $::env(DSE_LEVEL)
+set stage $::env(DSE_ECO_STAGE)
 set from $::env(DSE_ECO_FROM)
 set to $::env(DSE_ECO_TO)
-set results $work/results/asap7/$level
+set report $::env(DSE_ECO_REPORT)
+set hold_margin $::env(DSE_ECO_HOLD_MARGIN)
+set setup_margin $::env(DSE_ECO_SETUP_MARGIN)
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(DSE_ECO_THREADS)
+file mkdir $report
 
 # Libraries at both corners, the partitions' views and the SRAM model
 define_corners slow fast
@@ -40,39 +53,155 @@ foreach {corner tag} {slow SS fast FF} {
     }
   }
 }
-read_db $results/$from/6_1_fill.odb
+read_db $from
 set block [ord::get_db_block]
 source $platform/setRC.tcl
+# The platform gives M8 and M9 no resistance
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0
 
-# The flow's constraints, with the tree built
-set ::env(DSE_IMPLEMENTATION) 1
+# Sign-off's functional constraints, with the tree built
+unset -nocomplain ::env(DSE_IMPLEMENTATION)
 set ::clock_tree_built 1
-read_sdc $::env(DSE_SDC_FILE)
+read_sdc $root/flow/constraints/${level}_func.sdc
 set_propagated_clock [all_clocks]
 
-# Parasitics extracted from the routed database, as the final report does
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-file mkdir $results/$to
-write_spef $results/$to/eco_start.spef
-foreach corner {slow fast} {
-  read_spef -corner $corner $results/$to/eco_start.spef
-}
 set dont_use {}
 foreach pattern $::env(DONT_USE_CELLS) {
   lappend dont_use {*}[get_lib_cells $pattern]
 }
 set_dont_use $dont_use
 
-proc ::eco_report {label} {
-  set slew [sta::max_slew_violation_count]
-  set cap [sta::max_capacitance_violation_count]
-  utl::info FLW 951 "$label: setup WNS [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]] ps,\
-    hold WNS [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]] ps, $slew slew and $cap capacitance violations."
+# Parasitics extracted from the routed wires, at both corners
+proc ::eco_extract {spef} {
+  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
 }
-::eco_report "Before the ECO"
+# The flow's routing layers and adjustment (the platform's global route setup)
+set top_layer [expr {$level == "dse_top" ? "M7" : "M6"}]
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+set_routing_layers -clock M4-$top_layer
+set_routing_layers -signal M2-$top_layer
+if {$stage == "route"} {
+  define_process_corner -ext_model_index 0 X
+  ::eco_extract $report/eco_before.spef
+} else {
+  # The global router's state is not kept in the database, and the repair
+  # needs it for the nets that it changes (EST-0104 otherwise), so the level
+  # is routed globally again as the flow's step does.
+  pin_access
+  global_route -congestion_iterations 30 -congestion_report_file $report/congestion.rpt -verbose
+  estimate_parasitics -global_routing
+}
 
-# Each net's pins and their places, to find what the ECO changes
+proc ::eco_count {delay} {
+  return [llength [find_timing_paths -path_delay $delay -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0]]
+}
+proc ::eco_report {label} {
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold [expr {[sta::worst_slack_cmd min] * 1e12}]
+  utl::info FLW 951 "$label: setup WNS [format %.1f $setup] ps in [::eco_count max] endpoints,\
+    hold WNS [format %.1f $hold] ps in [::eco_count min] endpoints"
+  return [list $setup $hold]
+}
+lassign [::eco_report "Before the ECO, at stage $stage"] setup_before hold_before
+report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
+  -format end > $report/hold_before.rpt
+report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+  -format end > $report/setup_before.rpt
+
+# Clock leaf nets whose far pins are slow at SS
+# Sign-off holds clock pins to 60 ps of slew at TT. On the routed rebuild
+# partition the registers' clock pins read 1.41 times slower at SS than at TT
+# on average, less where the wire's own delay dominates. Each clock buffer or
+# gate that drives a pin slower than DSE_ECO_CLOCK_SLEW at SS takes a larger
+# cell of its kind.
+# The clock cells are sized in a session of their own (DSE_ECO_PART = clock),
+# ahead of the timing repair (timing): in one session with the sizing, the
+# repair stopped with EST-0104 (inconsistent parasitics state).
+set part $::env(DSE_ECO_PART)
+set clock_upsize {}
+if {$part == "clock" && [info exists ::env(DSE_ECO_CLOCK_SLEW)] && $::env(DSE_ECO_CLOCK_SLEW) != ""} {
+  # Pin slews read in the libraries' unit, ps
+  set limit $::env(DSE_ECO_CLOCK_SLEW)
+  set larger {BUFx4f BUFx6f BUFx6f BUFx8 BUFx8 BUFx10 BUFx10 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24
+    ICGx1 ICGx3 ICGx2 ICGx4 ICGx3 ICGx5}
+  foreach net [$block getNets] {
+    if {[$net getSigType] != "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set worst 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+        continue
+      }
+      set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+      set slew [get_property [get_pins $name] slew_max]
+      set worst [expr {max($worst, $slew)}]
+    }
+    if {$driver == "" || $worst <= $limit} {
+      continue
+    }
+    set master [[$driver getMaster] getName]
+    if {![regexp {^((?:BUF|ICG)x[0-9]+f?)_(ASAP7_75t_[LRS]+)$} $master -> kind vt]} {
+      utl::warn FLW 955 "Clock net [$net getName] reaches [format %.1f $worst] ps        from $master, which has no larger buffer here."
+      continue
+    }
+    if {![dict exists $larger $kind]} {
+      utl::warn FLW 955 "Clock net [$net getName] reaches [format %.1f $worst] ps        from $master, the largest buffer."
+      continue
+    }
+    lappend clock_upsize [list [$driver getName] ${kind}_$vt [dict get $larger $kind]_$vt \
+      [format %.1f $worst]]
+  }
+  set channel [open $report/clock_upsize.txt w]
+  foreach item $clock_upsize {
+    puts $channel [join $item " "]
+  }
+  close $channel
+  utl::info FLW 956 "[llength $clock_upsize] clock buffers drive pins slower than\
+    $::env(DSE_ECO_CLOCK_SLEW) ps at SS."
+}
+
+# Clock pins slower than the ECO's limit at SS
+proc ::clock_slow_pins {} {
+  if {![info exists ::env(DSE_ECO_CLOCK_SLEW)] || $::env(DSE_ECO_CLOCK_SLEW) == ""} {
+    return
+  }
+  set slow_pins 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] == "CLOCK"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [get_property [get_pins \
+            "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max] > $::env(DSE_ECO_CLOCK_SLEW)} {
+          incr slow_pins
+        }
+      }
+    }
+  }
+  utl::info FLW 957 "$slow_pins clock pins are slower than $::env(DSE_ECO_CLOCK_SLEW) ps at SS."
+}
+
+if {$part == "clock" && ![llength $clock_upsize] ||
+    $part == "timing" && $setup_before >= $setup_margin && $hold_before >= $hold_margin} {
+  utl::info FLW 953 "Nothing to repair: the database is written unchanged."
+  write_db $to
+  exit
+}
+
+# Each instance's master, place and status, and each net's pins
+set masters [dict create]
+set statuses [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set statuses [$inst getName] [$inst getPlacementStatus]
+}
 proc ::net_pins {block} {
   set pins [dict create]
   foreach net [$block getNets] {
@@ -90,18 +219,80 @@ proc ::net_pins {block} {
 }
 set before [::net_pins $block]
 
-# Repair with the flow's margins
-remove_fillers
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -skip_pin_swap
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Repair the endpoints that miss, holding every present cell in place
+if {$stage == "route"} {
+  remove_fillers
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] == "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+# After detailed routing the global router follows the edits from here. At
+# global route, the edits come first and the global router takes them up
+# with the legalization, as the flow's own repair does.
+if {$stage == "route"} {
+  global_route -start_incremental
+}
+foreach item $clock_upsize {
+  lassign $item name old new
+  replace_cell [get_cells $name] [lindex [get_lib_cells */$new] 0]
+}
+if {[llength $clock_upsize]} {
+  if {$stage == "grt"} {
+    estimate_parasitics -global_routing
+  }
+  lassign [::eco_report "After the clock cells' sizing"] setup_before hold_before
+}
+if {$part == "timing" && $setup_before < $setup_margin} {
+  repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
+}
+if {$part == "timing" && $hold_before < $hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin
+}
+
+# New and resized cells are placed by legalization, the rest stay
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    $inst setPlacementStatus PLACED
+    incr added
+  } elseif {[dict get $masters $name] != [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    incr resized
+  }
+}
+utl::info FLW 954 "The repair added $added cells and resized $resized."
+if {$stage == "grt"} {
+  global_route -start_incremental
+}
 detailed_placement
 check_placement
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $statuses $name] && [dict get $statuses $name] == "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+if {$stage == "grt"} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  ::eco_report "After the ECO, at global route"
+  report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
+    -format end > $report/hold_after.rpt
+  report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
+    -format end > $report/setup_after.rpt
+  ::clock_slow_pins
+  write_db $to
+  exit
+}
 
 # Route again every net whose pins changed or moved
 set after [::net_pins $block]
-set changed 0
+set changed {}
 foreach net [$block getNets] {
   set name [$net getName]
   if {[$net isSpecial] || ([dict exists $before $name] && [dict get $before $name] == [dict get $after $name])} {
@@ -111,13 +302,16 @@ foreach net [$block getNets] {
   if {$wire != "NULL"} {
     odb::dbWire_destroy $wire
   }
-  incr changed
+  lappend changed $name
 }
-utl::info FLW 952 "Routing $changed changed nets again."
+set channel [open $report/changed_nets.txt w]
+puts $channel [join $changed \n]
+close $channel
+utl::info FLW 952 "Routing [llength $changed] changed nets again."
 global_route -end_incremental
-set_routing_layers -signal M2-[expr {$level == "dse_top" ? "M7" : "M6"}]
-detailed_route -droute_end_iter 20 \
-  -output_drc $::env(DSE_ECO_REPORT) -verbose 1
+detailed_route -output_drc $report/eco_route_drc.rpt \
+  -bottom_routing_layer M2 -top_routing_layer $top_layer \
+  -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # Fill and supplies as the flow leaves them
 set fillers {}
@@ -130,10 +324,10 @@ foreach lib [[ord::get_db] getLibs] {
 }
 filler_placement $fillers
 global_connect
-estimate_parasitics -global_routing
-::eco_report "After the ECO, with estimated wires on the changed nets"
+check_placement
 
-write_db $results/$to/6_1_fill.odb
-foreach sdc {5_route.sdc 6_1_fill.sdc} {
-  file copy -force $results/$from/$sdc $results/$to/$sdc
-}
+# Time the result on its own extracted wires
+::eco_extract $report/eco_after.spef
+::eco_report "After the ECO, extracted"
+::clock_slow_pins
+write_db $to

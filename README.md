@@ -86,7 +86,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make model` | Murphi checks of the ordering protocol and the rebuild loop (outside CI) |
-| `make lane-final rebuild-final top-final` | each level from synthesis to GDS |
+| `make lane-final rebuild-final top-final` | each level from synthesis to GDS; the top takes a timing ECO with sign-off's constraints between global and detailed routing (`flow/scripts/eco.tcl`) |
 | `make handoff` | GDS of the assembled engine, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode of every level in build/handoff, with a manifest of sizes and checksums (`make handoff-collect` takes the views already built) |
 | `make pictures` | placement and routing pictures of every level in runs/ |
 | `make top-triage TRIAGE_STAGE=5_1_grt` | setup misses of the top at a stage, grouped by unit, with sign-off's constraints |
@@ -97,11 +97,12 @@ Other targets:
 | `make scan-flush LEVEL=dse_lane` | shifts a pattern through every chain of a level |
 | `make vt-mix` | SLVT share of each level |
 | `make flat-timing` | timing of the top with the partitions' netlists and parasitics |
+| `make ir-breakdown` | splits the top's IR drop of its sign-off run into the partitions' terminals, the top's cells near them and the top's cells elsewhere |
 
 Each own check has a self-test target that must see it fail on a bad input
 (`make fourstate-selftest`, `vt-mix-selftest`, `scan-flush-selftest`,
 `utilization-selftest`, `channels-selftest`, `flat-timing-selftest`,
-`flat-timing-skew-selftest`). Flat timing also reports the clock insertion
+`flat-timing-skew-selftest`, `ir-breakdown-selftest`). Flat timing also reports the clock insertion
 delay and skew at each level's port registers, and holds the skew to the
 30 ps that the port budgets allow for.
 doc/checks.rst describes them.
