@@ -271,11 +271,34 @@ lanes 3 and 2, and the edge margins of about 4 um. Lane 2 abuts the notch.
 its channel to lane 0 to 22 um.
 
 
+IR drop at the top by place
+---------------------------
+
+``scripts/ir_breakdown.py`` (``make ir-breakdown``) reads the voltage files
+of the top's sign-off run (``build/signoff/dse_top/ir/VDD.voltage.csv`` and
+``VSS.voltage.csv``, one row per instance terminal) and splits the drop into
+three places: the terminal of each partition, where the analysis takes in
+that partition's current; the top's own cells within ``IR_RADIUS`` um
+(default 5) of such a terminal; and the top's own cells elsewhere. It prints
+each place's worst drop and fails (status 1) where the top's cells elsewhere
+drop more than 2% of the supply, the top's share of the drop, or where a
+file has no rows, an unreadable row or no terminal of a partition. It judges
+the partitions' terminals and the cells near them only by printing them.
+
+``make ir-breakdown-selftest`` runs it on ``tests/cases/ir_top_cell_drop.csv``,
+in which one cell more than 150 um from every partition's terminal drops
+2.21%, and passes only
+when the script fails with status 1; CI runs the self-test. The script has
+read the rebuild partition's voltage files (its SRAMs standing in for the
+partitions) but no top's, since no routed top with the current RTL exists
+(run 19).
+
 Checks in CI on the floorplan and the hand-off
 ----------------------------------------------
 
 Three more checks run in ``make test`` on every landing, each with a
-self-test on a bad input that must fail:
+self-test on a bad input that must fail (the IR self-test above runs there
+too):
 
 =========================  =====================================  ====================================
 target                     checks                                 bad input of the self-test

@@ -62,7 +62,14 @@ run    level        stage reached     WNS         TNS          hold      overflo
 18     dse_top      placement         -           -            -         -         -      stopped, DPL-0033
 18     dse_top      clock tree        +1.4 ps     0            -         -         -      second trial, 245 hold inserts (log)
 18     dse_top      global route      +5.7 ps     0            +0.4 ps   0         -      second trial, triage -5.6 ps in 11
+19     dse_rebuild  routed ECO trial  +65.9 ps    0            +4.8 ps   -         -      stopped, full reroute
+19     dse_top      global route ECO  +2.6 ps     0            -6.8 ps   0         -      sign-off's constraints, 108 cells added
+19     dse_top      detailed route    -           -            -         -         0      3 h 18 min, not signed off
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
+
+Run 19's figures are the ECO stage's own, with sign-off's functional
+constraints and parasitics extracted from the wires (rebuild) or estimated
+from the global route (top).
 
 Shift mode at placement: lane +5,774 ps, rebuild +5,788 ps and top +591 ps of
 setup slack.

@@ -35,7 +35,11 @@ three, run 18's second trial reached global route with no overflow, the
 flow's setup and hold met, 9,001 hold cells in the database, and sign-off's
 constraints 5.6 ps short at SS in 11 result outputs (run 16's sign-off:
 -57.2 ps in 503 endpoints). The top has not yet been detail-routed with the
-result stage, so the top's figures below are those of run 16.
+result stage, so the top's figures below are those of run 16. Run 19 added
+a flow stage that repairs the globally routed top with sign-off's
+constraints (setup +2.6 ps and hold -6.8 ps in two endpoints behind
+`result_tready` at global route). Its detailed routing ended clean after
+3 h 18 min, too late for a whole sign-off run.
 
 ## Targets and results
 
