@@ -123,14 +123,72 @@ this top took twice as long. Why was not found: the held rows of the
 result stage (562 flops in twelve rows under the south pins) are one
 candidate, and no picture of the violations was drawn.
 
+Partial sign-off of the routed top
+----------------------------------
+
+Once the flow's final report and GDS were written, ``signoff run
+signoff/dse_top.toml --only slack,clocks,electrical,ir`` ran on the routed
+top (PARTIAL by definition; extracted parasitics, the partitions as their
+views)::
+
+  PASS  electrical   13 of 13 items passed, 300 s
+  OPEN  slack        27 of 30 items passed, 302 s
+        fail setup/func/SS: -0.0581 ns (at least 0), u_merge.open_valid[0]$_SDFF_PN0_/QN to u_merge.result_beat[353]$_DFF_P_/D; 38 of 24548 endpoints miss, by 0.6705 ns in all
+        fail hold/func/FF: -0.016368 ns (at least 0), u_crossbar.g_lane[3].data_q[148]$_DFF_P_/QN to u_station3.lane_wr_data[148]$_DFF_P_/D; 85 of 24335 endpoints miss, by 0.4821 ns in all
+        fail hold/shift/FF: -0.016368 ns (at least 0), (the same path); 85 of 24322 endpoints miss, by 0.4821 ns in all
+
+The clocks check, from the same run::
+
+  OPEN  clocks       14 of 16 items passed, 883 s
+        fail slew/func/TT: 117.87 ps (at most 60), u_merge.ev_status_seq[4]$_SDFFE_PN0P_/CLK; 39 of 11208 pins over
+        fail slew/shift/TT: 117.87 ps (at most 60), (the same pin); 39 of 11208 pins over
+
+Port-register skew passes in both modes. Clock slew fails on fewer pins
+than in run 16 (39 against 65) but worse at its worst (117.9 ps against
+73.7 ps), at an event flop of the merge.
+
+The ir check, from the same run::
+
+  FAIL  ir           2 of 3 items passed, 1793 s
+        fail pending/*: nothing fails under the pending row dse_top:ir: remove the row
+        note: static, with ideal supplies: VDD at the 330 points of power.sources; VSS at the 318 points of power.sources
+
+The static drop is 0.83% (5.84 mV) at worst, against 2.40% and 2.47% in
+run 16, and the only failing item was the pending row itself, which is now
+removed from ``signoff/pending``. ``make ir-breakdown IR_DIR=...`` on this
+run's files: the partitions' terminals read 0.00 to 0.02%, no top cell lies
+within 5 um of them, and the top's cells drop at most 0.68% on VDD
+(``FILLER_721_8355``) and 0.83% on VSS (``delaybuf_75_clk_core``). The
+drop no longer gathers at the partitions' terminals as it did in run 16;
+this run's sign-off command (1.6d) and grid are what differ, and which of
+the two made the change was not separated.
+
+The routed figures differ from the ECO's global-route estimate by far more
+than the margins allowed for:
+
+- Setup: +2.6 ps estimated, -58.1 ps routed, on the merge's writes into the
+  result stage (``open_valid`` to ``result_beat``, some 200 um from the merge
+  to the south-edge rows), against -57.2 ps in 503 endpoints at run 16's
+  sign-off. The misses behind ``result_tready`` are not among the worst.
+- Hold: -6.8 ps in 2 endpoints estimated, -16.4 ps in 85 routed, from
+  crossbar lane 3 into station 3. The worst path's launch register is
+  clocked at 270.1 ps at FF through ``u_icg_split_10``, the capture register
+  at 406.8 ps, so 137 ps apart. Lane 3's four split gates are the ones that
+  the ECO sized from ICGx1 to ICGx3, which shortens their branches; that
+  this caused the new misses is likely but was not shown by comparing the
+  arrivals before and after. Sizing a gate without balancing its branch
+  against the capture side is a weakness of this stage: the next run should
+  leave gates out of the sizing, or size them before the tree is balanced.
+
+The layout picture ``dse_top_route.png`` is this routed top.
+
 Not done
 --------
 
-- No whole sign-off run, flat timing, routed pictures, hand-off or ingest
-  pin table from this routed top: the route ended too late for them before
+- No whole sign-off run, flat timing, hand-off or ingest pin table from
+  this routed top: the route ended too late for them before
   this record was written.
-- ``scripts/ir_breakdown.py`` (``make ir-breakdown``) is written and its
-  self-test fails on the bad input in CI, but it has not read a top's
-  voltage files: there are none from a routed top with the current RTL.
+- No whole sign-off run at any level with this top, so the pending rows
+  keep run 16's figures.
 - The result stage's late clock, the slow clock nets and the read pointer's
   fanout are open.
