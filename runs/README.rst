@@ -78,8 +78,7 @@ Placed levels: ``dse_lane_place.png`` and ``dse_rebuild_place.png`` (run 17,
 the partitions of run 16), ``dse_top_place.png`` (run 18, second trial), and
 the top's congestion map ``dse_top_grt_congestion.png``. Routed partitions:
 ``dse_lane_route.png`` and ``dse_rebuild_route.png`` (run 17), and the routed
-top of run 16 ``dse_top_route.png`` (M6 and M7, with the strap pairs across
-each partition's centre, drawn by the earlier picture script). ``make
+top of run 19 ``dse_top_route.png``. ``make
 pictures`` draws every level's pictures from the build.
 ``signoff.csv`` holds the figures of the recorded
 sign-off runs, written by ``signoff run --record``.
