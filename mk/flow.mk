@@ -87,7 +87,10 @@ top-final: top-place
 TOP_RESULTS = $(FLOW_WORK)/results/asap7/dse_top/base
 TOP_ECO_REPORT = $(FLOW_WORK)/reports/asap7/dse_top/base/eco
 ECO_HOLD_MARGIN ?= 5
-ECO_SETUP_MARGIN ?= 5
+# Routed long wires came out slower than the global route's estimate (run
+# 19: 136 ps against 71 for one 170 um stage of the merge's write path into
+# the result stage), so setup is repaired to 20 ps at this stage.
+ECO_SETUP_MARGIN ?= 20
 ECO_CLOCK_SLEW ?= 75
 top_eco_part = DSE_WORK=$(FLOW_WORK) DSE_LEVEL=dse_top DSE_ECO_STAGE=grt DSE_ECO_PART=$(1) \
     DSE_ECO_FROM=$(2) DSE_ECO_TO=$(3) \

@@ -61,6 +61,24 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 12 -sink_clustering_max_diameter 35 \
   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
 export DSE_GATE_SPLIT = 20
+export DSE_GATE_SPAN = 30
+
+# Core clock trunk
+# A stock tree over the L put the registers between 417 and 555 ps at SS
+# and balanced delay-buffer branches against wire-heavy ones, which the
+# routed wires then pulled apart (run 19: 92 ps between the merge's ungated
+# registers and the result stage's gated ones). The trunk runs repeated
+# lines from the port to each partition pair and along the spine, hub
+# column and strip, drives each region from a tap beside it, and pads the
+# branches to one target from the partitions' recorded latency.
+export DSE_CLOCK_TRUNK_SPACING = 80
+export DSE_CLOCK_TRUNK_BUFFER = BUFx12f_ASAP7_75t_L
+export DSE_CLOCK_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export DSE_CLOCK_PIN_BUFFER = BUFx12f_ASAP7_75t_L
+export DSE_CLOCK_GATE_CELL = ICGx4_ASAP7_75t_L
+export DSE_CLOCK_DELAY_BUFFER = BUFx6f_ASAP7_75t_L
+export DSE_CLOCK_DELAY_STEP = 16
+export DSE_CLOCK_CORNER = slow
 # Leaves of input registers that come early get a buffer ahead of their loads
 export DSE_PORT_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export DSE_PORT_LEAF_MARGIN = 10

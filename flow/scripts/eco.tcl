@@ -117,9 +117,11 @@ report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_c
 # Clock leaf nets whose far pins are slow at SS
 # Sign-off holds clock pins to 60 ps of slew at TT. On the routed rebuild
 # partition the registers' clock pins read 1.41 times slower at SS than at TT
-# on average, less where the wire's own delay dominates. Each clock buffer or
-# gate that drives a pin slower than DSE_ECO_CLOCK_SLEW at SS takes a larger
-# cell of its kind.
+# on average, less where the wire's own delay dominates. Each clock buffer
+# that drives a pin slower than DSE_ECO_CLOCK_SLEW at SS takes a larger cell
+# of its kind. Clock gates keep their size: in run 19 the stage sized four
+# split gates of crossbar lane 3 from ICGx1 to ICGx3, which made their
+# registers 137 ps earlier than station 3's and left 85 hold misses at FF.
 # The clock cells are sized in a session of their own (DSE_ECO_PART = clock),
 # ahead of the timing repair (timing): in one session with the sizing, the
 # repair stopped with EST-0104 (inconsistent parasitics state).
@@ -128,8 +130,7 @@ set clock_upsize {}
 if {$part == "clock" && [info exists ::env(DSE_ECO_CLOCK_SLEW)] && $::env(DSE_ECO_CLOCK_SLEW) != ""} {
   # Pin slews read in the libraries' unit, ps
   set limit $::env(DSE_ECO_CLOCK_SLEW)
-  set larger {BUFx4f BUFx6f BUFx6f BUFx8 BUFx8 BUFx10 BUFx10 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24
-    ICGx1 ICGx3 ICGx2 ICGx4 ICGx3 ICGx5}
+  set larger {BUFx4f BUFx6f BUFx6f BUFx8 BUFx8 BUFx10 BUFx10 BUFx12f BUFx12f BUFx16f BUFx16f BUFx24}
   foreach net [$block getNets] {
     if {[$net getSigType] != "CLOCK"} {
       continue
@@ -149,12 +150,12 @@ if {$part == "clock" && [info exists ::env(DSE_ECO_CLOCK_SLEW)] && $::env(DSE_EC
       continue
     }
     set master [[$driver getMaster] getName]
-    if {![regexp {^((?:BUF|ICG)x[0-9]+f?)_(ASAP7_75t_[LRS]+)$} $master -> kind vt]} {
-      utl::warn FLW 955 "Clock net [$net getName] reaches [format %.1f $worst] ps        from $master, which has no larger buffer here."
+    if {![regexp {^(BUFx[0-9]+f?)_(ASAP7_75t_[LRS]+)$} $master -> kind vt]} {
+      utl::warn FLW 955 "Clock net [$net getName] reaches [format %.1f $worst] ps from $master, which keeps its size."
       continue
     }
     if {![dict exists $larger $kind]} {
-      utl::warn FLW 955 "Clock net [$net getName] reaches [format %.1f $worst] ps        from $master, the largest buffer."
+      utl::warn FLW 955 "Clock net [$net getName] reaches [format %.1f $worst] ps from $master, the largest buffer."
       continue
     }
     lappend clock_upsize [list [$driver getName] ${kind}_$vt [dict get $larger $kind]_$vt \

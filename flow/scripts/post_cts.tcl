@@ -24,6 +24,11 @@ if {![info exists ::macro_clock_pins]} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Pad the core clock trunk's branches to one target
+if {[info exists ::env(DSE_CLOCK_TRUNK_SPACING)]} {
+  source [file join [file dirname [info script]] clock_balance.tcl]
+}
+
 # Clock arrival of a rising edge at a pin, at the slow corner
 proc ::clock_arrival_ps {pin {clock clk_core}} {
   sta::worst_slack_cmd max

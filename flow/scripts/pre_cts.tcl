@@ -11,23 +11,28 @@ set_wire_rc -clock -layer M5
 # levels above them, so its enable had 150 to 260 ps less than a cycle (the
 # merge's main gate missed by 159 ps). Clones of the gate, each beside at
 # most DSE_GATE_SPLIT of its registers, keep the tree below them shallow.
-proc ::gate_groups {sinks limit} {
-  if {[llength $sinks] <= $limit} {
-    return [list $sinks]
-  }
+# A clone whose registers spread over more than DSE_GATE_SPAN um (x plus
+# y) is split again, since the trunk drives them from the gate alone.
+proc ::gate_groups {sinks limit {span 0}} {
   set xs [lmap item $sinks {lindex $item 1}]
   set ys [lmap item $sinks {lindex $item 2}]
+  set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
+    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && ($span == 0 || $extent <= $span || [llength $sinks] < 4)} {
+    return [list $sinks]
+  }
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
   set sorted [lsort -integer -index $axis $sinks]
   set half [expr {[llength $sorted] / 2}]
-  return [concat [::gate_groups [lrange $sorted 0 [expr {$half - 1}]] $limit] \
-    [::gate_groups [lrange $sorted $half end] $limit]]
+  return [concat [::gate_groups [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [::gate_groups [lrange $sorted $half end] $limit $span]]
 }
 
 set block [ord::get_db_block]
 if {[info exists ::env(DSE_GATE_SPLIT)]} {
   set limit $::env(DSE_GATE_SPLIT)
+  set span [expr {[info exists ::env(DSE_GATE_SPAN)] ? $::env(DSE_GATE_SPAN) * [$block getDbUnitsPerMicron] : 0}]
   set split 0
   set clones 0
   foreach inst [$block getInsts] {
@@ -35,6 +40,9 @@ if {[info exists ::env(DSE_GATE_SPLIT)]} {
       continue
     }
     set gated [[$inst findITerm GCLK] getNet]
+    if {$gated == "NULL"} {
+      continue
+    }
     set sinks {}
     foreach iterm [$gated getITerms] {
       if {[$iterm isInputSignal]} {
@@ -42,11 +50,15 @@ if {[info exists ::env(DSE_GATE_SPLIT)]} {
         lappend sinks [list $iterm $x $y]
       }
     }
-    if {[llength $sinks] <= $limit} {
+    if {![llength $sinks]} {
+      continue
+    }
+    set groups [::gate_groups $sinks $limit $span]
+    if {[llength $groups] == 1} {
       continue
     }
     set index 0
-    foreach group [::gate_groups $sinks $limit] {
+    foreach group $groups {
       set gate $inst
       if {$index > 0} {
         set gate [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_split_$index"]
@@ -94,3 +106,8 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 921 "Took [llength $::macro_clock_pins] macro clock pins off their clock nets."
+
+# Core clock trunk and taps
+if {[info exists ::env(DSE_CLOCK_TRUNK_SPACING)]} {
+  source [file join [file dirname [info script]] clock_tree.tcl]
+}
