@@ -288,9 +288,19 @@ the partitions' terminals and the cells near them only by printing them.
 ``make ir-breakdown-selftest`` runs it on ``tests/cases/ir_top_cell_drop.csv``,
 in which one cell more than 150 um from every partition's terminal drops
 2.21%, and passes only
-when the script fails with status 1; CI runs the self-test. On run 19's routed top it
-read 0.68% on VDD and 0.83% on VSS among the top's cells, and 0.02% at most
-at the partitions' terminals.
+when the script fails with status 1; CI runs the self-test.
+
+The script first read run 19's routed top and passed it (0.68% on VDD and
+0.83% on VSS among the top's cells, 0.02% at most at the partitions'
+terminals). That analysis had charged the partitions with no power at all:
+sign-off takes each copy's power from its partition's own sign-off run, and
+those runs were not in the build. The low drop at the terminals was the sign
+of it, and the script did not look. It now also reads the power check's
+``instances.tsv`` (``make ir-breakdown`` passes it with ``--power``) and fails
+where a partition carries no power. ``make ir-breakdown-power-selftest``, in
+CI, gives it a table with ``u_lane2`` at zero and passes only when the script
+fails with that partition alone. On run 20's sign-off run the script now
+fails on all five partitions.
 
 Checks in CI on the floorplan and the hand-off
 ----------------------------------------------

@@ -12,14 +12,12 @@ What the block does at its ports and registers is specified in
 *Cornerstone-DSE interface*, and these notes do not repeat it.
 
 The block is not signed off yet. The partitions pass sign-off (run 16, and
-again from a clean checkout in run 17). The top's last routed build is that of
-run 16, and every top-level figure in these notes comes from it. Since then the
-result stream has been given a result stage of two entries beside its pins
-(*Cornerstone-DSE interface*, section "Result stream"). The port list and the
-AXI4-Stream behaviour are unchanged, but the top has not yet been routed with
-the new stage, so the top's timing, clock and IR-drop figures below are still
-those of run 16 and will change. The items that remain open are listed at the
-end.
+again from a clean checkout in run 17). The top was last routed in run 20,
+with the result stage (*Cornerstone-DSE interface*, section "Result stream")
+and a clock trunk, and fails setup, hold and clock slew at sign-off by the
+figures under "Open items". Figures of the top in these notes come from run
+20 unless they name another run. The items that remain open are listed at
+the end.
 
 Hand-off views
 --------------
@@ -157,31 +155,40 @@ partition        SS        TT        FF
 ``dse_rebuild``  240.0 ps  179.4 ps  144.5 ps
 ===============  ========  ========  ========
 
-The top's tree drives each partition's clock pin from a tap that leads the top's
-own registers by the partition's SS figure, so that the partition's registers
-line up with the top's. A clock pin far from the early taps is fed through
-``BUFx12f`` repeaters every 80 um and a ``BUFx4f`` at the pin.
+The top's tree starts with a root buffer at the ``clk_core`` port. Repeated
+lines (``BUFx12f`` every 80 um) run from it to each pair of lanes facing the
+spine and down the hub column to the rebuild partition, and a buffer beside
+each partition's pin takes the clock from its line's end. A second root
+buffer heads a register trunk with arms along the spine, the hub column and
+the strip, and each of its repeaters is a tap that clocks the registers and
+clock gates nearest to it. Every branch, with a partition counted at its pin
+plus the insertion delay above, is padded with delay buffers to the slowest
+one at SS.
 
-For the top, run 16 gives these figures at SS, from its clock tree step and its
-flat timing. No run records the top's insertion delay at TT or FF, or any
-figure of ``clk_apb``. The ``dse_top_CORNER.latency`` files give the mean at
-each corner once the top is routed again.
+For the top, run 20 gives these figures at SS, from its clock tree step
+(sign-off's constraints, parasitics estimated from the placement) and from
+its flat timing on the routed top (the flow's SPEF). The
+``dse_top_CORNER.latency`` files of a routed build give the mean at each
+corner. No run records a figure of ``clk_apb`` other than the flat skew.
 
-========================================================  ===================
-figure (``clk_core``, SS)                                 run 16
-========================================================  ===================
-registers of the top, earliest to latest                  417.3 to 555.4 ps
-mean register arrival of the top                          508.3 ps
-lane 0 and lane 3 clock pins after their targets          58 and 74 ps
-rebuild partition's clock pin after its target            33 ps
-port-register skew, top (flat timing)                     57.4 ps
-port-register skew, each partition copy (flat timing)     34.8 ps
-========================================================  ===================
+==================================================  ==============  ==============
+figure (``clk_core``, SS)                           clock tree      routed, flat
+==================================================  ==============  ==============
+registers of the top, earliest to latest            456.5 to        193.5 to
+                                                    518.6 ps        525.6 ps
+mean register arrival of the top                    486.4 ps        444.6 ps
+partitions' registers, mean                         476.2 to        477.0 to
+                                                    493.1 ps        512.5 ps
+port-register skew, top (``clk_core``)              17.1 ps         48.0 ps
+port-register skew, top (``clk_apb``)               -               35.5 ps
+port-register skew, lane and rebuild copies         -               34.4, 35.2 ps
+==================================================  ==============  ==============
 
-The port budgets allow 30 ps of skew at the port registers, so both skew figures
-are open. Holding the result register beside its pins moved the top's mean
-register arrival to 584.3 ps at SS at the clock tree (run 17, trial a), so
-expect the routed figure to change.
+The routed clock is faster than the tree step estimated, and more so the
+farther a tap lies from the port, so the routed branches spread over 49.5 ps
+where the tree step saw 12.1 (run 20's record). The earliest routed figure
+(193.5 ps) is a ``clk_apb`` register, which the flat report counts in the
+top's group. The port budgets allow 30 ps of skew at the port registers.
 
 Ports and budgets
 -----------------
@@ -231,15 +238,16 @@ same edge, at x = 334.332 and 335.004 um.
 
 *dse_top ingest pin order* gives every ingest pin with its bit, direction,
 layer, x position and pitch to its western neighbour. It is written by
-scripts/ingest_pin_order.py from the placed top, and its first lines name
-the database that it was read from. Place the decoder's output pins at the
+scripts/ingest_pin_order.py from the routed top of run 19, and its first
+lines name the database that it was read from. The placed top gives the
+same table, since the pins are fixed at the floorplan. Place the decoder's output pins at the
 same x positions, so that every bit reaches its pin on a straight M5 wire and
 the bus needs no reordering at the boundary. CI regenerates the top's
 floorplan from the frozen outline and checks that every ingest pin lies on
 this edge, in the table's order and at the table's layer and x position
 (``make ci-ingest-order``). After a change to the top's ports or outline,
-write the table again from the placed top with the command in its first
-lines.
+write the table again from the placed or routed top with the command in
+its first lines.
 
 Resets
 ------
@@ -374,43 +382,38 @@ Open items
 ----------
 
 The top's rows in ``signoff/pending`` stand as follows. All figures are from
-run 16, on the result interface before the result stage.
+run 20, the top routed with the result stage and the clock trunk.
 
 ======================  ================================================================
 item                    state
 ======================  ================================================================
-setup at SS             -57.2 ps in 503 endpoints: ``result_tready`` to the merge's
-                        result register -57.2 ps (295), inside the merge -52.3 ps (151),
-                        rebuild partition to crossbar -25.5 ps (57). Output setup -3.9 ps
-                        at ``result_tuser[17]``.
-hold at FF              -6.2 ps on two ``ingest_tuser`` inputs into the ingest spare
-                        entry
-clock slew at TT        73.7 ps against 60 ps on 65 pins at the far ends of leaf nets,
-                        worst at ``u_station2.lane_cfg_data[7]``
-static IR drop          2.40% on VDD at ``u_lane1`` and 2.47% on VSS at ``u_lane2``,
-                        against 2%, at the points where the analysis takes in each
-                        lane's current
-flat timing             functional setup -79.5 ps at SS (494 endpoints), hold +1.4 ps
-                        at FF, shift mode passes at SS and FF. Port-register skew
-                        57.4 ps at the top and 34.8 ps in each partition copy, against
-                        30 ps.
+setup at SS             -29.6 ps in 19 endpoints, the merge's ``open_lane`` and
+                        ``open_valid`` into the result stage's ``result_beat``. The
+                        launch registers are clocked up to 90 ps after the capture
+                        registers, because the tree's balance took the routed trunk to
+                        be 20 to 40 ps slower than it is.
+hold at FF              -2.0 ps on a scan link in station 2 and -0.8 ps from
+                        ``ingest_tuser[30]`` into the ingest spare entry
+clock slew at TT        80.9 ps against 60 ps on 12 pins, worst at
+                        ``u_station2.lane_cfg_data[11]``
+flat timing             functional setup -29.6 ps at SS (19 endpoints), hold -2.0 ps at
+                        FF. Port-register skew 48.0 ps at the top's ``clk_core``
+                        registers, 35.5 ps at its ``clk_apb`` registers, 34.4 ps in
+                        each lane copy and 35.2 ps in the rebuild copy, against 30 ps.
 ======================  ================================================================
 
-The result stage is the change made for the first row. Before it, holding the
-old result register beside its pins brought the flow's setup at the clock tree
-from -56.1 ps in 543 endpoints to -47.4 ps in 18, and to -48.9 ps in 21 at
-global route, with the worst paths from ``result_tready`` to event flops that
-stayed beside the merge (run 17, trial a). The top has not been
-detail-routed since run 16.
+The top's static IR drop is open as well. Runs 19 and 20 read 0.83% and
+0.82%, but both analyses left out the partitions' power, because the
+partitions' own sign-off runs, whose power sign-off charges to each copy,
+were not in the build. Run 16, with that power, read 2.40% on VDD and 2.47%
+on VSS. The tree step now estimates the
+trunk's clock wires at the values that reproduced run 20's routed trunk,
+which is the change for the first row.
 
 These items of the hand-off itself are also open:
 
-- The top's views (GDS, LEF, Liberty, netlist, SPEF, latency) do not exist in
-  the present build, because the top is not routed. ``make handoff`` builds
-  them, and until it has run on the new RTL, no top view matches the result
-  stage.
-- Lanes 0 and 3 receive their clock 58 and 74 ps after their targets (run 16).
-  This was not addressed.
+- The top's views of run 20 fail setup and hold at sign-off (see the table
+  above). ``make handoff-collect`` collected and checked them (HANDOFF PASS).
 - There is one RC corner only, so the SPEF gives no minimum or maximum
   extraction for hold or setup.
 - The SDC files need ``/opt/signoff/sdc.tcl`` (see Constraints).

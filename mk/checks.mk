@@ -127,10 +127,10 @@ channels-selftest:
 # the top's 2% share of the drop
 IR_DIR ?= build/signoff/dse_top/ir
 IR_RADIUS ?= 5
-.PHONY: ir-breakdown ir-breakdown-selftest
+.PHONY: ir-breakdown ir-breakdown-selftest ir-breakdown-power-selftest
 ir-breakdown:
 	$(PYTHON) scripts/ir_breakdown.py $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv \
-	  --radius $(IR_RADIUS) --limit 2.0
+	  --radius $(IR_RADIUS) --limit 2.0 --power $(IR_DIR)/../power/instances.tsv
 
 # Expect exit status 1 from a top cell at 2.21% away from every partition
 ir-breakdown-selftest:
@@ -140,4 +140,17 @@ ir-breakdown-selftest:
 	  echo "ir-breakdown-selftest: pass, the top cell at 2.21% was caught"; \
 	else \
 	  echo "ir-breakdown-selftest: FAIL, expected exit status 1 from the top cell at 2.21%, got $$status"; exit 1; \
+	fi
+
+# Expect exit status 1 and a fault at u_lane2 alone, which carries no power
+ir-breakdown-power-selftest:
+	@mkdir -p $(CHECKS_WORK); \
+	log=$(CHECKS_WORK)/ir_breakdown_power_selftest.log; \
+	$(PYTHON) scripts/ir_breakdown.py tests/cases/ir_top_cell_drop.csv --radius 5 \
+	  --power tests/cases/ir_partition_power.tsv | tee $$log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status -eq 1 ] && [ $$(grep -c "FAIL: .* carries" $$log) -eq 1 ] && grep -q "FAIL: u_lane2 carries" $$log; then \
+	  echo "ir-breakdown-power-selftest: pass, the partition without power was caught"; \
+	else \
+	  echo "ir-breakdown-power-selftest: FAIL, expected exit status 1 and a fault at u_lane2 alone, got $$status"; exit 1; \
 	fi

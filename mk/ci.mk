@@ -41,7 +41,7 @@ floorplan_regenerate = $(OPENROAD) -python -exit scripts/floorplan_record.py \
 
 .PHONY: floorplan-ci ci-floorplan-record ci-floorplan-record-selftest ci-ingest-order ci-ingest-order-selftest
 
-floorplan-ci: ci-floorplan-record ci-floorplan-record-selftest ci-ingest-order ci-ingest-order-selftest ci-handoff-selftest ir-breakdown-selftest
+floorplan-ci: ci-floorplan-record ci-floorplan-record-selftest ci-ingest-order ci-ingest-order-selftest ci-handoff-selftest ir-breakdown-selftest ir-breakdown-power-selftest
 
 ci-floorplan-record: ci-top-synth
 	$(floorplan_regenerate) --work $(CI_WORK)/floorplan_record --out $(CI_RECORD) --compare $(FLOORPLAN_RECORD)

@@ -5,8 +5,8 @@ Each row is a run that decided something. Up to run 07, timing is at the slow
 corner (SS, 0.63 V, 100 C) with placement parasitics and ideal clocks, in
 functional mode for WNS and TNS, with the constraints as sign-off reads them
 (scan held off), and hold is the worst hold slack before the clock tree. From
-run 08 on, clocks are propagated; the figures of runs 10, 12, 14, 15, 16 and
-17 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
+run 08 on, clocks are propagated; the figures of runs 10, 12, 14, 15, 16, 17, 19
+and 20 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
 at FF, and those at the clock tree are the flow's own after repair, with both
 corners loaded. Overflow is the global
 router's, DRC the router's fault count. Area is the utilization (cells,
@@ -64,12 +64,18 @@ run    level        stage reached     WNS         TNS          hold      overflo
 18     dse_top      global route      +5.7 ps     0            +0.4 ps   0         -      second trial, triage -5.6 ps in 11
 19     dse_rebuild  routed ECO trial  +65.9 ps    0            +4.8 ps   -         -      stopped, full reroute
 19     dse_top      global route ECO  +2.6 ps     0            -6.8 ps   0         -      sign-off's constraints, 108 cells added
-19     dse_top      detailed route    -           -            -         -         0      3 h 18 min, not signed off
+19     dse_top      detailed route    -           -            -         -         0      3 h 18 min
+19     dse_top      sign-off          -58.1 ps    -670 ps      -16.4 ps  -         0      whole run, recorded
+20     dse_top      clock tree        +0.6 ps     0            +3.8 ps   -         -      clock trunk, 5,893 hold cells
+20     dse_top      global route ECO  +21.0 ps    0            +5.0 ps   0         -      19 cells added, 60 resized
+20     dse_top      sign-off          -29.6 ps    -156 ps      -2.0 ps   -         0      1 h 52 min to route
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
-Run 19's figures are the ECO stage's own, with sign-off's functional
-constraints and parasitics extracted from the wires (rebuild) or estimated
-from the global route (top).
+Run 19's ECO figures and run 20's global-route figures are the ECO stage's
+own, with sign-off's functional constraints and parasitics extracted from
+the wires (rebuild) or estimated from the global route (top). Run 20's
+clock-tree figures are sign-off's constraints on the tree step's database
+with placement parasitics, setup at SS and hold at FF.
 
 Shift mode at placement: lane +5,774 ps, rebuild +5,788 ps and top +591 ps of
 setup slack.
@@ -78,7 +84,7 @@ Placed levels: ``dse_lane_place.png`` and ``dse_rebuild_place.png`` (run 17,
 the partitions of run 16), ``dse_top_place.png`` (run 18, second trial), and
 the top's congestion map ``dse_top_grt_congestion.png``. Routed partitions:
 ``dse_lane_route.png`` and ``dse_rebuild_route.png`` (run 17), and the routed
-top of run 19 ``dse_top_route.png``. ``make
+top of run 20 ``dse_top_route.png``. ``make
 pictures`` draws every level's pictures from the build.
 ``signoff.csv`` holds the figures of the recorded
 sign-off runs, written by ``signoff run --record``.

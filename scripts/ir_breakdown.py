@@ -12,7 +12,11 @@ instance, terminal, layer, x, y, voltage) and splits the drop into:
 It prints each group's worst drop in mV and in percent of the supply, and
 fails (exit status 1) on a file without rows, a row that it cannot read, or a
 partition without its terminal. With --limit it also fails where a top cell
-outside the radius drops more than the limit, in percent of the supply.
+outside the radius drops more than the limit, in percent of the supply. With
+--power (the instances.tsv of sign-off's power check) it fails where a
+partition carries no power, since the analysis then takes in no current at
+its terminal. Sign-off charges each copy with its partition's own sign-off
+run, and a build without those runs gives the partitions zero power.
 """
 
 import argparse
@@ -46,9 +50,31 @@ def main():
     parser.add_argument("--partitions", default="u_lane0,u_lane1,u_lane2,u_lane3,u_rebuild")
     parser.add_argument("--radius", type=float, default=5.0, help="um around a partition's terminal")
     parser.add_argument("--limit", type=float, help="percent of the supply for the top cells elsewhere")
+    parser.add_argument("--power", help="instances.tsv of sign-off's power check")
     args = parser.parse_args()
     partitions = args.partitions.split(",")
     status = 0
+
+    # Check that every partition drew current
+    if args.power:
+        power = {}
+        try:
+            with open(args.power, newline="") as handle:
+                for row in csv.DictReader(handle, delimiter="\t"):
+                    if row.get("instance") in partitions:
+                        power[row["instance"]] = float(row["total_w"])
+        except (OSError, KeyError, TypeError, ValueError) as error:
+            print(f"ir_breakdown: FAIL: {args.power}: {error}")
+            return 1
+        for name in partitions:
+            if name not in power:
+                print(f"ir_breakdown: FAIL: {name} is not in {args.power}")
+                status = 1
+            elif power[name] <= 0:
+                print(f"ir_breakdown: FAIL: {name} carries {power[name] * 1e3:.3f} mW, so the drop leaves out its current")
+                status = 1
+            else:
+                print(f"  {name:10s} power {power[name] * 1e3:.1f} mW")
     for path in args.csv:
         try:
             rows = read_rows(path)

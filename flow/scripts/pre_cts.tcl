@@ -6,6 +6,16 @@
 # that are far slower than the routed ones.
 set_wire_rc -clock -layer M5
 
+# Estimate the top's trunk as routed
+# M5's values still put each 80 um stage of the top's trunk at 47 ps at SS,
+# where the routed stages read 33 to 40 ps (run 20). The balance then padded
+# the taps near the port for delay that the far ones never had, and the
+# routed branches came 50 ps apart. 12 ohm/um and 0.13 fF/um bring the
+# estimated trunk within 5 ps of the routed one at every tap.
+if {[info exists ::env(DSE_CLOCK_TRUNK_SPACING)]} {
+  set_wire_rc -clock -resistance 0.012 -capacitance 0.13
+}
+
 # Split large clock gates
 # A gate that clocks a few hundred registers across the die sits three tree
 # levels above them, so its enable had 150 to 260 ps less than a cycle (the

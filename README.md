@@ -11,16 +11,20 @@ order. It is built in ASAP7 at 1.125 GHz as an L-shaped top level, `dse_top`
 
 ![dse_top after routing](runs/dse_top_route.png)
 
-**Status: not signed off. RTL frozen.** Every level was built from a clean
-checkout to GDS by `make signoff` (run 16) and judged by a whole `signoff
-run` in both modes. `dse_lane` and `dse_rebuild` pass sign-off (SIGNOFF PASS,
-run 16, identical to runs 15 and 12). The top, now on the lane of run 15,
-passes its crossings, slew and capacitance limits, port-register skew, LVS
-and DRC, and fails setup by 57.2 ps at SS (the result interface, the merge
-and the rebuild partition's outputs), hold by 6.2 ps at FF on two ingest
-inputs, clock slew at TT and IR drop (2.40% on VDD and 2.47% on VSS against
-2%; run 19 reads 0.83%). Flat timing has run at SS and FF, and its hold now passes. Open items
-stand in `signoff/pending`. Each figure below names the run it comes from.
+**Status: not signed off. RTL frozen.** `dse_lane` and `dse_rebuild` pass
+sign-off (SIGNOFF PASS, run 16, repeated in run 17). The top was last routed
+in run 20, with a clock trunk from the `clk_core` port in place of the stock
+tree, and judged by a whole `signoff run` (its DRC and LVS were still running
+when the figures below were taken). It passes its crossings, slew and
+capacitance limits and its own port-register skew check, and misses setup by 29.6 ps at SS in 19 endpoints (the merge's writes into
+the result stage), hold by 2.0 ps at FF in 2 endpoints, and clock slew at TT
+(80.9 ps against 60 on 12 pins). Flat timing reads the same setup and hold,
+and port-register skew of 48.0 ps at the top and 34.4 ps in each lane copy
+against 30 ps. Its IR check passes at 0.82%, but that analysis left out the
+partitions' power, because their own sign-off runs were not in the build
+(run 20's record), so the top's IR drop is open, though sign-off gives it no
+failing item to list. Open items stand in `signoff/pending`. Each figure below
+names the run it comes from.
 
 The outline is frozen with the *Cornerstone-DSE interface* ("Freeze"): a die
 of 554 x 418 um with the notch from (332, 209), lanes of 158 x 150 um and a
@@ -34,15 +38,10 @@ the merge instead of 300 flops (run 16's sign-off: -57.2 ps from
 three, run 18's second trial reached global route with no overflow, the
 flow's setup and hold met, 9,001 hold cells in the database, and sign-off's
 constraints 5.6 ps short at SS in 11 result outputs (run 16's sign-off:
--57.2 ps in 503 endpoints). The top has not yet been detail-routed with the
-result stage, so the top's figures below are those of run 16. Run 19 added
-a flow stage that repairs the globally routed top with sign-off's
-constraints (setup +2.6 ps and hold -6.8 ps in two endpoints behind
-`result_tready` at global route). Its detailed routing ended clean after
-3 h 18 min, too late for a whole sign-off run; a partial one on it found
-setup -58.1 ps (38 endpoints, the merge into the result stage), hold
--16.4 ps (85, crossbar lane 3 into station 3), clock slew 117.9 ps at TT on
-39 pins, and IR drop within its limit (0.83%).
+-57.2 ps in 503 endpoints). Runs 19 and 20 routed the top with the result stage. Run 20's
+setup misses come from the tree's balance, which took the routed trunk to be
+20 to 40 ps slower than it is; the tree step now estimates the trunk's wires
+as they were routed (run 20's record), and run 21 takes that change.
 
 ## Targets and results
 
@@ -55,17 +54,17 @@ setup -58.1 ps (38 endpoints, the merge into the result stage), hold
 | mutants caught, default draw (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two equivalent, see doc/checks.rst) | run 15, CI |
 | mutants caught, `--seed 2` (top) | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | `signoff run --only mutants --seed 2` |
 | mutants caught (lane, rebuild) | 26 of 30, 14 of 20 | 30/30 20/20, 27/30 18/20 | run 12 |
-| setup slack at SS, func (lane, rebuild, top) | >= 0 | +26.2, +65.9, -57.2 ps | run 16 |
-| hold slack at FF, func (lane, rebuild, top) | >= 0 | +1.9, +4.8, -6.2 ps | run 16 |
+| setup slack at SS, func (lane, rebuild, top) | >= 0 | +26.2, +65.9, -29.6 ps | runs 16, 20 |
+| hold slack at FF, func (lane, rebuild, top) | >= 0 | +1.9, +4.8, -2.0 ps | runs 16, 20 |
 | static IR drop (lane, rebuild) | at most 1% | 0.65%, 0.50% | run 16 |
-| static IR drop at the top, bumps of the integration notes | at most 2% | 0.68% VDD, 0.83% VSS | run 19, partial sign-off (`--only slack,clocks,electrical,ir`) |
+| static IR drop at the top, bumps of the integration notes | at most 2% | open: 2.40% VDD, 2.47% VSS in run 16; runs 19 and 20 (0.83%, 0.82%) left out the partitions' power | runs 16, 20 |
 | routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | run 16, `make utilization` |
-| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | run 16 |
+| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | runs 16, 20 |
 | DRC markers beyond a stock block (lane, rebuild, top on sampled windows) | 0 | 0, 0, 0 | run 16 |
 | power at TT on the workload (lane, rebuild, whole top) | - | 85.3, 68.4, 434.0 mW | run 16 |
 | scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, 6 of 6 | `make scan-flush`, run 16 |
-| flat timing, func setup at SS / hold at FF | >= 0 | -79.5 / +1.4 ps | run 16, `make flat-timing` |
-| port-register skew, flat at SS (top, lane copies, rebuild copy) | at most 30 ps | 57.4, 34.8, 34.8 ps | run 16, `make flat-timing` |
+| flat timing, func setup at SS / hold at FF | >= 0 | -29.6 / -2.0 ps | run 20, `make flat-timing` (the flow's SPEF) |
+| port-register skew, flat at SS (top, lane copies, rebuild copy) | at most 30 ps | 48.0, 34.4, 35.2 ps | run 20, `make flat-timing` |
 | synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 35,000 planned | 22,486, 18,216, 33,676 | runs 12, 18 (buffers and ties aside) |
 
 Every timing figure rests on the typical-only SRAM model, so it is an
@@ -104,12 +103,12 @@ Other targets:
 | `make scan-flush LEVEL=dse_lane` | shifts a pattern through every chain of a level |
 | `make vt-mix` | SLVT share of each level |
 | `make flat-timing` | timing of the top with the partitions' netlists and parasitics |
-| `make ir-breakdown` | splits the top's IR drop of its sign-off run into the partitions' terminals, the top's cells near them and the top's cells elsewhere |
+| `make ir-breakdown` | splits the top's IR drop of its sign-off run into the partitions' terminals, the top's cells near them and the top's cells elsewhere, and fails where a partition carries no power |
 
 Each own check has a self-test target that must see it fail on a bad input
 (`make fourstate-selftest`, `vt-mix-selftest`, `scan-flush-selftest`,
 `utilization-selftest`, `channels-selftest`, `flat-timing-selftest`,
-`flat-timing-skew-selftest`, `ir-breakdown-selftest`). Flat timing also reports the clock insertion
+`flat-timing-skew-selftest`, `ir-breakdown-selftest`, `ir-breakdown-power-selftest`). Flat timing also reports the clock insertion
 delay and skew at each level's port registers, and holds the skew to the
 30 ps that the port budgets allow for.
 doc/checks.rst describes them.
@@ -136,7 +135,7 @@ The project needs these installed tools, and installs nothing else but pytest:
 | doc/protocol_model.rst | what the Murphi models check and leave out |
 | doc/checks.rst | the project's own checks and their known weaknesses |
 | doc/integration.rst | hand-off views, clocks and insertion delay, resets, scan, bump map, ingest pins and open items for chip integration |
-| doc/ingest_pin_order.rst | every ingest pin with its layer and position, generated from the placed top |
+| doc/ingest_pin_order.rst | every ingest pin with its layer and position, generated from the routed top |
 | runs/README.rst | run table and run records |
 
 ## Layout of the repository
