@@ -399,7 +399,8 @@ clock slew at TT        80.9 ps against 60 ps on 12 pins, worst at
 flat timing             functional setup -29.6 ps at SS (19 endpoints), hold -2.0 ps at
                         FF. Port-register skew 48.0 ps at the top's ``clk_core``
                         registers, 35.5 ps at its ``clk_apb`` registers, 34.4 ps in
-                        each lane copy and 35.2 ps in the rebuild copy, against 30 ps.
+                        each lane copy (41.6 ps at FF) and 35.2 ps in the rebuild
+                        copy, against 30 ps.
 ======================  ================================================================
 
 The top's static IR drop is open as well. Runs 19 and 20 read 0.83% and

@@ -191,9 +191,11 @@ wires with those values. Run 21 takes that change.
 
 Flat timing (``make flat-timing``, with the flow's own SPEF of each level,
 as the sign-off run had not finished) reads the same setup and hold figures
-as sign-off, and the port-register skew is still over 30 ps: 48.0 ps at the
-top's ``clk_core`` port registers and 34.4 ps inside each lane copy, whose
-own tree is run 16's.
+as sign-off (and -1.8 ps of hold in shift mode at SS), so it fails in all
+four sessions. The port-register skew is still over 30 ps: 48.0 ps at the
+top's ``clk_core`` port registers and 35.5 ps at its ``clk_apb`` ones at SS,
+and inside each lane copy 34.4 ps at SS and 41.6 ps at FF, from the lanes'
+own tree of run 16.
 
 Run 19's whole sign-off run (recorded) gave the figures in the table. It
 also failed its ``levels`` check, because the build no longer held the
@@ -222,3 +224,15 @@ Not done
   takes the calibrated estimate from the tree step on.
 - The lanes' own port-register skew (34.4 ps) needs their tree rebuilt.
 - The top's IR drop with the partitions' power counted (see above).
+
+Run 21, started
+---------------
+
+Run 21 takes run 20's placement through the tree step again with the
+calibrated clock wires. The balance's target came out at 443.6 ps at SS
+(482.3 ps in run 20), with every branch within -5.9 to +9.4 ps of it and 97
+delay buffers (110). The tree step's repair logged 5,422 hold buffers. At
+global route, before its ECO, sign-off's constraints read setup -3.2 ps in 7
+endpoints and hold +5.3 ps (run 20: -5.7 ps and -5.8 ps). Its ECO and
+detailed routing were still running when this record was written, so run
+21 is not judged here.
