@@ -295,12 +295,18 @@ The script first read run 19's routed top and passed it (0.68% on VDD and
 terminals). That analysis had charged the partitions with no power at all:
 sign-off takes each copy's power from its partition's own sign-off run, and
 those runs were not in the build. The low drop at the terminals was the sign
-of it, and the script did not look. It now also reads the power check's
-``instances.tsv`` (``make ir-breakdown`` passes it with ``--power``) and fails
-where a partition carries no power. ``make ir-breakdown-power-selftest``, in
-CI, gives it a table with ``u_lane2`` at zero and passes only when the script
-fails with that partition alone. On run 20's sign-off run the script now
-fails on all five partitions.
+of it, and the script did not look. It now also reads the power that the
+analysis charged to each instance, from the analysis script beside the
+voltage files (``ir/VDD.tcl``, which ``make ir-breakdown`` passes with
+``--power``), and fails where a partition is charged with no power. The power
+check's ``instances.tsv`` is no guide here, since it lists the partitions at
+0 W whether their runs are in the build or not. ``make
+ir-breakdown-power-selftest``, in CI, gives it a script with ``u_lane2`` at
+zero and passes only when the script fails with that partition alone. On run
+19's sign-off run, made without the partitions' runs, the script fails on all
+five partitions. On the ir check of the same routed top rerun with those runs
+in the build, it reads 85.3 mW for each lane and 68.4 mW for the rebuild
+partition and goes on to the drop.
 
 Checks in CI on the floorplan and the hand-off
 ----------------------------------------------

@@ -130,7 +130,7 @@ IR_RADIUS ?= 5
 .PHONY: ir-breakdown ir-breakdown-selftest ir-breakdown-power-selftest
 ir-breakdown:
 	$(PYTHON) scripts/ir_breakdown.py $(IR_DIR)/VDD.voltage.csv $(IR_DIR)/VSS.voltage.csv \
-	  --radius $(IR_RADIUS) --limit 2.0 --power $(IR_DIR)/../power/instances.tsv
+	  --radius $(IR_RADIUS) --limit 2.0 --power $(IR_DIR)/VDD.tcl
 
 # Expect exit status 1 from a top cell at 2.21% away from every partition
 ir-breakdown-selftest:
@@ -147,7 +147,7 @@ ir-breakdown-power-selftest:
 	@mkdir -p $(CHECKS_WORK); \
 	log=$(CHECKS_WORK)/ir_breakdown_power_selftest.log; \
 	$(PYTHON) scripts/ir_breakdown.py tests/cases/ir_top_cell_drop.csv --radius 5 \
-	  --power tests/cases/ir_partition_power.tsv | tee $$log; \
+	  --power tests/cases/ir_partition_power.tcl | tee $$log; \
 	status=$${PIPESTATUS[0]}; \
 	if [ $$status -eq 1 ] && [ $$(grep -c "FAIL: .* carries" $$log) -eq 1 ] && grep -q "FAIL: u_lane2 carries" $$log; then \
 	  echo "ir-breakdown-power-selftest: pass, the partition without power was caught"; \

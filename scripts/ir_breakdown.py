@@ -13,15 +13,18 @@ It prints each group's worst drop in mV and in percent of the supply, and
 fails (exit status 1) on a file without rows, a row that it cannot read, or a
 partition without its terminal. With --limit it also fails where a top cell
 outside the radius drops more than the limit, in percent of the supply. With
---power (the instances.tsv of sign-off's power check) it fails where a
-partition carries no power, since the analysis then takes in no current at
-its terminal. Sign-off charges each copy with its partition's own sign-off
-run, and a build without those runs gives the partitions zero power.
+--power (the analysis script NET.tcl beside the voltage files) it fails
+where a partition is charged with no power, since the analysis then takes in
+no current at its terminal. Sign-off charges each copy with its partition's
+own sign-off run, and a build without those runs gives the partitions zero
+power. The power check's instances.tsv lists the partitions at 0 W either
+way, so the charge is read from the script that the analysis ran.
 """
 
 import argparse
 import csv
 import math
+import re
 import sys
 
 
@@ -50,7 +53,7 @@ def main():
     parser.add_argument("--partitions", default="u_lane0,u_lane1,u_lane2,u_lane3,u_rebuild")
     parser.add_argument("--radius", type=float, default=5.0, help="um around a partition's terminal")
     parser.add_argument("--limit", type=float, help="percent of the supply for the top cells elsewhere")
-    parser.add_argument("--power", help="instances.tsv of sign-off's power check")
+    parser.add_argument("--power", help="NET.tcl of sign-off's ir check, with the power charged to each instance")
     args = parser.parse_args()
     partitions = args.partitions.split(",")
     status = 0
@@ -59,16 +62,22 @@ def main():
     if args.power:
         power = {}
         try:
-            with open(args.power, newline="") as handle:
-                for row in csv.DictReader(handle, delimiter="\t"):
-                    if row.get("instance") in partitions:
-                        power[row["instance"]] = float(row["total_w"])
-        except (OSError, KeyError, TypeError, ValueError) as error:
+            with open(args.power) as handle:
+                lines = [line for line in handle if line.startswith("set ::so::watts [list ")]
+            if len(lines) != 1:
+                raise ValueError(f"{len(lines)} lines set ::so::watts, expected one")
+            values = re.findall(r'"([^"]*)"', lines[0])
+            if len(values) % 2:
+                raise ValueError("::so::watts holds an odd number of items")
+            for name, watts in zip(values[0::2], values[1::2]):
+                if name in partitions:
+                    power[name] = float(watts)
+        except (OSError, ValueError) as error:
             print(f"ir_breakdown: FAIL: {args.power}: {error}")
             return 1
         for name in partitions:
             if name not in power:
-                print(f"ir_breakdown: FAIL: {name} is not in {args.power}")
+                print(f"ir_breakdown: FAIL: {name} is not charged in {args.power}")
                 status = 1
             elif power[name] <= 0:
                 print(f"ir_breakdown: FAIL: {name} carries {power[name] * 1e3:.3f} mW, so the drop leaves out its current")
