@@ -17,3 +17,17 @@ export MAX_ROUTING_LAYER = M6
 
 # Placement
 export PLACE_DENSITY = 0.62
+
+# Clock tree
+# The SRAM taps get a buffer of their own, so that their long wires leave
+# the balanced tree alone. Branch buffers of port registers that stand
+# more than DSE_BRANCH_OFFSET um from their leaves move toward them. A leaf
+# whose port registers come more than DSE_PORT_SKEW_WINDOW ps before the
+# latest port register at SS then gets a delay buffer of about
+# DSE_PORT_DELAY_STEP ps. The window keeps 12 ps of the 30 ps port skew
+# budget for routing.
+export DSE_MACRO_TAP_BUFFER = BUFx12f_ASAP7_75t_L
+export DSE_BRANCH_OFFSET = 20
+export DSE_PORT_SKEW_WINDOW = 18
+export DSE_PORT_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export DSE_PORT_DELAY_STEP = 15

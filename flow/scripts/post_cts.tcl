@@ -266,6 +266,37 @@ proc ::hang_chain {block tap pin_x pin_y buffer dbu name} {
   return $chain
 }
 
+# Buffer beside a tap that drives the wires to the SRAMs' clock buffers
+# Without it the wires, up to 150 um long, load the tree net after the
+# tree was balanced. In the partitions the taps sit on the root and on the
+# delay buffers ahead of the ungated branch, and their wires put the gated
+# and ungated port registers 12 to 15 ps further apart at SS. The SRAMs on
+# one tap share its buffer, so that the tree net gains a single input pin.
+set ::tap_buffers [dict create]
+proc ::tap_buffer {block tap} {
+  lassign $tap net x y
+  if {[dict exists $::tap_buffers [$net getName]]} {
+    return [dict get $::tap_buffers [$net getName]]
+  }
+  set name macro_tap_buffer_[dict size $::tap_buffers]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(DSE_MACRO_TAP_BUFFER)] $name]
+  $repeater setLocation [expr {int($x)}] [expr {int($y)}]
+  $repeater setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_out"]
+  $output setSigType CLOCK
+  [$repeater findITerm A] connect $net
+  [$repeater findITerm Y] connect $output
+  dict set ::tap_buffers [$net getName] $repeater
+  return $repeater
+}
+
+proc ::join_tap_buffer {block tap buffer} {
+  set repeater [::tap_buffer $block $tap]
+  [$buffer findITerm A] disconnect
+  [$buffer findITerm A] connect [[$repeater findITerm Y] getNet]
+  return [list $repeater]
+}
+
 proc ::drop_chain {block chain} {
   foreach repeater $chain {
     set output [[$repeater findITerm Y] getNet]
@@ -306,6 +337,8 @@ foreach entry $::macro_clock_pins {
   set chain {}
   if {$partition && $tap != ""} {
     set chain [::hang_chain $block $tap $pin_x $pin_y $buffer $dbu "macro_clk_$hung"]
+  } elseif {$tap != "" && [info exists ::env(DSE_MACRO_TAP_BUFFER)]} {
+    set chain [::join_tap_buffer $block $tap $buffer]
   }
   lappend macro_buffers [list $inst $pin $buffer $pin_x $pin_y $target $tap $chain]
   incr hung
@@ -328,14 +361,18 @@ foreach entry $macro_buffers {
   set tap_arrival [::clock_arrival_ps [get_pins [[::clock_driver [expr {[llength $chain] ? [lindex $chain 0] : $buffer}] A] getName]/Y]]
   set delay [expr {[::clock_arrival_ps [get_pins [$inst getName]/$pin]] - $tap_arrival}]
   set distance [lindex $tap 3]
-  if {[llength $chain] && $distance > 0} {
+  set partition [expr {![string match fakeram* [[$inst getMaster] getName]]}]
+  if {$partition && [llength $chain] && $distance > 0} {
     set rate [expr {($delay - 35.0) / $distance}]
     set better [::pick_tap $taps $pin_x $pin_y 35.0 $target $dbu $rate]
   } else {
     set better [::pick_tap $taps $pin_x $pin_y $delay $target $dbu]
   }
   if {$better != "" && [lindex $better 0] != [lindex $tap 0]} {
-    if {[llength $chain]} {
+    if {!$partition && [llength $chain]} {
+      ::join_tap_buffer $block $better $buffer
+      incr relaid
+    } elseif {[llength $chain]} {
       ::drop_chain $block $chain
       [$buffer findITerm A] disconnect
       [$buffer findITerm A] connect [lindex $better 0]
@@ -347,6 +384,13 @@ foreach entry $macro_buffers {
     }
   }
   incr index
+}
+dict for {name repeater} $::tap_buffers {
+  set output [[$repeater findITerm Y] getNet]
+  if {[llength [$output getITerms]] == 1} {
+    odb::dbInst_destroy $repeater
+    odb::dbNet_destroy $output
+  }
 }
 if {$relaid} {
   detailed_placement
@@ -362,12 +406,18 @@ foreach entry $macro_buffers {
   set arrival [::clock_arrival_ps [get_pins [$inst getName]/$pin]]
   set source [::clock_driver $buffer A]
   set repeaters 0
-  while {$source != "" && [string match macro_clk_*_repeater_* [$source getName]]} {
+  while {$source != "" && ([string match macro_clk_*_repeater_* [$source getName]] || \
+      [string match macro_tap_buffer_* [$source getName]])} {
     incr repeaters
     set source [::clock_driver $source A]
   }
   set tap [expr {$source == "" ? "the clock port" : [$source getName]}]
   utl::info FLW 922 "[$inst getName]/$pin clocked at [format %.1f $arrival] ps for a target of [format %.1f $target] ps, from $tap through $repeaters repeaters."
+}
+
+# Balance the port registers of a partition
+if {[info exists ::env(DSE_PORT_SKEW_WINDOW)]} {
+  source [file join [file dirname [info script]] port_balance.tcl]
 }
 
 # Bring early input registers back to the register mean
