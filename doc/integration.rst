@@ -12,11 +12,11 @@ What the block does at its ports and registers is specified in
 *Cornerstone-DSE interface*, and these notes do not repeat it.
 
 The block is not signed off yet. The partitions pass sign-off (run 16, and
-again from a clean checkout in run 17). The top was last routed in run 20,
+again from a clean checkout in run 17). The top was last routed in run 21,
 with the result stage (*Cornerstone-DSE interface*, section "Result stream")
-and a clock trunk, and fails setup, hold and clock slew at sign-off by the
-figures under "Open items". Figures of the top in these notes come from run
-20 unless they name another run. The items that remain open are listed at
+and a clock trunk, and fails setup, hold, clock slew and static IR drop at
+sign-off by the figures under "Open items". Figures of the top in these
+notes come from run 21 unless they name another run. The items that remain open are listed at
 the end.
 
 Hand-off views
@@ -165,30 +165,29 @@ clock gates nearest to it. Every branch, with a partition counted at its pin
 plus the insertion delay above, is padded with delay buffers to the slowest
 one at SS.
 
-For the top, run 20 gives these figures at SS, from its clock tree step
-(sign-off's constraints, parasitics estimated from the placement) and from
-its flat timing on the routed top (the flow's SPEF). The
+For the top, run 21's tree step put every branch within -5.9 to +9.4 ps of
+its 443.6 ps target at SS (sign-off's constraints, parasitics estimated from
+the placement, clock wires at 12 ohm/um and 0.13 fF/um). Its flat timing on
+the routed top (the flow's SPEF) gives these figures at SS. The
 ``dse_top_CORNER.latency`` files of a routed build give the mean at each
-corner. No run records a figure of ``clk_apb`` other than the flat skew.
+corner.
 
-==================================================  ==============  ==============
-figure (``clk_core``, SS)                           clock tree      routed, flat
-==================================================  ==============  ==============
-registers of the top, earliest to latest            456.5 to        193.5 to
-                                                    518.6 ps        525.6 ps
-mean register arrival of the top                    486.4 ps        444.6 ps
-partitions' registers, mean                         476.2 to        477.0 to
-                                                    493.1 ps        512.5 ps
-port-register skew, top (``clk_core``)              17.1 ps         48.0 ps
-port-register skew, top (``clk_apb``)               -               35.5 ps
-port-register skew, lane and rebuild copies         -               34.4, 35.2 ps
-==================================================  ==============  ==============
+==================================================  ==================
+figure (SS, routed, flat)                           run 21
+==================================================  ==================
+registers of the top, earliest to latest            193.4 to 510.3 ps
+mean register arrival of the top                    433.9 ps
+partitions' registers, mean                         472.0 to 485.3 ps
+port-register skew, top (``clk_core``)              16.6 ps
+port-register skew, top (``clk_apb``)               34.6 ps
+port-register skew, lane and rebuild copies         34.4, 35.2 ps
+==================================================  ==================
 
-The routed clock is faster than the tree step estimated, and more so the
-farther a tap lies from the port, so the routed branches spread over 49.5 ps
-where the tree step saw 12.1 (run 20's record). The earliest routed figure
-(193.5 ps) is a ``clk_apb`` register, which the flat report counts in the
-top's group. The port budgets allow 30 ps of skew at the port registers.
+The earliest figure (193.4 ps) is a ``clk_apb`` register, which the flat
+report counts in the top's group. In run 20, whose tree step estimated the
+clock wires at the platform's values, the routed branches spread over 49.5
+ps where the tree step saw 12.1, and the top's ``clk_core`` port registers
+over 48.0 ps. The port budgets allow 30 ps of skew at the port registers.
 
 Ports and budgets
 -----------------
@@ -382,38 +381,46 @@ Open items
 ----------
 
 The top's rows in ``signoff/pending`` stand as follows. All figures are from
-run 20, the top routed with the result stage and the clock trunk.
+run 21, the top routed with the result stage and the clock trunk, and its
+sign-off run with the partitions' own sign-off runs in the build.
 
 ======================  ================================================================
 item                    state
 ======================  ================================================================
-setup at SS             -29.6 ps in 19 endpoints, the merge's ``open_lane`` and
-                        ``open_valid`` into the result stage's ``result_beat``. The
-                        launch registers are clocked up to 90 ps after the capture
-                        registers, because the tree's balance took the routed trunk to
-                        be 20 to 40 ps slower than it is.
-hold at FF              -2.0 ps on a scan link in station 2 and -0.8 ps from
-                        ``ingest_tuser[30]`` into the ingest spare entry
-clock slew at TT        80.9 ps against 60 ps on 12 pins, worst at
-                        ``u_station2.lane_cfg_data[11]``
-flat timing             functional setup -29.6 ps at SS (19 endpoints), hold -2.0 ps at
-                        FF. Port-register skew 48.0 ps at the top's ``clk_core``
-                        registers, 35.5 ps at its ``clk_apb`` registers, 34.4 ps in
-                        each lane copy (41.6 ps at FF) and 35.2 ps in the rebuild
-                        copy, against 30 ps.
+setup at SS             -26.2 ps in 9 endpoints, the merge's ``status_wait`` into the
+                        result stage's ``result_beat``. The launch register's clock
+                        comes 76 ps after the capture register's with the derates,
+                        and the path crosses the 200 um between merge and result
+                        stage in four buffers that take 240 ps.
+hold at FF              -4.5 ps from ``ingest_tuser[6]`` into the ingest spare entry
+clock slew at TT        82.5 ps against 60 ps on 13 pins, worst at
+                        ``u_crossbar.g_lane[3].source_q``
+static IR drop          2.39% on VDD at ``u_lane1`` and 2.47% on VSS at ``u_lane2``,
+                        against 2%. The top's own cells drop at most 0.95% and
+                        0.94% (``make ir-breakdown``).
+flat timing             functional setup -26.2 ps at SS (9 endpoints), shift hold
+                        -1.5 ps at SS. Port-register skew 16.6 ps at the top's
+                        ``clk_core`` registers, 34.6 ps at its ``clk_apb``
+                        registers, 34.4 ps in each lane copy (41.6 ps at FF) and
+                        35.2 ps in the rebuild copy, against 30 ps.
 ======================  ================================================================
 
-The top's static IR drop is open as well. Runs 19 and 20 read 0.83% and
-0.82%, but both analyses left out the partitions' power, because the
-partitions' own sign-off runs, whose power sign-off charges to each copy,
-were not in the build. Run 16, with that power, read 2.40% on VDD and 2.47%
-on VSS. The tree step now estimates the
-trunk's clock wires at the values that reproduced run 20's routed trunk,
-which is the change for the first row.
+The IR figures of runs 19 and 20 (0.83% and 0.82%) left out the partitions'
+power, because the partitions' own sign-off runs, whose power sign-off
+charges to each copy, were not in the build. Run 21's analysis charged each
+lane with 85.3 mW and the rebuild partition with 68.4 mW and reads the
+figures of run 16, on the grid of run 16. Its current file shows that each
+lane's current enters the top's M6 pin straps over the lane through 448
+M7-to-M6 via arrays and flows along the pins to the points nearest the
+lane's centre line, where the analysis takes it in.
+
+The partitions' tree step now balances their port registers (run 22, at
+global route 21.8 ps in the lane and 20.7 ps in the rebuild partition at
+SS). Their routed views, and a top built on them, are not yet made.
 
 These items of the hand-off itself are also open:
 
-- The top's views of run 20 fail setup and hold at sign-off (see the table
+- The top's views of run 21 fail setup and hold at sign-off (see the table
   above). ``make handoff-collect`` collected and checked them (HANDOFF PASS).
 - There is one RC corner only, so the SPEF gives no minimum or maximum
   extraction for hold or setup.

@@ -5,8 +5,8 @@ Each row is a run that decided something. Up to run 07, timing is at the slow
 corner (SS, 0.63 V, 100 C) with placement parasitics and ideal clocks, in
 functional mode for WNS and TNS, with the constraints as sign-off reads them
 (scan held off), and hold is the worst hold slack before the clock tree. From
-run 08 on, clocks are propagated; the figures of runs 10, 12, 14, 15, 16, 17, 19
-and 20 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
+run 08 on, clocks are propagated; the figures of runs 10, 12, 14, 15, 16, 17, 19,
+20 and 21 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
 at FF, and those at the clock tree are the flow's own after repair, with both
 corners loaded. Overflow is the global
 router's, DRC the router's fault count. Area is the utilization (cells,
@@ -69,6 +69,10 @@ run    level        stage reached     WNS         TNS          hold      overflo
 20     dse_top      clock tree        +0.6 ps     0            +3.8 ps   -         -      clock trunk, 5,893 hold cells
 20     dse_top      global route ECO  +21.0 ps    0            +5.0 ps   0         -      19 cells added, 60 resized
 20     dse_top      sign-off          -29.6 ps    -156 ps      -2.0 ps   -         0      1 h 52 min to route
+21     dse_top      global route ECO  +2.9 ps     0            +6.5 ps   0         -      5 cells added, 62 resized
+21     dse_top      sign-off          -26.2 ps    -89 ps       -4.5 ps   -         0      1 h 26 min to route
+22     dse_lane     clock tree        +86.9 ps    0            +12.0 ps  -         -      port registers within 19.3 ps
+22     dse_rebuild  clock tree        +150.3 ps   0            +12.0 ps  -         -      port registers within 17.8 ps
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Run 19's ECO figures and run 20's global-route figures are the ECO stage's
@@ -84,7 +88,7 @@ Placed levels: ``dse_lane_place.png`` and ``dse_rebuild_place.png`` (run 17,
 the partitions of run 16), ``dse_top_place.png`` (run 18, second trial), and
 the top's congestion map ``dse_top_grt_congestion.png``. Routed partitions:
 ``dse_lane_route.png`` and ``dse_rebuild_route.png`` (run 17), and the routed
-top of run 20 ``dse_top_route.png``. ``make
+top of run 21 ``dse_top_route.png``. ``make
 pictures`` draws every level's pictures from the build.
 ``signoff.csv`` holds the figures of the recorded
 sign-off runs, written by ``signoff run --record``.

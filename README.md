@@ -13,18 +13,19 @@ order. It is built in ASAP7 at 1.125 GHz as an L-shaped top level, `dse_top`
 
 **Status: not signed off. RTL frozen.** `dse_lane` and `dse_rebuild` pass
 sign-off (SIGNOFF PASS, run 16, repeated in run 17). The top was last routed
-in run 20, with a clock trunk from the `clk_core` port in place of the stock
-tree, and judged by a whole `signoff run` (its DRC and LVS were still running
-when the figures below were taken). It passes its crossings, slew and
-capacitance limits and its own port-register skew check, and misses setup by 29.6 ps at SS in 19 endpoints (the merge's writes into
-the result stage), hold by 2.0 ps at FF in 2 endpoints, and clock slew at TT
-(80.9 ps against 60 on 12 pins). Flat timing reads the same setup and hold,
-and port-register skew of 48.0 ps at the top and 34.4 ps in each lane copy
-against 30 ps. Its IR check passes at 0.82%, but that analysis left out the
-partitions' power, because their own sign-off runs were not in the build
-(run 20's record), so the top's IR drop is open, though sign-off gives it no
-failing item to list. Open items stand in `signoff/pending`. Each figure below
-names the run it comes from.
+in run 21, with the clock trunk of run 20 and its wires estimated as routed,
+and judged by a whole `signoff run` with the partitions' sign-off runs in
+its build. It passes its crossings, slew and capacitance limits and its own
+port-register skew check, and misses setup by 26.2 ps at SS in 9 endpoints
+(the merge's writes into the result stage), hold by 4.5 ps at FF in one
+ingest input, clock slew at TT (82.5 ps against 60 on 13 pins) and static IR
+drop (2.39% on VDD and 2.47% on VSS against 2%, at the lanes' terminals).
+Flat timing reads the same setup, and port-register skew of 16.6 ps at the
+top's `clk_core` registers (48.0 ps in run 20), 34.6 ps at its `clk_apb`
+registers and 34.4 ps in each lane copy against 30 ps. The partitions' tree
+step now balances their port registers (21.8 and 20.7 ps at global route,
+run 22, not yet routed through). Open items stand in `signoff/pending`. Each
+figure below names the run it comes from.
 
 The outline is frozen with the *Cornerstone-DSE interface* ("Freeze"): a die
 of 554 x 418 um with the notch from (332, 209), lanes of 158 x 150 um and a
@@ -38,10 +39,10 @@ the merge instead of 300 flops (run 16's sign-off: -57.2 ps from
 three, run 18's second trial reached global route with no overflow, the
 flow's setup and hold met, 9,001 hold cells in the database, and sign-off's
 constraints 5.6 ps short at SS in 11 result outputs (run 16's sign-off:
--57.2 ps in 503 endpoints). Runs 19 and 20 routed the top with the result stage. Run 20's
-setup misses come from the tree's balance, which took the routed trunk to be
-20 to 40 ps slower than it is; the tree step now estimates the trunk's wires
-as they were routed (run 20's record), and run 21 takes that change.
+-57.2 ps in 503 endpoints). Runs 19 to 21 routed the top with the result stage. Run 20's
+setup misses came from the tree's balance, which took the routed trunk to be
+20 to 40 ps slower than it is. Run 21 estimates the trunk's wires as they
+were routed, which took the setup misses from 19 endpoints to 9 and from -29.6 to -26.2 ps (run 21's record).
 
 ## Targets and results
 
@@ -54,17 +55,17 @@ as they were routed (run 20's record), and run 21 takes that change.
 | mutants caught, default draw (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two equivalent, see doc/checks.rst) | run 15, CI |
 | mutants caught, `--seed 2` (top) | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | `signoff run --only mutants --seed 2` |
 | mutants caught (lane, rebuild) | 26 of 30, 14 of 20 | 30/30 20/20, 27/30 18/20 | run 12 |
-| setup slack at SS, func (lane, rebuild, top) | >= 0 | +26.2, +65.9, -29.6 ps | runs 16, 20 |
-| hold slack at FF, func (lane, rebuild, top) | >= 0 | +1.9, +4.8, -2.0 ps | runs 16, 20 |
+| setup slack at SS, func (lane, rebuild, top) | >= 0 | +26.2, +65.9, -26.2 ps | runs 16, 21 |
+| hold slack at FF, func (lane, rebuild, top) | >= 0 | +1.9, +4.8, -4.5 ps | runs 16, 21 |
 | static IR drop (lane, rebuild) | at most 1% | 0.65%, 0.50% | run 16 |
-| static IR drop at the top, bumps of the integration notes | at most 2% | open: 2.40% VDD, 2.47% VSS in run 16; runs 19 and 20 (0.83%, 0.82%) left out the partitions' power | runs 16, 20 |
+| static IR drop at the top, bumps of the integration notes | at most 2% | 2.39% VDD, 2.47% VSS at the lanes' terminals, 0.95% and 0.94% at the top's own cells | run 21, `make ir-breakdown` |
 | routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | run 16, `make utilization` |
-| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | runs 16, 20 |
+| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | runs 16, 21 |
 | DRC markers beyond a stock block (lane, rebuild, top on sampled windows) | 0 | 0, 0, 0 | run 16 |
 | power at TT on the workload (lane, rebuild, whole top) | - | 85.3, 68.4, 434.0 mW | run 16 |
 | scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, 6 of 6 | `make scan-flush`, run 16 |
-| flat timing, func setup at SS / hold at FF | >= 0 | -29.6 / -2.0 ps | run 20, `make flat-timing` (the flow's SPEF) |
-| port-register skew, flat at SS (top, lane copies, rebuild copy) | at most 30 ps | 48.0, 34.4, 35.2 ps | run 20, `make flat-timing` |
+| flat timing, func setup at SS / hold at FF | >= 0 | -26.2 / +1.1 ps (shift hold at SS -1.5 ps) | run 21, `make flat-timing` (the flow's SPEF) |
+| port-register skew, flat at SS (top clk_core and clk_apb, lane copies, rebuild copy) | at most 30 ps | 16.6, 34.6, 34.4, 35.2 ps | run 21, `make flat-timing` |
 | synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 35,000 planned | 22,486, 18,216, 33,676 | runs 12, 18 (buffers and ties aside) |
 
 Every timing figure rests on the typical-only SRAM model, so it is an
