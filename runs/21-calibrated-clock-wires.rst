@@ -35,7 +35,7 @@ clean in 1 h 26 min (violations by iteration 15,933, 1,878, 1,033, 26, 3, 3,
 Sign-off
 --------
 
-The whole sign-off run (with ``--record``; see below for its DRC) against run 20:
+The whole sign-off run (recorded in ``signoff.csv``) against run 20:
 
 ===========================  ==========================================  ======================
 check                        run 21                                      run 20
@@ -71,9 +71,10 @@ VSS at ``u_lane2``, with each lane charged 85.3 mW and the rebuild partition
 68.4 mW from their own sign-off runs. ``make ir-breakdown`` on this run puts
 the top's own cells at 0.95% and 0.94%, so the drop above them lies where
 the lanes' current is taken in. Every other check passes, LVS and routing
-among them. DRC was still running when this record was written (288 of its
-471 sampled windows read), so the run has no verdict and no row in
-``signoff.csv``.
+among them, DRC (all 471 sampled windows, 2 h 31 min) and levels too. The
+run ended ``SIGNOFF FAIL dse_top (not signed off): 25 passed; failed: ir;
+open: slack, clocks``, since it ran on a checkout whose pending list did not
+yet hold the IR row. Its figures are recorded in ``signoff.csv``.
 
 Flat timing (``make flat-timing``, the flow's SPEF, the partitions of run
 17) reads the same setup at SS, hold +1.1 ps at FF and -1.5 ps in shift at

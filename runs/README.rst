@@ -70,7 +70,7 @@ run    level        stage reached     WNS         TNS          hold      overflo
 20     dse_top      global route ECO  +21.0 ps    0            +5.0 ps   0         -      19 cells added, 60 resized
 20     dse_top      sign-off          -29.6 ps    -156 ps      -2.0 ps   -         0      1 h 52 min to route
 21     dse_top      global route ECO  +2.9 ps     0            +6.5 ps   0         -      5 cells added, 62 resized
-21     dse_top      sign-off          -26.2 ps    -89 ps       -4.5 ps   -         0      DRC unfinished
+21     dse_top      sign-off          -26.2 ps    -89 ps       -4.5 ps   -         0      whole run, recorded
 22     dse_lane     clock tree        +86.9 ps    0            +12.0 ps  -         -      port registers within 19.3 ps
 22     dse_rebuild  clock tree        +150.3 ps   0            +12.0 ps  -         -      port registers within 17.8 ps
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================

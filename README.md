@@ -15,7 +15,7 @@ order. It is built in ASAP7 at 1.125 GHz as an L-shaped top level, `dse_top`
 sign-off (SIGNOFF PASS, run 16, repeated in run 17). The top was last routed
 in run 21, with the clock trunk of run 20 and its wires estimated as routed,
 and judged by a whole `signoff run` with the partitions' sign-off runs in
-its build (its DRC was still running when these figures were taken). It passes its crossings, slew and capacitance limits and its own
+its build (DRC, LVS and levels pass). It passes its crossings, slew and capacitance limits and its own
 port-register skew check, and misses setup by 26.2 ps at SS in 9 endpoints
 (the merge's writes into the result stage), hold by 4.5 ps at FF in one
 ingest input, clock slew at TT (82.5 ps against 60 on 13 pins) and static IR
