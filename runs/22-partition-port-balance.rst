@@ -65,11 +65,13 @@ tree step, SS               41.8 ps           19.4 ps           36.3 ps         
 tree step, FF               44.9 ps           23.3 ps           19.8 ps           11.8 ps
 global route, SS            40.5 ps           21.8 ps           44.1 ps           20.7 ps
 global route, FF            45.0 ps           23.2 ps           28.4 ps           14.9 ps
-routed, SS                  34.9 ps           -                 35.0 ps           -
-routed, FF                  41.7 ps           -                 20.6 ps           -
+routed, SS                  34.9 ps           29.0 ps           35.0 ps           27.4 ps
+routed, FF                  41.7 ps           22.8 ps           20.6 ps           16.8 ps
+routed, TT                  39.6 ps           22.2 ps           25.0 ps           20.3 ps
 ==========================  ================  ================  ================  ================
 
-"Before" is run 17's flow on the same placement. Its routed figures agree
+"Before" is run 17's flow on the same placement. The routed rows read each
+run's routed database with its own SPEF (the flow's extraction). Its routed figures agree
 with flat timing's (34.4 and 41.6 ps in each lane copy, 35.2 ps in the
 rebuild copy), which reads the partitions' sign-off parasitics.
 
@@ -93,10 +95,44 @@ Costs and weaknesses
 - The two latest lane port registers at global route are each clocked
   straight from a predicate clock gate, which the step does not pad.
 
-Not done
---------
+Routed
+------
 
-Both partitions' detailed routes were killed by the kernel's out-of-memory
-handler while the top's sign-off ran beside them, and the lane's was started
-again. No routed figure, view or sign-off run of this run exists at the
-time of this record, and the top has not been run on it.
+Both detailed routes were started again from their global routes and ended
+clean. Views were written one corner a session. The routed partitions give
+(same local script, the flow's SPEF):
+
+=================================  ==============  ==============
+figure                             lane            rebuild
+=================================  ==============  ==============
+port registers at SS, min to max   297.9-326.8 ps  278.6-306.0 ps
+port-register mean at SS           308.9 ps        292.1 ps
+every register, spread at SS       50.9 ps         39.0 ps
+worst register clock slew at SS    62.0 ps         50.6 ps
+recorded latency, slow view        247.8 ps        234.9 ps
+recorded latency, run 17           268.3 ps        240.0 ps
+=================================  ==============  ==============
+
+The lane's mean insertion delay at its port registers fell by 26 ps, so the
+top's tree target falls with it. The top's tree step of run 23 reads a
+target of 423.1 ps, against 443.6 ps in run 21.
+
+Each partition's whole sign-off run, with ``--record``, on its routed
+database::
+
+  SIGNOFF PASS dse_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS dse_rebuild: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+==========================  ==============  ==============  ==============  ==============
+figure                      lane, run 17    lane, run 22    rebuild, 17     rebuild, 22
+==========================  ==============  ==============  ==============  ==============
+setup slack at SS           +26.2 ps        +48.9 ps        +65.9 ps        +149.7 ps
+hold slack at FF            +1.9 ps         +2.0 ps         +4.8 ps         +5.8 ps
+power at TT                 85.3 mW         85.3 mW         68.4 mW         68.5 mW
+cell area                   3,858 um2       3,854 um2       3,730 um2       3,739 um2
+wire length                 219,540 um      219,057 um      188,226 um      188,570 um
+==========================  ==============  ==============  ==============  ==============
+
+A first sign-off run of each without ``--record`` failed only its record
+check, since setup moved by more than the 17.8 ps that the record allows.
+Their figures are now in ``runs/signoff.csv``.

@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with placement parasitics and ideal clocks, in
 functional mode for WNS and TNS, with the constraints as sign-off reads them
 (scan held off), and hold is the worst hold slack before the clock tree. From
 run 08 on, clocks are propagated; the figures of runs 10, 12, 14, 15, 16, 17, 19,
-20 and 21 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
+20, 21 and 22 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
 at FF, and those at the clock tree are the flow's own after repair, with both
 corners loaded. Overflow is the global
 router's, DRC the router's fault count. Area is the utilization (cells,
@@ -73,6 +73,8 @@ run    level        stage reached     WNS         TNS          hold      overflo
 21     dse_top      sign-off          -26.2 ps    -89 ps       -4.5 ps   -         0      whole run, recorded
 22     dse_lane     clock tree        +86.9 ps    0            +12.0 ps  -         -      port registers within 19.3 ps
 22     dse_rebuild  clock tree        +150.3 ps   0            +12.0 ps  -         -      port registers within 17.8 ps
+22     dse_lane     GDS, sign-off     +48.9 ps    0            +2.0 ps   0         0      port registers within 29.0 ps
+22     dse_rebuild  GDS, sign-off     +149.7 ps   0            +5.8 ps   0         0      port registers within 27.4 ps
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Run 19's ECO figures and run 20's global-route figures are the ECO stage's

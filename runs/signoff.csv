@@ -4,35 +4,35 @@ dse_lane,bench_slot_latency_lane0_cycles,6
 dse_lane,bench_slot_latency_lane1_cycles,6
 dse_lane,bench_slot_latency_lane2_cycles,6
 dse_lane,bench_slot_latency_lane3_cycles,6
-dse_lane,cell_area_um2,3858.28
+dse_lane,cell_area_um2,3854.49
 dse_lane,core_area_um2,23337.5
 dse_lane,die_area_um2,23700
 dse_lane,excepted_endpoints,0
 dse_lane,exceptions,2
-dse_lane,hold_slack_ns,0.001881
+dse_lane,hold_slack_ns,0.001994
 dse_lane,period_ns,0.889
-dse_lane,power_mw,85.2607
-dse_lane,setup_slack_ns,0.026222
+dse_lane,power_mw,85.3184
+dse_lane,setup_slack_ns,0.048939
 dse_lane,synth_cells,22486
 dse_lane,timed_endpoints,19932
-dse_lane,wire_length_um,219540
+dse_lane,wire_length_um,219057
 dse_rebuild,bench_ingest_beats_per_cycle,1
 dse_rebuild,bench_slot_latency_lane0_cycles,6
 dse_rebuild,bench_slot_latency_lane1_cycles,6
 dse_rebuild,bench_slot_latency_lane2_cycles,6
 dse_rebuild,bench_slot_latency_lane3_cycles,6
-dse_rebuild,cell_area_um2,3729.88
+dse_rebuild,cell_area_um2,3738.71
 dse_rebuild,core_area_um2,17920.9
 dse_rebuild,die_area_um2,18258
 dse_rebuild,excepted_endpoints,0
 dse_rebuild,exceptions,2
-dse_rebuild,hold_slack_ns,0.004845
+dse_rebuild,hold_slack_ns,0.005805
 dse_rebuild,period_ns,0.889
-dse_rebuild,power_mw,68.3683
-dse_rebuild,setup_slack_ns,0.065929
+dse_rebuild,power_mw,68.5065
+dse_rebuild,setup_slack_ns,0.149712
 dse_rebuild,synth_cells,18216
 dse_rebuild,timed_endpoints,20396
-dse_rebuild,wire_length_um,188226
+dse_rebuild,wire_length_um,188570
 dse_top,bench_ingest_beats_per_cycle,1
 dse_top,bench_slot_latency_lane0_cycles,6
 dse_top,bench_slot_latency_lane1_cycles,6
