@@ -22,13 +22,16 @@ if {[info exists ::env(DSE_CLOCK_TRUNK_SPACING)]} {
 # merge's main gate missed by 159 ps). Clones of the gate, each beside at
 # most DSE_GATE_SPLIT of its registers, keep the tree below them shallow.
 # A clone whose registers spread over more than DSE_GATE_SPAN um (x plus
-# y) is split again, since the trunk drives them from the gate alone.
+# y) is split again, since the trunk drives them from the gate alone, down
+# to a single register. Run 21 had left clones of under four registers
+# whole, and one of three registers over 110 um in crossbar lane 3 gave
+# the top's worst clock pin at sign-off (82.5 ps at TT against 60).
 proc ::gate_groups {sinks limit {span 0}} {
   set xs [lmap item $sinks {lindex $item 1}]
   set ys [lmap item $sinks {lindex $item 2}]
   set extent [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + \
     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  if {[llength $sinks] <= $limit && ($span == 0 || $extent <= $span || [llength $sinks] < 4)} {
+  if {[llength $sinks] <= $limit && ($span == 0 || $extent <= $span || [llength $sinks] < 2)} {
     return [list $sinks]
   }
   set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
