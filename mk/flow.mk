@@ -86,7 +86,9 @@ top-final: top-place
 # cost a second detailed route of the whole level (flow/scripts/eco.tcl).
 TOP_RESULTS = $(FLOW_WORK)/results/asap7/dse_top/base
 TOP_ECO_REPORT = $(FLOW_WORK)/reports/asap7/dse_top/base/eco
-ECO_HOLD_MARGIN ?= 5
+# Routed hold came out up to 11 ps below the global route's estimate (run
+# 21: +6.5 ps at this stage, -4.5 ps at sign-off on ingest_tuser[6]).
+ECO_HOLD_MARGIN ?= 10
 # Routed long wires came out slower than the global route's estimate (run
 # 19: 136 ps against 71 for one 170 um stage of the merge's write path into
 # the result stage), so setup is repaired to 20 ps at this stage.
