@@ -291,15 +291,20 @@ mesh reaches through stacked vias.
 The bump map is a checkerboard on a 50 um grid from the die origin. A bump
 stands at (25 + 50 i, 25 + 50 j) um, on ``VDD`` where i + j is even and on
 ``VSS`` where it is odd. Each bump has a 16 um pad, and a bump is left out where
-its pad would pass the die edge or enter the notch.
+its pad would pass the die edge or enter the notch. The four bumps of column
+i = 6 above the notch's south edge (j from 4 to 7) would cross its west edge
+by 1 um, so they stand 1.5 um further west, at x = 323.5 um.
 
 ======  =====  ============================================================
 rail    bumps  positions
 ======  =====  ============================================================
-VDD     34     i + j even, i from 0 to 10, j from 0 to 7, none with
-               i >= 6 and j >= 4
-VSS     34     i + j odd, the same range and exclusion
+VDD     36     i + j even, i from 0 to 10, j from 0 to 7, none with
+               i >= 7 and j >= 4
+VSS     36     i + j odd, the same range and exclusion
 ======  =====  ============================================================
+
+Without those four bumps no ``VSS`` bump stood within 90 um of the north-east
+corner of ``u_lane2``.
 
 The static IR-drop limit of 3% of the supply is shared between the levels,
 since their drops add. The top's mesh may drop 2% and each partition 1%. The

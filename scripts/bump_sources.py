@@ -4,8 +4,10 @@
 # Run under 'openroad -python'. The bump map is the one in the integration
 # notes ("Power" section): a checkerboard of VDD and VSS bumps on a 50 um
 # grid from the die origin, 16 um pads, none over the notch or past the die
-# edge. Each pad feeds the top-layer straps of its rail that run under it,
-# at three points along each strap.
+# edge. A pad that would cross the notch's west edge by at most SHIFT_MAX um
+# is moved west to clear it by CLEARANCE um instead of being left out. Each
+# pad feeds the top-layer straps of its rail that run under it, at three
+# points along each strap.
 
 import argparse
 import sys
@@ -15,6 +17,8 @@ import odb
 PITCH = 50.0
 PAD = 16.0
 LAYER = "M9"
+SHIFT_MAX = 2.0
+CLEARANCE = 0.5
 
 
 def log(message):
@@ -65,7 +69,12 @@ def main():
             if left < 0 or bottom < 0 or right > width or top > height:
                 continue
             if right > args.notch[0] and top > args.notch[1]:
-                continue
+                overlap = right - args.notch[0]
+                if overlap > SHIFT_MAX or left - overlap - CLEARANCE < 0:
+                    continue
+                x -= overlap + CLEARANCE
+                left, right = x - PAD / 2, x + PAD / 2
+                log(f"bump at ({x + overlap + CLEARANCE}, {y}) moved to ({x}, {y}) to clear the notch")
             rail = "VDD" if (i + j) % 2 == 0 else "VSS"
             fed = False
             for x0, x1, y0, y1 in straps[rail]:
