@@ -83,6 +83,17 @@ export DSE_CLOCK_CORNER = slow
 export DSE_PORT_LEAF_BUFFER = BUFx12f_ASAP7_75t_L
 export DSE_PORT_LEAF_MARGIN = 10
 export DSE_PORT_LEAF_INPUTS = ingest_* result_tready
+# The APB port registers are balanced on their own, since clk_apb arrives
+# about 220 ps before clk_core. The stock tree gives the ungated APB
+# registers (read data and status) a branch of their own, which came 8 to
+# 31 ps before the gated settings registers at SS in the tree trial on run
+# 22's placement, and run 21 read 34.6 ps of APB port skew against 30.
+# Registers behind the split clock gates (841 of the 878) are not padded,
+# so their own spread is what remains.
+export DSE_PORT_BALANCE_CLOCKS = clk_apb
+export DSE_PORT_SKEW_WINDOW = 18
+export DSE_PORT_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
+export DSE_PORT_DELAY_STEP = 15
 
 # Final report
 export PRE_FINAL_REPORT_TCL = $(DSE_ROOT)/flow/scripts/pre_final_report.tcl

@@ -415,7 +415,7 @@ foreach entry $macro_buffers {
   utl::info FLW 922 "[$inst getName]/$pin clocked at [format %.1f $arrival] ps for a target of [format %.1f $target] ps, from $tap through $repeaters repeaters."
 }
 
-# Balance the port registers of a partition
+# Balance the port registers of each clock
 if {[info exists ::env(DSE_PORT_SKEW_WINDOW)]} {
   source [file join [file dirname [info script]] port_balance.tcl]
 }
