@@ -311,7 +311,6 @@ close $channel
 utl::info FLW 952 "Routing [llength $changed] changed nets again."
 global_route -end_incremental
 detailed_route -output_drc $report/eco_route_drc.rpt \
-  -bottom_routing_layer M2 -top_routing_layer $top_layer \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
 
 # Fill and supplies as the flow leaves them
