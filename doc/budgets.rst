@@ -210,13 +210,14 @@ date:
   found the ``rebuilt_*`` outputs into the crossbar at -25.5 ps of setup at SS
   in 57 endpoints.
 
-Inside each partition the same constraints closed in sign-off, at +26.2 ps of
-setup at SS and +1.9 ps of hold at FF in the lane, and +65.9 ps and +4.8 ps in
-the rebuild partition (run 16, every path of the partition). The budgets also
-assume at most 30 ps between the port registers of the two levels. Run 16's
-flat timing measured 34.8 ps in each partition copy and 57.4 ps at the top at
-SS, so that term is exceeded on both sides, and it stays open in
-``signoff/pending``.
+Inside each partition the same constraints closed in sign-off, at +48.9 ps of
+setup at SS and +2.0 ps of hold at FF in the lane, and +149.7 ps and +5.8 ps
+in the rebuild partition (run 22, every path of the partition). The budgets
+also assume at most 30 ps between the port registers of the two levels. Run
+16's flat timing measured 34.8 ps in each partition copy and 57.4 ps at the
+top at SS. Run 23's reads 29.4 ps in each lane copy, 27.5 ps in the rebuild
+copy and 25.6 ps at the top's ``clk_core`` registers at SS, but 33.3 ps at
+the top's at FF, so the term stays open in ``signoff/pending``.
 
 Top port budgets
 ----------------

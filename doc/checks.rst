@@ -308,6 +308,17 @@ five partitions. On the ir check of the same routed top rerun with those runs
 in the build, it reads 85.3 mW for each lane and 68.4 mW for the rebuild
 partition and goes on to the drop.
 
+This script stands in for sign-off's ir check at the top, which stays open
+in ``signoff/pending`` with a reason that starts with ``tool:``. The
+analysis charges each partition as one instance and takes its whole current
+in at one node, tied to a single point on each of the partition's M6 supply
+pins, all on one vertical line. About three quarters of the drop at a lane's
+terminal then lies in the M8 and M9 mesh that carries the lane's 122 mA to
+that line, and the best strap that fits on the line gained only 0.17 points
+(run 21's grid, VDD). Run 23 reads 2.39% on VDD and 2.33% on VSS at the
+lanes' terminals, and 0.95% and 0.94% at the top's own cells, which the
+script holds to 2%.
+
 Checks in CI on the floorplan and the hand-off
 ----------------------------------------------
 

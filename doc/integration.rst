@@ -11,13 +11,15 @@ The block routes signals on M1 to M7 and carries its supply mesh on M8 and M9.
 What the block does at its ports and registers is specified in
 *Cornerstone-DSE interface*, and these notes do not repeat it.
 
-The block is not signed off yet. The partitions pass sign-off (run 16, and
-again from a clean checkout in run 17). The top was last routed in run 21,
-with the result stage (*Cornerstone-DSE interface*, section "Result stream")
-and a clock trunk, and fails setup, hold, clock slew and static IR drop at
-sign-off by the figures under "Open items". Figures of the top in these
-notes come from run 21 unless they name another run. The items that remain open are listed at
-the end.
+The block is not signed off yet. The partitions pass sign-off (run 22,
+whose clock trees balance their port registers). The top was last routed in
+run 23, on those partitions, with the result stage (*Cornerstone-DSE
+interface*, section "Result stream") and a clock trunk, and fails setup,
+clock slew and static IR drop at sign-off by the figures under "Open items".
+The views under "Hand-off views" are those of run 21, the last run that
+``make handoff-collect`` collected. Figures of the top in these notes come
+from run 21 unless they name another run. The items that remain open are
+listed at the end.
 
 Hand-off views
 --------------
@@ -316,14 +318,21 @@ charges each partition with the power of its own sign-off run.
 ===============  ======  ===========  ========================
 level            limit   static drop  power at TT, workload
 ===============  ======  ===========  ========================
-``dse_lane``     1%      0.65%        85.3 mW
-``dse_rebuild``  1%      0.50%        68.4 mW
-``dse_top``      2%      2.40% VDD,   434.0 mW, whole block
-                         2.47% VSS
+``dse_lane``     1%      0.41%        85.3 mW
+``dse_rebuild``  1%      0.50%        68.5 mW
+``dse_top``      2%      2.39% VDD,   434.0 mW, whole block
+                         2.33% VSS    (run 16)
 ===============  ======  ===========  ========================
 
-All figures are from run 16. The top's drop is open (see below). Added to a
-lane's 0.65%, the top's 2.47% on VSS gives 3.12%, over the 3% of the whole.
+The partitions' figures are from run 22 and the top's drop from run 23.
+The top's analysis takes in each lane's whole current at points on one
+vertical line of its supply pins, and most of the top's drop at a lane's
+terminal is the mesh carrying that current to the line. With the current
+drawn over the lane's via landings, the same network drops 1.64% on VDD and
+1.42% on VSS (a trial on run 21's grid, see run 23's record), and the top's
+own cells drop 0.95% and 0.94% in run 23. Added to a lane's 0.41%, the
+analysis' 2.39% gives 2.80%, within the 3% of the whole. The item stays
+open (see below).
 
 Scan
 ----
@@ -386,47 +395,37 @@ Open items
 ----------
 
 The top's rows in ``signoff/pending`` stand as follows. All figures are from
-run 21, the top routed with the result stage and the clock trunk, and its
-sign-off run with the partitions' own sign-off runs in the build.
+run 23, the top routed on the partitions of run 22, and its sign-off run
+with the partitions' own sign-off runs in the build.
 
 ======================  ================================================================
 item                    state
 ======================  ================================================================
-setup at SS             -26.2 ps in 9 endpoints, the merge's ``status_wait`` into the
-                        result stage's ``result_beat``. The launch register's clock
-                        comes 76 ps after the capture register's with the derates,
-                        and the path crosses the 200 um between merge and result
-                        stage in four buffers that take 240 ps.
-hold at FF              -4.5 ps from ``ingest_tuser[6]`` into the ingest spare entry
-clock slew at TT        82.5 ps against 60 ps on 13 pins, worst at
-                        ``u_crossbar.g_lane[3].source_q``
-static IR drop          2.39% on VDD at ``u_lane1`` and 2.47% on VSS at ``u_lane2``,
-                        against 2%. The top's own cells drop at most 0.95% and
-                        0.94% (``make ir-breakdown``).
-flat timing             functional setup -26.2 ps at SS (9 endpoints), shift hold
-                        -1.5 ps at SS. Port-register skew 16.6 ps at the top's
-                        ``clk_core`` registers, 34.6 ps at its ``clk_apb``
-                        registers, 34.4 ps in each lane copy (41.6 ps at FF) and
-                        35.2 ps in the rebuild copy, against 30 ps.
+setup at SS             -19.5 ps in 16 endpoints, the merge's head-lane select and
+                        ``status_wait`` into the result stage's ``result_beat``.
+                        The launch register's clock comes 87 ps after the capture
+                        register's with the derates, and the paths lose about 40
+                        ps between the global route's estimate and the routed wires.
+clock slew at TT        64.1 ps against 60 ps on 13 pins, worst at
+                        ``u_station2.lane_cfg_data[11]``
+static IR drop          2.39% on VDD at ``u_lane1`` and 2.33% on VSS at ``u_lane2``,
+                        against 2%, where the analysis takes in each lane's current.
+                        Open as a fault of the tool (see "Power"); the top's own
+                        cells drop at most 0.95% and 0.94% (``make ir-breakdown``).
+flat timing             functional setup -19.5 ps at SS (16 endpoints), shift hold
+                        -2.6 ps at SS and -0.1 ps at FF on ``scan_in[5]``.
+                        Port-register skew 25.6 ps at the top's ``clk_core``
+                        registers (33.3 ps at FF) and 35.3 ps at its ``clk_apb``
+                        registers, against 30 ps. The lane copies (29.4 ps) and the
+                        rebuild copy (27.5 ps) are within it.
 ======================  ================================================================
 
-The IR figures of runs 19 and 20 (0.83% and 0.82%) left out the partitions'
-power, because the partitions' own sign-off runs, whose power sign-off
-charges to each copy, were not in the build. Run 21's analysis charged each
-lane with 85.3 mW and the rebuild partition with 68.4 mW and reads the
-figures of run 16, on the grid of run 16. Its current file shows that each
-lane's current enters the top's M6 pin straps over the lane through 448
-M7-to-M6 via arrays and flows along the pins to the points nearest the
-lane's centre line, where the analysis takes it in.
-
-The partitions' tree step now balances their port registers (run 22, at
-global route 21.8 ps in the lane and 20.7 ps in the rebuild partition at
-SS). Their routed views, and a top built on them, are not yet made.
+Hold passes at sign-off in run 23 at every corner and in both modes.
 
 These items of the hand-off itself are also open:
 
-- The top's views of run 21 fail setup and hold at sign-off (see the table
-  above). ``make handoff-collect`` collected and checked them (HANDOFF PASS).
+- The top's views of run 21 fail setup and hold at sign-off (run 21's
+  record). ``make handoff-collect`` collected and checked them (HANDOFF PASS).
 - There is one RC corner only, so the SPEF gives no minimum or maximum
   extraction for hold or setup.
 - The SDC files need ``/opt/signoff/sdc.tcl`` (see Constraints).

@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with placement parasitics and ideal clocks, in
 functional mode for WNS and TNS, with the constraints as sign-off reads them
 (scan held off), and hold is the worst hold slack before the clock tree. From
 run 08 on, clocks are propagated; the figures of runs 10, 12, 14, 15, 16, 17, 19,
-20, 21 and 22 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
+20, 21, 22 and 23 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
 at FF, and those at the clock tree are the flow's own after repair, with both
 corners loaded. Overflow is the global
 router's, DRC the router's fault count. Area is the utilization (cells,
@@ -75,6 +75,8 @@ run    level        stage reached     WNS         TNS          hold      overflo
 22     dse_rebuild  clock tree        +150.3 ps   0            +12.0 ps  -         -      port registers within 17.8 ps
 22     dse_lane     GDS, sign-off     +48.9 ps    0            +2.0 ps   0         0      port registers within 29.0 ps
 22     dse_rebuild  GDS, sign-off     +149.7 ps   0            +5.8 ps   0         0      port registers within 27.4 ps
+23     dse_top      global route ECO  +20.6 ps    0            +10.0 ps  0         -      36 cells added, 43 resized
+23     dse_top      sign-off          -19.5 ps    -102 ps      passes    -         0      1 h 31 min to route
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Run 19's ECO figures and run 20's global-route figures are the ECO stage's
@@ -89,8 +91,8 @@ setup slack.
 Placed levels: ``dse_lane_place.png`` and ``dse_rebuild_place.png`` (run 17,
 the partitions of run 16), ``dse_top_place.png`` (run 18, second trial), and
 the top's congestion map ``dse_top_grt_congestion.png``. Routed partitions:
-``dse_lane_route.png`` and ``dse_rebuild_route.png`` (run 17), and the routed
-top of run 21 ``dse_top_route.png``. ``make
+``dse_lane_route.png`` and ``dse_rebuild_route.png`` (run 22), and the routed
+top of run 23 ``dse_top_route.png``. ``make
 pictures`` draws every level's pictures from the build.
 ``signoff.csv`` holds the figures of the recorded
 sign-off runs, written by ``signoff run --record``.

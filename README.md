@@ -12,20 +12,23 @@ order. It is built in ASAP7 at 1.125 GHz as an L-shaped top level, `dse_top`
 ![dse_top after routing](runs/dse_top_route.png)
 
 **Status: not signed off. RTL frozen.** `dse_lane` and `dse_rebuild` pass
-sign-off (SIGNOFF PASS, run 16, repeated in run 17). The top was last routed
-in run 21, with the clock trunk of run 20 and its wires estimated as routed,
-and judged by a whole `signoff run` with the partitions' sign-off runs in
-its build (DRC, LVS and levels pass). It passes its crossings, slew and capacitance limits and its own
-port-register skew check, and misses setup by 26.2 ps at SS in 9 endpoints
-(the merge's writes into the result stage), hold by 4.5 ps at FF in one
-ingest input, clock slew at TT (82.5 ps against 60 on 13 pins) and static IR
-drop (2.39% on VDD and 2.47% on VSS against 2%, at the lanes' terminals).
-Flat timing reads the same setup, and port-register skew of 16.6 ps at the
-top's `clk_core` registers (48.0 ps in run 20), 34.6 ps at its `clk_apb`
-registers and 34.4 ps in each lane copy against 30 ps. The partitions' tree
-step now balances their port registers (21.8 and 20.7 ps at global route,
-run 22, not yet routed through). Open items stand in `signoff/pending`. Each
-figure below names the run it comes from.
+sign-off (SIGNOFF PASS, run 22, whose clock trees balance their port
+registers). The top was last routed in run 23, on those partitions, and
+judged by a whole `signoff run` with the partitions' sign-off runs in its
+build. Its hold, crossings, slew and capacitance limits and its own
+port-register skew check pass. It misses setup by 19.5 ps at SS in 16
+endpoints (the merge's writes into the result stage), clock slew at TT
+(64.1 ps against 60 on 13 pins) and static IR drop at the lanes' terminals
+(2.39% and 2.33% against 2%). The analysis takes in each lane's whole current
+on one line of its supply pins, so that row is open as a fault of the tool,
+and `make ir-breakdown` stands in for it: the top's own cells drop 0.95%. Flat timing reads the same setup, and
+port-register skew within 30 ps in every partition copy (29.4 ps in the
+lanes, 27.5 ps in the rebuild copy), 25.6 ps at the top's `clk_core`
+registers at SS (33.3 ps at FF) and 35.3 ps at its `clk_apb` registers.
+Run 23 kept run 21's placed top, whose database holds the partitions' older
+abstracts, so its sign-off also fails the macros check. A clean `make
+signoff` builds the top's floorplan from the new views and avoids that. Open items stand in
+`signoff/pending`. Each figure below names the run it comes from.
 
 The outline is frozen with the *Cornerstone-DSE interface* ("Freeze"): a die
 of 554 x 418 um with the notch from (332, 209), lanes of 158 x 150 um and a
@@ -43,6 +46,11 @@ constraints 5.6 ps short at SS in 11 result outputs (run 16's sign-off:
 setup misses came from the tree's balance, which took the routed trunk to be
 20 to 40 ps slower than it is. Run 21 estimates the trunk's wires as they
 were routed, which took the setup misses from 19 endpoints to 9 and from -29.6 to -26.2 ps (run 21's record).
+Run 23 puts the top on the partitions of run 22, whose lower insertion delay
+lowers the top's tree target from 443.6 to 423.1 ps, and repairs hold to
+10 ps at the global-route ECO. Its hold passes and its setup misses fall to
+-19.5 ps, but those paths still lose about 40 ps between the global route's
+estimate and the routed wires (run 23's record).
 
 ## Targets and results
 
@@ -55,17 +63,17 @@ were routed, which took the setup misses from 19 endpoints to 9 and from -29.6 t
 | mutants caught, default draw (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two equivalent, see doc/checks.rst) | run 15, CI |
 | mutants caught, `--seed 2` (top) | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | `signoff run --only mutants --seed 2` |
 | mutants caught (lane, rebuild) | 26 of 30, 14 of 20 | 30/30 20/20, 27/30 18/20 | run 12 |
-| setup slack at SS, func (lane, rebuild, top) | >= 0 | +26.2, +65.9, -26.2 ps | runs 16, 21 |
-| hold slack at FF, func (lane, rebuild, top) | >= 0 | +1.9, +4.8, -4.5 ps | runs 16, 21 |
-| static IR drop (lane, rebuild) | at most 1% | 0.65%, 0.50% | run 16 |
-| static IR drop at the top, bumps of the integration notes | at most 2% | 2.39% VDD, 2.47% VSS at the lanes' terminals, 0.95% and 0.94% at the top's own cells | run 21, `make ir-breakdown` |
-| routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | run 16, `make utilization` |
-| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | runs 16, 21 |
+| setup slack at SS, func (lane, rebuild, top) | >= 0 | +48.9, +149.7, -19.5 ps | runs 22, 23 |
+| hold slack at FF, func (lane, rebuild, top) | >= 0 | +2.0, +5.8 ps, top passes | runs 22, 23 |
+| static IR drop (lane, rebuild) | at most 1% | 0.41%, 0.50% | run 22 |
+| static IR drop at the top, bumps of the integration notes | at most 2% | 2.39% VDD, 2.33% VSS at the lanes' terminals (open, `tool:`), 0.95% and 0.94% at the top's own cells | run 23, `make ir-breakdown` stands in |
+| routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | run 22 |
+| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | runs 22, 23 |
 | DRC markers beyond a stock block (lane, rebuild, top on sampled windows) | 0 | 0, 0, 0 | run 16 |
 | power at TT on the workload (lane, rebuild, whole top) | - | 85.3, 68.4, 434.0 mW | run 16 |
 | scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, 6 of 6 | `make scan-flush`, run 16 |
-| flat timing, func setup at SS / hold at FF | >= 0 | -26.2 / +1.1 ps (shift hold at SS -1.5 ps) | run 21, `make flat-timing` (the flow's SPEF) |
-| port-register skew, flat at SS (top clk_core and clk_apb, lane copies, rebuild copy) | at most 30 ps | 16.6, 34.6, 34.4, 35.2 ps | run 21, `make flat-timing` |
+| flat timing, func setup at SS / hold at FF | >= 0 | -19.5 / +2.0 ps (shift hold -2.6 ps at SS, -0.1 ps at FF) | run 23, `make flat-timing` (the flow's SPEF) |
+| port-register skew, flat at SS (top clk_core and clk_apb, lane copies, rebuild copy) | at most 30 ps | 25.6, 35.3, 29.4, 27.5 ps (top clk_core 33.3 ps at FF) | run 23, `make flat-timing` |
 | synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 35,000 planned | 22,486, 18,216, 33,676 | runs 12, 18 (buffers and ties aside) |
 
 Every timing figure rests on the typical-only SRAM model, so it is an
