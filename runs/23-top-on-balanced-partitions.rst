@@ -78,11 +78,20 @@ more). This run took run 21's placed database, which holds run 17's
 abstracts, and the flow reads a macro's LEF only when it builds the
 floorplan, so the top was placed and routed against the older obstructions.
 A clean ``make signoff`` builds the floorplan from the new views, which this
-shortcut did not. The check is not on the pending list, so the run's
-verdict will be SIGNOFF FAIL.
+shortcut did not. The lvs check then found what it costs: three shorts
+between the top's nets and nets at the lanes' edges, where the assembled
+GDS holds run 22's lane layout and the top was routed around run 17's::
 
-The ir check, run again with the bump map that clears the notch (``--only
-power,ir``, its own folder), reads 2.39% on VDD at ``u_lane1`` and 2.33% on
+  fail shorts: 3 shorts: lane_wr_data[504] to net17979, net16216 to net16354 to u_station0.lane_match_data[255], net18713 to u_station1.lane_match_data[11] to u_station1.lane_match_data[12]
+
+Neither check is on the pending list, so the run's verdict will be SIGNOFF
+FAIL, and this routed top must not be handed off. A top that reuses a
+database from before its partitions changed needs the partitions' LEF
+masters read again first.
+
+The whole run's ir check, on the bump map of run 21, reads 2.39% on VDD and
+2.47% on VSS. Run again with the bump map that clears the notch (``--only
+power,ir``, in a folder of its own), it reads 2.39% on VDD at ``u_lane1`` and 2.33% on
 VSS at ``u_lane2`` (run 21: 2.39% and 2.47%). ``make ir-breakdown`` puts the
 top's own cells at 0.95% and 0.94%. The drop at the terminals is set by the
 analysis, which takes in each partition's whole current at one node tied to
@@ -109,8 +118,8 @@ than the analysis. Only one rail can have a strap on the line, since both
 tie in there. The row stays open with a reason that starts with ``tool:``,
 and ``make ir-breakdown`` stands in for it.
 
-At this writing the whole run had passed every other check up to its
-routing, DRC, LVS and levels checks, which were still running.
+At this writing the whole run had passed every other check that had ended,
+routing among them, and its DRC and levels checks were still running.
 
 Flat timing
 -----------
