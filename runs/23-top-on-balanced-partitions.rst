@@ -154,9 +154,13 @@ rebuild copy           27.5 ps     16.5 ps     35.2 ps     -
 The partitions' copies are now within the 30 ps of the port budgets at
 both corners. The top's own groups are not: clk_apb at SS (the stock APB
 tree, balanced from the next run on) and clk_core at FF, whose spread grew
-by 9 ps against run 21 with the new target. The flat check does not name
-the registers at the ends of a group, so the cause of the clk_core spread
-is not yet found.
+by 9 ps against run 21 with the new target. A local script on the routed
+top at FF (the flow's SPEF) puts the earliest of them at 256.5 ps, ingest
+registers on two leaves of the root tap, and the latest at 289.8 ps, station
+3's and the settings' output registers on the west-3 tap, with the mean at
+274.6 ps. The tree balances its branches at SS only, where the same groups
+are 25.6 ps apart, and branches made of delay buffers and branches made of
+wire scale apart between the corners.
 
 Weak points and what was not run
 --------------------------------
