@@ -162,6 +162,33 @@ registers on two leaves of the root tap, and the latest at 289.8 ps, station
 are 25.6 ps apart, and branches made of delay buffers and branches made of
 wire scale apart between the corners.
 
+Changes for the next run
+------------------------
+
+Three changes of the flow and the bump map follow from this run and run 21,
+each tried short of routing on this run's placement:
+
+- Clock gate clones that spread beyond the span are split down to one
+  register (run 21's worst clock pin sat on a clone of three registers over
+  110 um in crossbar lane 3; its 79.5 ps estimate at SS is gone at the tree
+  step, with 16 more clones).
+- The top balances its clk_apb port registers at the tree step, 30.6 to
+  22.5 ps at SS with 4 delay buffers, the clk_core tree unchanged.
+- The bump map keeps the four bumps beside the notch (see the ir check above).
+
+The flow with the first two, on this run's placement, through global route
+and the ECO::
+
+  [INFO FLW-0951] Before the ECO, at stage grt: setup WNS -33.8 ps in 34 endpoints, hold WNS -6.4 ps in 2 endpoints
+  [INFO FLW-0954] The repair added 87 cells and resized 56.
+  [INFO FLW-0951] After the ECO, at global route: setup WNS 20.1 ps in 0 endpoints, hold WNS 10.1 ps in 0 endpoints
+  [INFO FLW-0957] 74 clock pins are slower than 75 ps at SS.
+
+The ECO again reached its margins. Before it, the result stage's paths read
+25 ps worse than in this run, from the same placement and a tree that
+differs only in the clones. At global route that class moves by that much
+from small changes elsewhere.
+
 Weak points and what was not run
 --------------------------------
 
