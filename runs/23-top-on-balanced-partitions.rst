@@ -165,7 +165,7 @@ wire scale apart between the corners.
 Changes for the next run
 ------------------------
 
-Three changes of the flow and the bump map follow from this run and run 21,
+Three changes, two in the flow and one in the bump map, follow from this run and run 21,
 each tried short of routing on this run's placement:
 
 - Clock gate clones that spread beyond the span are split down to one
