@@ -422,8 +422,8 @@ flat timing             functional setup -19.5 ps at SS (16 endpoints), shift ho
 
 Hold passes at sign-off in run 23 at every corner and in both modes. Run 23
 reused run 21's placed top, whose database holds run 17's partition
-abstracts, and its LVS finds three shorts at the lanes' edges, so its
-routed top is not handed off.
+abstracts, and its LVS (three shorts) and DRC (28 markers) fail at the
+lanes' edges, so its routed top is not handed off.
 
 These items of the hand-off itself are also open:
 

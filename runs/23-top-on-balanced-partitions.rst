@@ -84,8 +84,14 @@ GDS holds run 22's lane layout and the top was routed around run 17's::
 
   fail shorts: 3 shorts: lane_wr_data[504] to net17979, net16216 to net16354 to u_station0.lane_match_data[255], net18713 to u_station1.lane_match_data[11] to u_station1.lane_match_data[12]
 
-Neither check is on the pending list, so the run's verdict will be SIGNOFF
-FAIL, and this routed top must not be handed off. A top that reuses a
+DRC then found 28 markers on M4, M5 and V4 (M4.S.1, M4.AUX.3, M5.S.2,
+V4.S.1-2-3), all at y = 153.6 to 153.9 um, the north edge of lanes 0 and 1,
+over 7,081 s of the 471 sampled windows. The run ended::
+
+  SIGNOFF FAIL dse_top (not signed off): 22 passed; failed: macros, drc, lvs; open: ir, slack, clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+This routed top must not be handed off, and its figures are not copied
+into ``signoff.csv``, which keeps run 21's. A top that reuses a
 database from before its partitions changed needs the partitions' LEF
 masters read again first.
 
@@ -118,8 +124,7 @@ than the analysis. Only one rail can have a strap on the line, since both
 tie in there. The row stays open with a reason that starts with ``tool:``,
 and ``make ir-breakdown`` stands in for it.
 
-At this writing the whole run had passed every other check that had ended,
-routing among them, and its DRC and levels checks were still running.
+Every other check passed, routing and levels among them.
 
 Flat timing
 -----------

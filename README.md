@@ -26,8 +26,9 @@ port-register skew within 30 ps in every partition copy (29.4 ps in the
 lanes, 27.5 ps in the rebuild copy), 25.6 ps at the top's `clk_core`
 registers at SS (33.3 ps at FF) and 35.3 ps at its `clk_apb` registers.
 Run 23 kept run 21's placed top, whose database holds the partitions' older
-abstracts, so its sign-off also fails the macros check and LVS (three shorts
-at the lanes' edges), and its routed top is not for hand-off. A clean `make
+abstracts, so its sign-off also fails the macros check, LVS (three shorts)
+and DRC (28 markers), all at the lanes' edges, and its routed top is not for
+hand-off. A clean `make
 signoff` builds the top's floorplan from the new views. Open items stand in
 `signoff/pending`. Each figure below names the run it comes from.
 
