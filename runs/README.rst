@@ -76,7 +76,7 @@ run    level        stage reached     WNS         TNS          hold      overflo
 22     dse_lane     GDS, sign-off     +48.9 ps    0            +2.0 ps   0         0      port registers within 29.0 ps
 22     dse_rebuild  GDS, sign-off     +149.7 ps   0            +5.8 ps   0         0      port registers within 27.4 ps
 23     dse_top      global route ECO  +20.6 ps    0            +10.0 ps  0         -      36 cells added, 43 resized
-23     dse_top      sign-off          -19.5 ps    -102 ps      passes    -         0      1 h 31 min to route
+23     dse_top      sign-off          -19.5 ps    -102 ps      passes    -         0      fails macros, DRC, LVS (old abstracts)
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Run 19's ECO figures and run 20's global-route figures are the ECO stage's
