@@ -347,7 +347,48 @@ module dse_merge
 
   assign head_lane_onehot = open_valid[0] ? lane_onehot(open_lane[0]) : '0;
   assign head_onehot = open_valid[0] ? slot_onehot(open_lane[0], open_slot[0]) : '0;
-  assign forward_select = status_wait ? '0 : head_lane_onehot;
+
+  // Register the head lane's select, in copies, a cycle ahead
+  // The select, status_wait ? 0 : head_lane_onehot, reaches the four lanes'
+  // AND-OR terms of each of the 256 data bits and the status multiplexer.
+  // Decoded from open_lane[0] and status_wait it took 205 ps of buffer tree
+  // at SS, and the beat's paths into the result stage missed setup by
+  // 19.5 ps (run 23's sign-off report). Each copy is loaded with the select
+  // that the head registers will give at the next edge, and drives one
+  // group of SELECT_BITS data bits; copies of status_wait serve the groups
+  // that hold status bits. An assertion below checks that every copy
+  // equals the decoded select. The keep attribute stops synthesis from
+  // merging the copies.
+  localparam int SELECT_COPIES = 8;
+  localparam int SELECT_BITS = DATA_W / SELECT_COPIES;
+  localparam int STATUS_COPIES = (STATUS_W + SELECT_BITS - 1) / SELECT_BITS;
+
+  logic                          head_valid_next;
+  logic [LANE_W-1:0]             head_lane_next;
+  logic                          status_wait_next;
+  logic [NUM_LANES-1:0]          select_next;
+  (* keep *) logic [SELECT_COPIES-1:0][NUM_LANES-1:0] select_copy;
+  (* keep *) logic [STATUS_COPIES-1:0] status_copy;
+
+  assign head_valid_next = shift_valid[0] || issue;
+  assign head_lane_next = (issue && !shift_valid[0]) ? cand_lane : shift_lane[0];
+  assign select_next = (status_wait_next || !head_valid_next) ? '0 : lane_onehot(head_lane_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      select_copy <= '0;
+      status_copy <= '0;
+    end else begin
+      for (int k = 0; k < SELECT_COPIES; k++) begin
+        select_copy[k] <= select_next;
+      end
+      for (int k = 0; k < STATUS_COPIES; k++) begin
+        status_copy[k] <= status_wait_next;
+      end
+    end
+  end
+
+  assign forward_select = select_copy[0];
   assign match_ready = output_ready ? forward_select : '0;
 
   // Keep the check values of failed pages in a small pool of records
@@ -426,7 +467,9 @@ module dse_merge
     beat_row_valid = 1'b0;
     beat_end = 1'b0;
     for (int l = 0; l < NUM_LANES; l++) begin
-      beat_data = beat_data | (forward_select[l] ? match_data[l] : '0);
+      for (int b = 0; b < DATA_W; b++) begin
+        beat_data[b] = beat_data[b] | (select_copy[b / SELECT_BITS][l] && match_data[l][b]);
+      end
       beat_row = beat_row | (forward_select[l] ? match_row[l] : '0);
       beat_half = beat_half | (forward_select[l] && match_half[l]);
       beat_row_valid = beat_row_valid | (forward_select[l] && match_row_valid[l]);
@@ -441,14 +484,20 @@ module dse_merge
   assign page_done = (end_take && !open_fail[0]) || status_load;
 
   // Hold the page open for its status beat after a failed check
-  always_ff @(posedge clk) begin
+  always_comb begin
     if (!rst_n) begin
-      status_wait <= 1'b0;
+      status_wait_next = 1'b0;
     end else if (end_take && open_fail[0]) begin
-      status_wait <= 1'b1;
+      status_wait_next = 1'b1;
     end else if (status_load) begin
-      status_wait <= 1'b0;
+      status_wait_next = 1'b0;
+    end else begin
+      status_wait_next = status_wait;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    status_wait <= status_wait_next;
   end
 
   // Track open requests per lane, closed by the end beat
@@ -524,8 +573,18 @@ module dse_merge
   assign output_last = status_wait || (take && beat_end && !open_fail[0]);
   assign output_user = status_wait ? {1'b1, 1'b0, {ROW_W{1'b0}}, head_seq}
                                    : {1'b0, take && beat_half, take ? beat_row : {ROW_W{1'b0}}, head_seq};
-  assign output_beat = status_wait ? {output_last, output_user, {(DATA_W-STATUS_W){1'b0}}, head_status}
-                                   : {output_last, output_user, beat_data};
+  // While the status beat waits, every select copy is low and beat_data is
+  // zero, so the status values need only an OR into the low data bits.
+  logic [DATA_W-1:0]             output_data;
+
+  always_comb begin
+    output_data = beat_data;
+    for (int b = 0; b < STATUS_W; b++) begin
+      output_data[b] = beat_data[b] | (status_copy[b / SELECT_BITS] && head_status[b]);
+    end
+  end
+
+  assign output_beat = {output_last, output_user, output_data};
 
   // Result stage of two entries, read and written in turn
   // result_ready reaches only the read pointer and the two valid flags,
@@ -674,6 +733,12 @@ module dse_merge
   always_ff @(posedge clk) begin
     if (reset_seen && rst_n) begin
       assert (ready_entry_valid == result_entry_valid && ready_read == result_read && ready_write == result_write);
+      for (int k = 0; k < SELECT_COPIES; k++) begin
+        assert (select_copy[k] == (status_wait ? '0 : head_lane_onehot));
+      end
+      for (int k = 0; k < STATUS_COPIES; k++) begin
+        assert (status_copy[k] == status_wait);
+      end
     end
     if (reset_seen && rst_n && take) begin
       assert (open_slot[0] == match_slot[open_lane[0]]);
