@@ -19,7 +19,7 @@ model-test:
 	$(PYTHON) -m pytest -q tests
 
 bench-ci:
-	$(SIGNOFF) run signoff/dse_top.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_bench
+	$(SIGNOFF) run signoff/dse_top.toml --only lock,design,bench,coverage,mutants,faults --out build/signoff/ci_bench
 
 # Every level from a clean checkout to GDS, judged by the sign-off command
 # and the project's own checks

@@ -347,6 +347,21 @@ command that wrote it in its first lines. CI links the top against port-only
 stubs of the partitions, so the floorplan script's budget figures there
 differ slightly from the flow's; the record holds no budget figure.
 
+Assertions on registered copies
+-------------------------------
+
+The merge keeps two sets of registered copies for timing: a copy of the
+result stage's pointers and valid flags beside the merge, and eight copies
+of the head lane's select (with three of ``status_wait``), each loaded a
+cycle ahead. Assertions in ``rtl/dse_merge.sv`` compare every copy with
+what it stands for in every cycle after reset, in every bench run. Two
+planted faults under ``tests/faults`` break one copy of each kind (a
+rotated select in copy 5, a read pointer that never advances), and
+sign-off's ``faults`` check, which ``make test`` runs, must see the bench
+fail on each. In a local run of that check both faults failed every bench
+test at the copies' assertions (``dse_merge.sv`` lines 735 and 737), before
+the reference model's comparison.
+
 Known weaknesses
 ----------------
 

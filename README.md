@@ -89,7 +89,7 @@ The test command, which CI runs on every landing:
     make test
 
 It runs the reference model's tests, `signoff run signoff/dse_top.toml --only
-lock,design,bench,mutants,coverage`, the flow of `dse_lane` through placement with its
+lock,design,bench,mutants,coverage,faults`, the flow of `dse_lane` through placement with its
 constraint and floorplan checks, and `signoff run --early` on every level (the
 lane on its placement, the rebuild partition and the top on their synthesized
 netlists, the top against port-only stubs of the partitions). It also
