@@ -359,8 +359,12 @@ planted faults under ``tests/faults`` break one copy of each kind (a
 rotated select in copy 5, a read pointer that never advances), and
 sign-off's ``faults`` check, which ``make test`` runs, must see the bench
 fail on each. In a local run of that check both faults failed every bench
-test at the copies' assertions (``dse_merge.sv`` lines 735 and 737), before
-the reference model's comparison.
+test at the copies' assertions, before the reference model's comparison.
+The select copies are separate flops only because the keep attribute
+stands on their procedure: with it on the variables alone, synthesis
+merged them into one flop per select bit (run 25's netlist), since they
+share their inputs. The stage's copy stays apart without it, since each of
+its flops takes its own state as input.
 
 Known weaknesses
 ----------------

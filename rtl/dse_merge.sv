@@ -357,8 +357,10 @@ module dse_merge
   // that the head registers will give at the next edge, and drives one
   // group of SELECT_BITS data bits; copies of status_wait serve the groups
   // that hold status bits. An assertion below checks that every copy
-  // equals the decoded select. The keep attribute stops synthesis from
-  // merging the copies.
+  // equals the decoded select. The keep attribute on the procedure stops
+  // synthesis from merging the copies' flops, which share their inputs; on
+  // the variables alone it kept only the names, and the trial netlist of
+  // run 25 had one flop per select bit with buffers for the copies.
   localparam int SELECT_COPIES = 8;
   localparam int SELECT_BITS = DATA_W / SELECT_COPIES;
   localparam int STATUS_COPIES = (STATUS_W + SELECT_BITS - 1) / SELECT_BITS;
@@ -374,7 +376,7 @@ module dse_merge
   assign head_lane_next = (issue && !shift_valid[0]) ? cand_lane : shift_lane[0];
   assign select_next = (status_wait_next || !head_valid_next) ? '0 : lane_onehot(head_lane_next);
 
-  always_ff @(posedge clk) begin
+  (* keep *) always_ff @(posedge clk) begin
     if (!rst_n) begin
       select_copy <= '0;
       status_copy <= '0;
