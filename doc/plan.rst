@@ -206,6 +206,16 @@ sign-off report of run 16 showed setup at -57.2 ps from ``result_tready`` to
 that register, and placing the register beside its pins still left -61.3 ps
 at the event flops that also sampled it (run 17).
 
+The merge registers the head lane's select, in eight copies loaded a cycle
+ahead, after RTL freeze. The sign-off report of run 23 showed setup at
+-19.5 ps at SS in 16 endpoints, all from ``open_lane[0]`` or
+``status_wait`` into the result stage, of which 205 ps was the buffer tree
+that fanned the decoded select out to the four lanes' AND-OR terms of 256
+data bits. Each copy now drives 32 of those bits, and three copies of
+``status_wait`` put the status values on the low bits. The function at the
+ports and every latency are unchanged (bench 16 of 16), and assertions
+compare each copy with the select that it stands for.
+
 The figures of the floorplan are computed by the floorplan script from the
 synthesized areas, the wire counts and the frozen outline, and are given in
 *Cornerstone-DSE port budgets and floorplan figures*.
