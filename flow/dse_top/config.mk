@@ -95,6 +95,15 @@ export DSE_PORT_SKEW_WINDOW = 18
 export DSE_PORT_DELAY_BUFFER = BUFx4f_ASAP7_75t_L
 export DSE_PORT_DELAY_STEP = 15
 
+# Global route: layers by resistance
+# Without it the global router put the long nets from the merge to the
+# result stage on M2 to M5, and a global route of run 25's tree database
+# read -185.1 ps of setup at SS (sign-off's constraints, before repair) with
+# the result stage's inputs worst. Assigned by resistance, the same route
+# read +2.8 ps, with those inputs at +26.4 ps. The ECO's global route
+# (mk/flow.mk, ECO_RESISTANCE_AWARE) does the same.
+export ENABLE_RESISTANCE_AWARE = 1
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(DSE_ROOT)/flow/scripts/pre_final_report.tcl
 

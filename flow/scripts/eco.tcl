@@ -22,7 +22,8 @@
 # Environment: DSE_WORK, DSE_LEVEL, DSE_ECO_STAGE, DSE_ECO_PART, DSE_ECO_FROM and
 # DSE_ECO_TO (databases), DSE_ECO_THREADS, DSE_ECO_REPORT (folder),
 # DSE_ECO_HOLD_MARGIN and DSE_ECO_SETUP_MARGIN (ps), DSE_ECO_CLOCK_SLEW (ps
-# at SS, optional), DETAILED_ROUTE_END_ITERATION (route stage),
+# at SS, optional), DSE_ECO_RESISTANCE_AWARE (1: layer assignment by
+# resistance at global route), DETAILED_ROUTE_END_ITERATION (route stage),
 # DONT_USE_CELLS, FLOW_HOME.
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
@@ -92,8 +93,15 @@ if {$stage == "route"} {
   # The global router's state is not kept in the database, and the repair
   # needs it for the nets that it changes (EST-0104 otherwise), so the level
   # is routed globally again as the flow's step does.
+  # The flow's global route assigns layers by resistance when
+  # DSE_ECO_RESISTANCE_AWARE is 1, and so does this one, since detailed
+  # routing takes the guides that the stage writes.
+  set resistance_aware {}
+  if {[info exists ::env(DSE_ECO_RESISTANCE_AWARE)] && $::env(DSE_ECO_RESISTANCE_AWARE) == 1} {
+    set resistance_aware -resistance_aware
+  }
   pin_access
-  global_route -congestion_iterations 30 -congestion_report_file $report/congestion.rpt -verbose
+  global_route -congestion_iterations 30 -congestion_report_file $report/congestion.rpt -verbose {*}$resistance_aware
   estimate_parasitics -global_routing
 }
 
