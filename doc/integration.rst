@@ -21,6 +21,12 @@ The views under "Hand-off views" are those of run 21, the last run that
 from run 21 unless they name another run. The items that remain open are
 listed at the end.
 
+Release 1.0 is commit ``45a5ca1``. Its release run (run 24, ``make
+signoff`` from a clean checkout) passed both partitions with the views of
+run 22 and routed the top clean, and had not yet run the top's sign-off or
+``make handoff`` when these notes were written, so the views below are
+still run 21's.
+
 Hand-off views
 --------------
 

@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with placement parasitics and ideal clocks, in
 functional mode for WNS and TNS, with the constraints as sign-off reads them
 (scan held off), and hold is the worst hold slack before the clock tree. From
 run 08 on, clocks are propagated; the figures of runs 10, 12, 14, 15, 16, 17, 19,
-20, 21, 22 and 23 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
+20, 21, 22, 23 and 24 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
 at FF, and those at the clock tree are the flow's own after repair, with both
 corners loaded. Overflow is the global
 router's, DRC the router's fault count. Area is the utilization (cells,
@@ -77,13 +77,23 @@ run    level        stage reached     WNS         TNS          hold      overflo
 22     dse_rebuild  GDS, sign-off     +149.7 ps   0            +5.8 ps   0         0      port registers within 27.4 ps
 23     dse_top      global route ECO  +20.6 ps    0            +10.0 ps  0         -      36 cells added, 43 resized
 23     dse_top      sign-off          -19.5 ps    -102 ps      passes    -         0      fails macros, DRC, LVS (old abstracts)
+24     dse_lane     GDS, sign-off     +48.9 ps    0            +2.0 ps   0         0      release run, same views as run 22
+24     dse_rebuild  GDS, sign-off     +149.7 ps   0            +5.8 ps   0         0      release run, same views as run 22
+24     dse_top      global route ECO  +19.6 ps    0            +7.3 ps   0         -      release run, 98 cells added, 36 resized
+24     dse_top      detailed route    -           -            -         -         0      1 h 15 min; sign-off still to run
+25     dse_top      clock tree        -34.0 ps    -231 ps      -         -         -      trial a, select copies merged
+25     dse_top      global route ECO  +8.3 ps     0            +10.2 ps  0         -      trial a, result class +20.7 ps
+25     dse_top      clock tree        -9.5 ps     -74 ps       -         -         -      trial b, select copies kept
+25     dse_top      global route ECO  +17.9 ps    0            +10.1 ps  0         -      trial c, layers by resistance
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Run 19's ECO figures and run 20's global-route figures are the ECO stage's
 own, with sign-off's functional constraints and parasitics extracted from
 the wires (rebuild) or estimated from the global route (top). Run 20's
 clock-tree figures are sign-off's constraints on the tree step's database
-with placement parasitics, setup at SS and hold at FF.
+with placement parasitics, setup at SS and hold at FF. So are run 25's
+clock-tree figures (setup only, ``make top-triage``); its global-route
+figures and run 24's are the ECO stage's own after its repair.
 
 Shift mode at placement: lane +5,774 ps, rebuild +5,788 ps and top +591 ps of
 setup slack.
@@ -92,7 +102,7 @@ Placed levels: ``dse_lane_place.png`` and ``dse_rebuild_place.png`` (run 17,
 the partitions of run 16), ``dse_top_place.png`` (run 18, second trial), and
 the top's congestion map ``dse_top_grt_congestion.png``. Routed partitions:
 ``dse_lane_route.png`` and ``dse_rebuild_route.png`` (run 22), and the routed
-top of run 23 ``dse_top_route.png``. ``make
+top of run 24, the release run, ``dse_top_route.png``. ``make
 pictures`` draws every level's pictures from the build.
 ``signoff.csv`` holds the figures of the recorded
 sign-off runs, written by ``signoff run --record``.

@@ -1,0 +1,86 @@
+Release run 1.0
+===============
+
+This is the release run of release 1.0: ``make signoff
+SIGNOFF_FLAGS=--record`` from a clean clone of commit ``45a5ca1`` in a
+folder of its own, with an empty ``HOME`` and only ``PATH``,
+``PYTHON_EXE`` and ``FLOW_HOME`` set. It started at 15:45:47 UTC. The
+partitions ran on 4 threads each and the top on 12, as ``mk/flow.mk`` pins
+them. The top's flow is run 23's with the two changes that were judged at
+global route on run 23's placement (clock gate clones split down to one
+register, port balance of the ``clk_apb`` registers), and it builds the
+floorplan from the partitions' new views.
+
+A whole run takes longer than a working session here (partitions about
+2 h 25 min, the top about 3 h 30 min to its views, the top's sign-off about
+2 h with DRC), so this record is written in two parts. This part holds what
+the run had finished when the session's results were landed; the rest of
+the run is to be completed in the same folder, and its figures added here.
+
+Partitions
+----------
+
+=============  ==========  ===============  =================  ==========
+level          synthesis   routed database  views written      sign-off
+=============  ==========  ===============  =================  ==========
+dse_rebuild    15:47       17:05            17:09              17:19
+dse_lane       15:47       18:06            18:11              18:24
+=============  ==========  ===============  =================  ==========
+
+Detailed routing took 1 h 50 min for the lane and 1 h 1 min for the
+rebuild partition (12.7 and 11.3 GB). Both partitions came out identical to
+those of run 22: the LEF abstracts, the Liberty views at SS and FF and the
+netlists have the same SHA-1 sums, and the GDS files match once the dates
+in their library and structure headers are set aside. Their sign-off runs
+read::
+
+  SIGNOFF PASS dse_rebuild: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS dse_lane: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+``--record`` left ``runs/signoff.csv`` unchanged, since their figures equal
+run 22's (lane: setup +48.9 ps at SS, hold +2.0 ps at FF, IR 0.41%;
+rebuild: +149.7 ps, +5.8 ps, 0.50%).
+
+Top
+---
+
+The top's synthesis started at 18:11, once both partitions' views were
+written. Its stages, from the flow's logs:
+
+=================  ========  ===================================================
+stage              ended     figures
+=================  ========  ===================================================
+synthesis          18:13     -
+placement          18:41     global placement 21 min
+clock tree         18:49     target 423.1 ps at SS, 100 delay buffers; 50 clock
+                             gates split into 616 more; registers 427.3 to
+                             484.5 ps (mean 456.4 ps); ``clk_apb`` port
+                             registers 227.8 to 249.9 ps after 4 padded leaves;
+                             the flow's setup +7.0 ps; 5,442 hold buffers
+global route       19:17     no overflow (9.41% of the resources); 1,020 more
+                             hold buffers from the flow's repair
+ECO                19:31     before: -15.1 ps setup at SS in 3 endpoints, -3.4
+                             ps hold at FF in 2; 15 clock buffers sized, 98 cells
+                             added and 36 resized; after: +19.6 ps and +7.3 ps;
+                             96 clock pins over 75 ps at SS
+detailed route     20:47     clean, 1 h 15 min, 24.0 GB; violations by pass
+                             15,235, 1,915, 998, 58, 4, 2, 2, 0
+fill               20:48     -
+=================  ========  ===================================================
+
+The ECO stopped short of its 10 ps hold margin (+7.3 ps), which run 21's
+loss of 11 ps of hold between global and detailed routing makes a risk for
+the routed hold. The run was in the top's final report when these results
+were landed.
+
+Not run yet
+-----------
+
+When these results were landed, the run had not yet reached: the top's
+final report, GDS and views, ``make handoff``, the top's whole sign-off
+(``signoff run signoff/dse_top.toml --record``), and the own checks
+(``make checks``: four-state reset simulation, scan flush, flat timing,
+Vt mix, utilization and channel widths). The release's verdict at the top,
+its figures and the time taken are therefore not known yet. The
+``dse_top:ir`` row is to be tried again in that sign-off run, as every
+'tool:' row is at each whole run.

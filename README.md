@@ -9,11 +9,11 @@ order. It is built in ASAP7 at 1.125 GHz as an L-shaped top level, `dse_top`
 (554 x 418 um), with two hardened partitions: `dse_lane`, placed four times, and
 `dse_rebuild`.
 
-![dse_top after routing](runs/dse_top_route.png)
+![dse_top after routing, release run (run 24)](runs/dse_top_route.png)
 
 **Status: not signed off. RTL frozen.** `dse_lane` and `dse_rebuild` pass
 sign-off (SIGNOFF PASS, run 22, whose clock trees balance their port
-registers). The top was last routed in run 23, on those partitions, and
+registers; repeated with identical views by the release run, run 24). The top was last routed in run 23, on those partitions, and
 judged by a whole `signoff run` with the partitions' sign-off runs in its
 build. Its hold, crossings, slew and capacitance limits and its own
 port-register skew check pass. It misses setup by 19.5 ps at SS in 16
@@ -32,15 +32,30 @@ hand-off. A clean `make
 signoff` builds the top's floorplan from the new views. Open items stand in
 `signoff/pending`. Each figure below names the run it comes from.
 
+**Release 1.0: commit `45a5ca1`, release run in progress, not signed off.** Its release run (run 24:
+`make signoff SIGNOFF_FLAGS=--record` from a clean clone, in a folder of its
+own) has passed both partitions (SIGNOFF PASS, the figures of run 22) and
+routed the top clean (detailed routing in 1 h 15 min after a global-route
+ECO that ended at +19.6 ps of setup and +7.3 ps of hold). The top's
+sign-off, its own checks and flat timing had not run when these results
+were landed; they are to finish in the same folder,
+and runs/24-release-1.0.rst will then carry the top's verdict. Commits after
+the release carry two changes for the top's setup misses, judged so far at
+global route only (run 25): the merge's head-lane select registered in
+eight copies, and a global route that assigns layers by resistance.
+
 The outline is frozen with the *Cornerstone-DSE interface* ("Freeze"): a die
 of 554 x 418 um with the notch from (332, 209), lanes of 158 x 150 um and a
-rebuild partition of 102 x 179 um. Three RTL changes were made after freeze,
+rebuild partition of 102 x 179 um. Four RTL changes were made after freeze,
 each for a miss in a report, and none changes a port or the function at the
 ports. The result port now leaves from a two-entry result stage beside its
 pins, so `result_tready` reaches three flops there and a copy of them beside
 the merge instead of 300 flops (run 16's sign-off: -57.2 ps from
 `result_tready`), and each lane's crossbar gate opens on any rebuilt beat
-(run 18: -69.5 ps from the rebuild partition's `rebuilt_lane`). With all
+(run 18: -69.5 ps from the rebuild partition's `rebuilt_lane`). After the
+release commit, the merge registers its head-lane select in eight copies a
+cycle ahead (run 23's sign-off: -19.5 ps into the result stage, 205 ps of
+it in the select's buffer tree). With the first
 three, run 18's second trial reached global route with no overflow, the
 flow's setup and hold met, 9,001 hold cells in the database, and sign-off's
 constraints 5.6 ps short at SS in 11 result outputs (run 16's sign-off:
