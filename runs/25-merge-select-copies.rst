@@ -17,9 +17,10 @@ the result stage's pointers, each fail every bench test at those
 assertions (sign-off's ``faults`` check, now in ``make test``).
 
 These are trials of the top alone, on the routed partitions of run 22,
-through the global-route ECO on 3 threads, beside the release run. Both
-start from a new synthesis and placement, so each differs from run 23 in
-placement as well as in the change.
+through the global-route ECO on 3 threads, beside the release run. Trials
+a and b start from a new synthesis and placement, so each differs from run
+23 in placement as well as in the change; trial c starts from trial b's
+tree database.
 
 Trial a: copies merged by synthesis
 -----------------------------------
@@ -29,9 +30,10 @@ the variables only, synthesis merged the eight copies, which share their
 inputs, and kept the copies' names on buffers. The trial also carried a
 hook that gives clock nets a layer range of M4 to M7 at global route; a
 global route of its tree database with and without the range gave the same
-220 clock pins over 75 ps at SS, so the hook changes nothing (the global
-router applies the range only to clock nets that drive no register) and was
-not committed.
+220 clock pins over 75 ps at SS, to the last digit, so the hook changed
+nothing that the slews show and was not committed. In the trial's global
+route the leaf nets still lay 80% on M1 to M3 (guides of 375 leaf nets);
+why the range did not move them was not traced.
 
 =====================================  ======================  =====================
 figure                                 trial a                 run 23 (run 21's placement)
