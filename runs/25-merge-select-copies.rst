@@ -32,7 +32,7 @@ hook that gives clock nets a layer range of M4 to M7 at global route; a
 global route of its tree database with and without the range gave the same
 220 clock pins over 75 ps at SS, to the last digit, so the hook changed
 nothing that the slews show and was not committed. In the trial's global
-route the leaf nets still lay 80% on M1 to M3 (guides of 375 leaf nets);
+route the leaf nets still lay 77% on M1 to M3 (guides of 375 leaf nets);
 why the range did not move them was not traced.
 
 =====================================  ======================  =====================
