@@ -14,6 +14,7 @@ import netlists  # noqa: E402
 ROOT = netlists.ROOT
 MODELS = [ROOT / "tests" / "fourstate" / "fakeram_256x64.v", ROOT / "tests" / "fourstate" / "ICGx1_ASAP7_75t_R.v"]
 BENCH = ROOT / "tests" / "scan" / "scan_flush_tb.sv"
+ICG_MASTER = re.compile(r"^ICGx\w+_ASAP7_75t_(R|L|SL)$")
 # Stitching happens after global placement, so earlier databases have no chains
 STITCHED = ["6_final", "5_3_fillcell", "5_2_route", "5_1_grt", "4_1_cts", "3_place", "3_5_place_dp",
             "3_4_place_resized", "3_3_place_gp"]
@@ -112,6 +113,15 @@ def stubs(netlist_files, cells, work):
         for master in re.findall(r"^\s*(\w+)\s+(?:\\\S+|\w+)\s*\(\s*\.", text, re.M):
             if master not in defined:
                 missing.add(master)
+    # Every size and flavour of the kit's clock gate has the function of
+    # ICGx1_ASAP7_75t_R, whose model read_liberty leaves out; the top's trunk
+    # and its split gates use ICGx4_ASAP7_75t_L.
+    gates = sorted(master for master in missing if ICG_MASTER.match(master))
+    if gates:
+        template = (ROOT / "tests" / "fourstate" / "ICGx1_ASAP7_75t_R.v").read_text()
+        lines.extend(template.replace("ICGx1_ASAP7_75t_R", gate) for gate in gates)
+        target.write_text("// Pinless cells and clock gates\n\n" + "\n".join(lines))
+        missing -= set(gates)
     if missing:
         cannot_run(f"no model for {', '.join(sorted(missing))}")
     return target
