@@ -70,17 +70,43 @@ fill               20:48     -
 
 The ECO stopped short of its 10 ps hold margin (+7.3 ps), which run 21's
 loss of 11 ps of hold between global and detailed routing makes a risk for
-the routed hold. The run was in the top's final report when these results
-were landed.
+the routed hold.
+
+The top's final report, GDS, views and ``make handoff`` followed, and the
+top's whole sign-off and ``make checks`` started beside each other. When
+these results were landed, 21 minutes into them, the run's log read:
+
+- passed: size, placement, structure, crossings, design, equiv, coverage, bench,
+  grid, parasitics, electrical, corners, macros (11 of 11: the abstracts
+  are the partitions' own this time), gatesim, power, mutants; antenna
+  not applicable (the kit has no antenna rules);
+- slack, open (the ``dse_top:slack`` row)::
+
+    fail setup/func/SS: -0.034124 ns (at least 0), u_merge.open_valid[0]$_SDFF_PN0_/QN to u_merge.result_beat[347]$_DFF_P_/D; 6 of 24750 endpoints miss, by 0.111 ns in all
+    fail hold/func/FF: -4.5e-05 ns (at least 0), u_station3.lane_wr_slot[1]$_DFF_P_/QN to u_station0.lane_wr_data[8]$_DFF_P_/SI; 1 of 24537 endpoints miss, by 4.5e-05 ns in all
+    fail hold/shift/FF: -4.5e-05 ns (at least 0), u_station3.lane_wr_slot[1]$_DFF_P_/QN to u_station0.lane_wr_data[8]$_DFF_P_/SI; 1 of 24524 endpoints miss, by 4.5e-05 ns in all
+
+  The setup misses are run 23's class, the merge's head into the result
+  stage, now at -34.1 ps (run 23: -19.5 ps); the ECO had left it at
+  +19.6 ps or more at global route, so it lost over 50 ps to routing. The
+  hold miss is one scan link at FF by 0.045 ps, after the ECO's +7.3 ps.
+- the own checks: the scan flush passed on the lane (4 chains) and the
+  rebuild partition (4 chains) and stopped on the top with ``SCAN FLUSH
+  ERROR: no model for ICGx4_ASAP7_75t_L``. The check had models for the
+  SRAM and for ``ICGx1_ASAP7_75t_R`` only, and the top's trunk and split
+  clock gates use ICGx4. It now writes a model for every clock gate master
+  from the ICGx1 model (commit after the release); the release's result
+  stands as a failed check.
 
 Not run yet
 -----------
 
-When these results were landed, the run had not yet reached: the top's
-final report, GDS and views, ``make handoff``, the top's whole sign-off
-(``signoff run signoff/dse_top.toml --record``), and the own checks
-(``make checks``: four-state reset simulation, scan flush, flat timing,
-Vt mix, utilization and channel widths). The release's verdict at the top,
-its figures and the time taken are therefore not known yet. The
+When these results were landed, the top's whole sign-off (``signoff run
+signoff/dse_top.toml --record``) had not finished its ir, routing, lvs,
+rtl, clocks, sdc, exceptions, constrained, drc, faults and the project
+checks that follow them, and ``make
+checks`` had not finished flat timing, the four-state reset simulation, Vt
+mix, utilization and channel widths. The release's verdict at the top, its
+recorded figures and the time taken are therefore not known yet. The
 ``dse_top:ir`` row is to be tried again in that sign-off run, as every
 'tool:' row is at each whole run.
