@@ -107,6 +107,11 @@ rtl, clocks, sdc, exceptions, constrained, drc, faults and the project
 checks that follow them, and ``make
 checks`` had not finished flat timing, the four-state reset simulation, Vt
 mix, utilization and channel widths. The release's verdict at the top, its
-recorded figures and the time taken are therefore not known yet. The
+recorded figures and the time taken are therefore not known yet. The run
+is to be resumed in its folder with the targets that ``make signoff`` runs
+after the top's routing (``make top-final top-views handoff-collect``, the
+top's ``signoff run --record`` and ``make checks``), not with ``make
+signoff`` itself, whose partition view targets write the partitions' views
+again and would make the top's flow start over from synthesis. The
 ``dse_top:ir`` row is to be tried again in that sign-off run, as every
 'tool:' row is at each whole run.
