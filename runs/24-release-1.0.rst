@@ -96,7 +96,10 @@ these results were landed, 21 minutes into them, the run's log read:
   SRAM and for ``ICGx1_ASAP7_75t_R`` only, and the top's trunk and split
   clock gates use ICGx4. It now writes a model for every clock gate master
   from the ICGx1 model (commit after the release); the release's result
-  stands as a failed check.
+  stands as a failed check. Run from another checkout on the release's
+  routed top, the fixed check got past the model step (one generated
+  model, ``ICGx4_ASAP7_75t_L``), and its Verilator build of the top had
+  not finished when these results were landed.
 
 Not run yet
 -----------
