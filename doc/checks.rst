@@ -107,7 +107,10 @@ lengths must also equal those that the stitching step wrote to its log
 
 ``scripts/scan_flush.py`` then runs the netlist in Verilator with cell models
 that Yosys writes from the TT Liberty files, the clock gate model from
-``tests/fourstate`` and empty modules for tap cells. The bench
+``tests/fourstate`` (copied under the name of every other ICG master that
+the netlists use, such as the top's ``ICGx4_ASAP7_75t_L``; without those
+copies the check stopped on the release run's top) and empty modules for
+tap cells. The bench
 ``tests/scan/scan_flush_tb.sv`` holds ``scan_enable``, ``scan_mode`` and the
 resets at 1 and every other input at 0, clocks both clocks at 10 ns, fills the
 chains with zeros, shifts in a 256-bit pseudo-random pattern and checks that
