@@ -74,7 +74,7 @@ the routed hold.
 
 The top's final report, GDS, views and ``make handoff`` followed, and the
 top's whole sign-off and ``make checks`` started beside each other. When
-these results were landed, 21 minutes into them, the run's log read:
+these results were landed, about 20 minutes into them, the run's log read:
 
 - passed: size, placement, structure, crossings, design, equiv, coverage, bench,
   grid, parasitics, electrical, corners, macros (11 of 11: the abstracts
@@ -90,7 +90,33 @@ these results were landed, 21 minutes into them, the run's log read:
   stage, now at -34.1 ps (run 23: -19.5 ps); the ECO had left it at
   +19.6 ps or more at global route, so it lost over 50 ps to routing. The
   hold miss is one scan link at FF by 0.045 ps, after the ECO's +7.3 ps.
-- the own checks: the scan flush passed on the lane (4 chains) and the
+- the own checks (``make checks``, which went on past failures under
+  ``make -j4``):
+
+  - four-state reset simulation: ``FOURSTATE ERROR: Icarus Verilog could
+    not compile the design``. Icarus rejects the result stage's reads
+    ``result_beat[result_read][...]`` and ``result_beat[sent_entry][...]``
+    (``rtl/dse_merge.sv``, "Array index expressions must be constant
+    here"). That code came with the result stage (run 18), so the check has
+    not run on the top's RTL since then, and the README's pass for it is
+    older than the result stage. It is a failed check of this release.
+  - flat timing, ``FLAT TIMING FAIL: negative slack in 1 of 4 sessions``:
+
+    ======  ======  ============  ===========  ==========  ============
+    mode    corner  setup WNS     failing      hold WNS    failing
+    ======  ======  ============  ===========  ==========  ============
+    func    SS      -34.1 ps      6            +14.0 ps    0
+    shift   SS      +246.8 ps     0            +14.5 ps    0
+    func    FF      +189.7 ps     0            -0.0 ps     1
+    shift   FF      +512.2 ps     0            -0.0 ps     1
+    ======  ======  ============  ===========  ==========  ============
+
+    Port-register skew is within 30 ps at every level for the first time:
+    the top's ``clk_core`` registers 23.1 ps at SS and 22.0 ps at FF (run
+    23: 25.6 and 33.3 ps), its ``clk_apb`` registers 23.4 and 14.1 ps (run
+    23: 35.3 ps), the lane copies 29.4 ps and the rebuild copy 27.4 ps.
+    The shift-mode hold miss on ``scan_in[5]`` of run 23 is gone (+14.5 ps).
+  - the scan flush passed on the lane (4 chains) and the
   rebuild partition (4 chains) and stopped on the top with ``SCAN FLUSH
   ERROR: no model for ICGx4_ASAP7_75t_L``. The check had models for the
   SRAM and for ``ICGx1_ASAP7_75t_R`` only, and the top's trunk and split
@@ -99,7 +125,8 @@ these results were landed, 21 minutes into them, the run's log read:
   stands as a failed check. Run from another checkout on the release's
   routed top, the fixed check got past the model step (one generated
   model, ``ICGx4_ASAP7_75t_L``), and its Verilator build of the top had
-  not finished when these results were landed.
+  not finished when it was stopped for the landing.
+  - Vt mix, utilization and channel widths had not reported.
 
 Not run yet
 -----------
@@ -107,9 +134,8 @@ Not run yet
 When these results were landed, the top's whole sign-off (``signoff run
 signoff/dse_top.toml --record``) had not finished its ir, routing, lvs,
 rtl, clocks, sdc, exceptions, constrained, drc, faults and the project
-checks that follow them, and ``make
-checks`` had not finished flat timing, the four-state reset simulation, Vt
-mix, utilization and channel widths. The release's verdict at the top, its
+checks that follow them, and ``make checks`` had not reported Vt mix,
+utilization and channel widths. The release's verdict at the top, its
 recorded figures and the time taken are therefore not known yet. The run
 is to be resumed in its folder with the targets that ``make signoff`` runs
 after the top's routing (``make top-final top-views handoff-collect``, the
