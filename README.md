@@ -38,11 +38,14 @@ own) has passed both partitions (SIGNOFF PASS, the figures of run 22) and
 routed the top clean (detailed routing in 1 h 15 min after a global-route
 ECO that ended at +19.6 ps of setup and +7.3 ps of hold). The top's
 sign-off had read setup -34.1 ps at SS in 6 endpoints (the result stage's
-inputs, as in run 23) and hold -0.045 ps at FF on one scan link, and the
-own checks' scan flush had stopped on the top for want of a clock gate
-model (fixed after the release), when these results were landed; the rest
-of the top's sign-off, flat timing and the other own checks had not
-finished; they are to finish in the same folder,
+inputs, as in run 23) and hold -0.045 ps at FF on one scan link. Among the own checks, flat
+timing read the same setup and port-register skew within 30 ps at every
+level (the top's `clk_core` registers 23.1 ps at SS and 22.0 ps at FF,
+its `clk_apb` registers 23.4 ps), the scan flush stopped on the top for
+want of a clock gate model (fixed after the release), and the four-state
+reset simulation failed: Icarus cannot compile the result stage's indexed
+reads, so that check has not run on the top since run 18. The rest of the
+top's sign-off had not finished when these results were landed; they are to finish in the same folder,
 and runs/24-release-1.0.rst will then carry the top's verdict. Commits after
 the release carry two changes for the top's setup misses, judged so far at
 global route only (run 25): the merge's head-lane select registered in
