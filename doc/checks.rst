@@ -372,12 +372,12 @@ its flops takes its own state as input.
 Known weaknesses
 ----------------
 
-* The four-state reset simulation has not compiled the top's RTL since the
-  result stage came in (run 18): Icarus rejects the stage's reads with a
-  variable index into a packed array of beats (``result_beat[result_read]``).
-  The release run (run 24) found it; until the check compiles again it
-  fails, as it should, and the reset behaviour of the top rests on the
-  bench and the gate-level runs of sign-off.
+The four-state reset simulation has not compiled the top's RTL since the
+result stage came in (run 18): Icarus rejects the stage's reads with a
+variable index into a packed array of beats (``result_beat[result_read]``).
+The release run (run 24) found it. Until the check compiles again it fails,
+as it should, and the reset behaviour of the top rests on the bench and
+sign-off's gate-level runs.
 
 These were found while the checks and the bench were written and are not
 covered by any check:
