@@ -372,12 +372,15 @@ its flops takes its own state as input.
 Known weaknesses
 ----------------
 
-The four-state reset simulation has not compiled the top's RTL since the
-result stage came in (run 18): Icarus rejects the stage's reads with a
-variable index into a packed array of beats (``result_beat[result_read]``).
-The release run (run 24) found it. Until the check compiles again it fails,
-as it should, and the reset behaviour of the top rests on the bench and
-sign-off's gate-level runs.
+The four-state reset simulation did not compile the top's RTL from the
+result stage's introduction (run 18) to the release commit: Icarus rejects
+the stage's reads with a variable index into a packed array of beats
+(``result_beat[result_read]``) and the head-lane select's copies read with a
+loop variable (``select_copy[b / SELECT_BITS][l]``). The release run
+(run 24) found it and its result stays failed. After the release the reads
+take the entry through a two-way multiplexer and the copies through generate
+loops, with the same logic; the check then compiles and passes on the top's
+RTL (``FOURSTATE PASS``, 5,888 result beats taken).
 
 These were found while the checks and the bench were written and are not
 covered by any check:

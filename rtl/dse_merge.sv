@@ -462,16 +462,24 @@ module dse_merge
   logic                          beat_row_valid;
   logic                          beat_end;
 
+  // Each data bit takes its group's copy of the select; the indices are
+  // constants of the generate loops, which every simulator of the project's
+  // checks elaborates (Icarus rejects a loop variable here).
+  logic [DATA_W-1:0][NUM_LANES-1:0] beat_lane_data;
+
+  for (genvar b = 0; b < DATA_W; b++) begin : g_beat_bit
+    for (genvar l = 0; l < NUM_LANES; l++) begin : g_beat_lane
+      assign beat_lane_data[b][l] = select_copy[b / SELECT_BITS][l] && match_data[l][b];
+    end
+    assign beat_data[b] = |beat_lane_data[b];
+  end
+
   always_comb begin
-    beat_data = '0;
     beat_row = '0;
     beat_half = 1'b0;
     beat_row_valid = 1'b0;
     beat_end = 1'b0;
     for (int l = 0; l < NUM_LANES; l++) begin
-      for (int b = 0; b < DATA_W; b++) begin
-        beat_data[b] = beat_data[b] | (select_copy[b / SELECT_BITS][l] && match_data[l][b]);
-      end
       beat_row = beat_row | (forward_select[l] ? match_row[l] : '0);
       beat_half = beat_half | (forward_select[l] && match_half[l]);
       beat_row_valid = beat_row_valid | (forward_select[l] && match_row_valid[l]);
@@ -680,10 +688,16 @@ module dse_merge
     end
   end
 
+  // Each entry is chosen by a plain two-way multiplexer on its constant
+  // index, which every simulator of the project's checks elaborates; a
+  // variable index followed by a part select does not compile in Icarus.
+  logic [OUT_W-1:0]              read_beat;
+
+  assign read_beat = result_read ? result_beat[1] : result_beat[0];
   assign result_valid = result_entry_valid[result_read];
-  assign result_data = result_beat[result_read][DATA_W-1:0];
-  assign result_user = result_beat[result_read][DATA_W+:RESULT_USER_W];
-  assign result_last = result_beat[result_read][OUT_W-1];
+  assign result_data = read_beat[DATA_W-1:0];
+  assign result_user = read_beat[DATA_W+:RESULT_USER_W];
+  assign result_last = read_beat[OUT_W-1];
 
   // Count sent rows and status beats a cycle after the transfer
   // The sent entry keeps its beat for that cycle, since an emptied entry is
@@ -704,7 +718,10 @@ module dse_merge
     sent_entry <= result_read;
   end
 
-  assign sent_user = result_beat[sent_entry][DATA_W+:RESULT_USER_W];
+  logic [OUT_W-1:0]              sent_beat;
+
+  assign sent_beat = sent_entry ? result_beat[1] : result_beat[0];
+  assign sent_user = sent_beat[DATA_W+:RESULT_USER_W];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
