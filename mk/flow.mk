@@ -87,8 +87,11 @@ top-final: top-place
 TOP_RESULTS = $(FLOW_WORK)/results/asap7/dse_top/base
 TOP_ECO_REPORT = $(FLOW_WORK)/reports/asap7/dse_top/base/eco
 # Routed hold came out up to 11 ps below the global route's estimate (run
-# 21: +6.5 ps at this stage, -4.5 ps at sign-off on ingest_tuser[6]).
-ECO_HOLD_MARGIN ?= 10
+# 21: +6.5 ps at this stage, -4.5 ps at sign-off on ingest_tuser[6]). The
+# repair reaches its margin, and legalizing its buffers and routing them
+# again takes a few ps back: run 24's repair ended at +10.0 ps, the stage at
+# +7.3 ps, and the routed top at -0.045 ps on one scan link at FF.
+ECO_HOLD_MARGIN ?= 15
 # Routed long wires came out slower than the global route's estimate (run
 # 19: 136 ps against 71 for one 170 um stage of the merge's write path into
 # the result stage), so setup is repaired to 20 ps at this stage.

@@ -60,6 +60,10 @@ export DSE_CONSTANT_PORTS = scan_mode
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
   -sink_clustering_size 12 -sink_clustering_max_diameter 35 \
   -buf_list BUFx12f_ASAP7_75t_L -root_buf BUFx24_ASAP7_75t_L
+# The builder leaves many of its buffers on the tap's row, up to 51 um from
+# the registers that they clock; each moves to the middle of its loads and
+# its driver when that is at least this far (um, flow/scripts/clock_centre.tcl).
+export DSE_CLOCK_CENTRE_MIN = 5
 export DSE_GATE_SPLIT = 20
 export DSE_GATE_SPAN = 30
 

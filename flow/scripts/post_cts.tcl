@@ -20,6 +20,12 @@ if {![info exists ::macro_clock_pins]} {
   }
 }
 
+# Move the builder's clock buffers beside the pins that they join
+if {[info exists ::env(DSE_CLOCK_CENTRE_MIN)]} {
+  source [file join [file dirname [info script]] clock_centre.tcl]
+  detailed_placement
+}
+
 # Time the built tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
