@@ -11,21 +11,14 @@ The block routes signals on M1 to M7 and carries its supply mesh on M8 and M9.
 What the block does at its ports and registers is specified in
 *Cornerstone-DSE interface*, and these notes do not repeat it.
 
-The block is not signed off yet. The partitions pass sign-off (run 22,
-whose clock trees balance their port registers). The top was last routed in
-run 23, on those partitions, with the result stage (*Cornerstone-DSE
-interface*, section "Result stream") and a clock trunk, and fails setup,
-clock slew and static IR drop at sign-off by the figures under "Open items".
-The views under "Hand-off views" are those of run 21, the last run that
-``make handoff-collect`` collected. Figures of the top in these notes come
-from run 21 unless they name another run. The items that remain open are
-listed at the end.
-
-Release 1.0 is commit ``45a5ca1``. Its release run (run 24, ``make
-signoff`` from a clean checkout) passed both partitions with the views of
-run 22 and routed the top clean, and had not yet run the top's sign-off or
-``make handoff`` when these notes were written, so the views below are
-still run 21's.
+The block is not signed off yet. Release 1.0 is commit ``45a5ca1``, and its
+release run (run 24, ``make signoff`` from a clean checkout) is the source of
+the views under "Hand-off views" and of the top's figures in these notes,
+unless a figure names another run. In that run the partitions pass sign-off
+(with the same views as run 22, whose clock trees balance their port
+registers), and the top, with the result stage (*Cornerstone-DSE
+interface*, section "Result stream") and a clock trunk, is open in setup,
+hold, clock slew and static IR drop by the figures under "Open items".
 
 Hand-off views
 --------------
@@ -152,15 +145,17 @@ block's pin earlier than your own registers by that delay.
 Insertion delay
 ~~~~~~~~~~~~~~~
 
-The mean register latency of each partition is measured from its ``clk_core``
-pin and written beside its views. The figures are those of the views of run 17,
-whose partitions repeat the sign-off figures of run 16 to the last digit.
+The mean register latency of each level is measured from its ``clk_core``
+pin and written beside its views (``LEVEL_CORNER.latency``). The figures are
+those of the release run's views (run 24; the partitions' are the same as
+run 22's).
 
 ===============  ========  ========  ========
-partition        SS        TT        FF
+level            SS        TT        FF
 ===============  ========  ========  ========
-``dse_lane``     268.3 ps  203.4 ps  165.9 ps
-``dse_rebuild``  240.0 ps  179.4 ps  144.5 ps
+``dse_lane``     247.8 ps  187.9 ps  153.3 ps
+``dse_rebuild``  234.9 ps  175.9 ps  141.8 ps
+``dse_top``      423.8 ps  316.7 ps  256.7 ps
 ===============  ========  ========  ========
 
 The top's tree starts with a root buffer at the ``clk_core`` port. Repeated
@@ -173,26 +168,28 @@ clock gates nearest to it. Every branch, with a partition counted at its pin
 plus the insertion delay above, is padded with delay buffers to the slowest
 one at SS.
 
-For the top, run 21's tree step put every branch within -5.9 to +9.4 ps of
-its 443.6 ps target at SS (sign-off's constraints, parasitics estimated from
+For the top, run 24's tree step put every branch within -6.0 to +9.1 ps of
+its 423.1 ps target at SS (sign-off's constraints, parasitics estimated from
 the placement, clock wires at 12 ohm/um and 0.13 fF/um). Its flat timing on
-the routed top (the flow's SPEF) gives these figures at SS. The
-``dse_top_CORNER.latency`` files of a routed build give the mean at each
-corner.
+the routed top (the flow's SPEF) gives these figures at SS, with run 21's
+for comparison. The ``dse_top_CORNER.latency`` files of a routed build give
+the mean at each corner.
 
-==================================================  ==================
-figure (SS, routed, flat)                           run 21
-==================================================  ==================
-registers of the top, earliest to latest            193.4 to 510.3 ps
-mean register arrival of the top                    433.9 ps
-partitions' registers, mean                         472.0 to 485.3 ps
-port-register skew, top (``clk_core``)              16.6 ps
-port-register skew, top (``clk_apb``)               34.6 ps
-port-register skew, lane and rebuild copies         34.4, 35.2 ps
-==================================================  ==================
+==================================================  ==================  ==================
+figure (SS, routed, flat)                           run 24              run 21
+==================================================  ==================  ==================
+registers of the top, earliest to latest            209.8 to 493.6 ps   193.4 to 510.3 ps
+mean register arrival of the top                    415.4 ps            433.9 ps
+partitions' registers, mean                         445.4 to 464.9 ps   472.0 to 485.3 ps
+port-register skew, top (``clk_core``)              23.1 ps             16.6 ps
+port-register skew, top (``clk_apb``)               23.4 ps             34.6 ps
+port-register skew, lane and rebuild copies         29.4, 27.4 ps       34.4, 35.2 ps
+==================================================  ==================  ==================
 
-The earliest figure (193.4 ps) is a ``clk_apb`` register, which the flat
-report counts in the top's group. In run 20, whose tree step estimated the
+The earliest figure is a ``clk_apb`` register, which the flat report counts
+in the top's group. At FF, run 24 reads 22.0 ps at the top's ``clk_core``
+port registers, 14.1 ps at its ``clk_apb`` ones, 22.6 ps in the lane copies
+and 16.4 ps in the rebuild copy. In run 20, whose tree step estimated the
 clock wires at the platform's values, the routed branches spread over 49.5
 ps where the tree step saw 12.1, and the top's ``clk_core`` port registers
 over 48.0 ps. The port budgets allow 30 ps of skew at the port registers.
@@ -247,7 +244,9 @@ same edge, at x = 334.332 and 335.004 um.
 layer, x position and pitch to its western neighbour. It is written by
 scripts/ingest_pin_order.py from the routed top of run 19, and its first
 lines name the database that it was read from. The placed top gives the
-same table, since the pins are fixed at the floorplan. Place the decoder's output pins at the
+same table, since the pins are fixed at the floorplan, and so does the
+release run's routed top (run 24: the same 327 rows, only the header's
+database path differs). Place the decoder's output pins at the
 same x positions, so that every bit reaches its pin on a straight M5 wire and
 the bus needs no reordering at the boundary. CI regenerates the top's
 floorplan from the frozen outline and checks that every ingest pin lies on
@@ -326,17 +325,18 @@ level            limit   static drop  power at TT, workload
 ===============  ======  ===========  ========================
 ``dse_lane``     1%      0.41%        85.3 mW
 ``dse_rebuild``  1%      0.50%        68.5 mW
-``dse_top``      2%      2.39% VDD,   434.0 mW, whole block
-                         2.33% VSS    (run 16)
+``dse_top``      2%      2.39% VDD,   431.9 mW, whole block
+                         2.33% VSS
 ===============  ======  ===========  ========================
 
-The partitions' figures are from run 22 and the top's drop from run 23.
+The figures are from the release run (run 24); the partitions' equal run 22's
+and the top's drop run 23's.
 The top's analysis takes in each lane's whole current at points on one
 vertical line of its supply pins, and most of the top's drop at a lane's
 terminal is the mesh carrying that current to the line. With the current
 drawn over the lane's via landings, the same network drops 1.64% on VDD and
 1.42% on VSS (a trial on run 21's grid, see run 23's record), and the top's
-own cells drop 0.95% and 0.94% in run 23. Added to a lane's 0.41%, the
+own cells drop 0.93% and 0.91% in run 24. Added to a lane's 0.41%, the
 analysis' 2.39% gives 2.80%, within the 3% of the whole. The item stays
 open (see below).
 
@@ -401,40 +401,35 @@ Open items
 ----------
 
 The top's rows in ``signoff/pending`` stand as follows. All figures are from
-run 23, the top routed on the partitions of run 22, and its sign-off run
-with the partitions' own sign-off runs in the build.
+the release run (run 24): the top routed on the partitions of run 22's
+views, its whole sign-off run and ``make checks``.
 
 ======================  ================================================================
 item                    state
 ======================  ================================================================
-setup at SS             -19.5 ps in 16 endpoints, the merge's head-lane select and
-                        ``status_wait`` into the result stage's ``result_beat``.
-                        The launch register's clock comes 87 ps after the capture
-                        register's with the derates, and the paths lose about 40
-                        ps between the global route's estimate and the routed wires.
-clock slew at TT        64.1 ps against 60 ps on 13 pins, worst at
-                        ``u_station2.lane_cfg_data[11]``
+setup at SS             -34.1 ps in 6 endpoints, the merge's ``open_valid`` into the
+                        result stage's ``result_beat``. The global-route ECO left
+                        the paths at +19.6 ps or more, and routing took over 50 ps.
+hold at FF              -0.045 ps on one scan link, ``u_station3.lane_wr_slot[1]`` to
+                        ``u_station0.lane_wr_data[8]``, after the ECO's +7.3 ps.
+clock slew at TT        89.0 ps against 60 ps on 13 register clock pins, worst at
+                        ``u_station3.lane_wr_data[177]``, which the tree builder hung
+                        on a second-level net 60 um from its driver.
 static IR drop          2.39% on VDD at ``u_lane1`` and 2.33% on VSS at ``u_lane2``,
                         against 2%, where the analysis takes in each lane's current.
                         Open as a fault of the tool (see "Power"); the top's own
-                        cells drop at most 0.95% and 0.94% (``make ir-breakdown``).
-flat timing             functional setup -19.5 ps at SS (16 endpoints), shift hold
-                        -2.6 ps at SS and -0.1 ps at FF on ``scan_in[5]``.
-                        Port-register skew 25.6 ps at the top's ``clk_core``
-                        registers (33.3 ps at FF) and 35.3 ps at its ``clk_apb``
-                        registers, against 30 ps. The lane copies (29.4 ps) and the
-                        rebuild copy (27.5 ps) are within it.
+                        cells drop at most 0.93% and 0.91% (``make ir-breakdown``).
+flat timing             the same setup and hold (functional mode); port-register
+                        skew within 30 ps at every level (see "Clocks").
 ======================  ================================================================
 
-Hold passes at sign-off in run 23 at every corner and in both modes. Run 23
-reused run 21's placed top, whose database holds run 17's partition
-abstracts, and its LVS (three shorts) and DRC (28 markers) fail at the
-lanes' edges, so its routed top is not handed off.
+The release run's LVS, DRC (on the deck's sampled windows), routing,
+electrical, crossing and equivalence checks pass at the top.
 
 These items of the hand-off itself are also open:
 
-- The top's views of run 21 fail setup and hold at sign-off (run 21's
-  record). ``make handoff-collect`` collected and checked them (HANDOFF PASS).
+- The release's views fail setup, hold and clock slew at sign-off as above.
+  ``make handoff`` built and checked them (HANDOFF PASS).
 - There is one RC corner only, so the SPEF gives no minimum or maximum
   extraction for hold or setup.
 - The SDC files need ``/opt/signoff/sdc.tcl`` (see Constraints).

@@ -216,6 +216,14 @@ data bits. Each copy now drives 32 of those bits, and three copies of
 ports and every latency are unchanged (bench 16 of 16), and assertions
 compare each copy with the select that it stands for.
 
+After the release commit the result stage reads its two entries through a
+two-way multiplexer on each entry's constant index, and the select's copies
+reach the data bits through generate loops. The logic is the same (bench 16
+of 16, equivalence passes). The release run's report (run 24) is the reason:
+Icarus Verilog rejects a variable index into a packed array of beats and a
+loop variable in the copies' index, so the four-state reset simulation of the
+top could not compile.
+
 The figures of the floorplan are computed by the floorplan script from the
 synthesized areas, the wire counts and the frozen outline, and are given in
 *Cornerstone-DSE port budgets and floorplan figures*.

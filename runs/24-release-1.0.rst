@@ -11,11 +11,20 @@ global route on run 23's placement (clock gate clones split down to one
 register, port balance of the ``clk_apb`` registers), and it builds the
 floorplan from the partitions' new views.
 
-A whole run takes longer than a working session here (partitions about
-2 h 25 min, the top about 3 h 30 min to its views, the top's sign-off about
-2 h with DRC), so this record is written in two parts. This part holds what
-the run had finished when the session's results were landed; the rest of
-the run is to be completed in the same folder, and its figures added here.
+A whole run takes longer than a working session here, so the run was
+resumed once in the same folder. The top's sign-off and the own checks had
+started at 21:07; when the first session ended at about 21:45, the session's
+end stopped the top's sign-off (16 checks reported) and ``make checks``
+after flat timing. At 21:52 the same commands that ``make signoff`` runs
+for these two steps were started again in the folder, with the same
+environment: ``signoff run signoff/dse_top.toml --out
+build/signoff/dse_top --record`` (the whole top sign-off from its start,
+since a run empties its folder) and ``make -k vt-mix utilization
+channels`` (the own checks that had not reported). ``make signoff`` itself
+was not run again: its partition view targets write the partitions'
+Liberty files again, and the top's flow would then start over from
+synthesis. Every top flow step's log was complete (ending in its elapsed
+time) before the resume, and no step was repeated.
 
 Partitions
 ----------
@@ -72,15 +81,22 @@ The ECO stopped short of its 10 ps hold margin (+7.3 ps), which run 21's
 loss of 11 ps of hold between global and detailed routing makes a risk for
 the routed hold.
 
-The top's final report, GDS, views and ``make handoff`` followed, and the
-top's whole sign-off and ``make checks`` started beside each other. When
-these results were landed, about 20 minutes into them, the run's log read:
+The top's final report and GDS ended at 21:03 and ``make handoff``
+(``HANDOFF PASS``) at 21:07.
 
-- passed: size, placement, structure, crossings, design, equiv, coverage, bench,
-  grid, parasitics, electrical, corners, macros (11 of 11: the abstracts
-  are the partitions' own this time), gatesim, power, mutants; antenna
-  not applicable (the kit has no antenna rules);
-- slack, open (the ``dse_top:slack`` row)::
+Top sign-off
+------------
+
+The whole top sign-off, resumed at 21:52, ended at 23:22 (1 h 30 min, DRC
+the last at 5,367 s)::
+
+  SIGNOFF OPEN dse_top (not signed off): 25 passed; open: ir, slack, clocks; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+The 16 checks that had passed before the session's end passed again with
+the same figures. Its failing items, each under a pending row of run 23's
+figures:
+
+- slack::
 
     fail setup/func/SS: -0.034124 ns (at least 0), u_merge.open_valid[0]$_SDFF_PN0_/QN to u_merge.result_beat[347]$_DFF_P_/D; 6 of 24750 endpoints miss, by 0.111 ns in all
     fail hold/func/FF: -4.5e-05 ns (at least 0), u_station3.lane_wr_slot[1]$_DFF_P_/QN to u_station0.lane_wr_data[8]$_DFF_P_/SI; 1 of 24537 endpoints miss, by 4.5e-05 ns in all
@@ -90,57 +106,97 @@ these results were landed, about 20 minutes into them, the run's log read:
   stage, now at -34.1 ps (run 23: -19.5 ps); the ECO had left it at
   +19.6 ps or more at global route, so it lost over 50 ps to routing. The
   hold miss is one scan link at FF by 0.045 ps, after the ECO's +7.3 ps.
-- the own checks (``make checks``, which went on past failures under
-  ``make -j4``):
+- clocks::
 
-  - four-state reset simulation: ``FOURSTATE ERROR: Icarus Verilog could
-    not compile the design``. Icarus rejects the result stage's reads
-    ``result_beat[result_read][...]`` and ``result_beat[sent_entry][...]``
-    (``rtl/dse_merge.sv``, "Array index expressions must be constant
-    here"). That code came with the result stage (run 18), so the check has
-    not run on the top's RTL since then, and the README's pass for it is
-    older than the result stage. It is a failed check of this release.
-  - flat timing, ``FLAT TIMING FAIL: negative slack in 1 of 4 sessions``:
+    fail slew/func/TT: 88.972 ps (at most 60), u_station3.lane_wr_data[177]$_DFF_P_/CLK; 13 of 11208 pins over
 
-    ======  ======  ============  ===========  ==========  ============
-    mode    corner  setup WNS     failing      hold WNS    failing
-    ======  ======  ============  ===========  ==========  ============
-    func    SS      -34.1 ps      6            +14.0 ps    0
-    shift   SS      +246.8 ps     0            +14.5 ps    0
-    func    FF      +189.7 ps     0            -0.0 ps     1
-    shift   FF      +512.2 ps     0            -0.0 ps     1
-    ======  ======  ============  ===========  ==========  ============
+  (the same in shift). The worst pin is a register that the tree builder
+  hung directly on a second-level net of the west-1 register tap
+  (``clknet_2_3_0_clock_west_1_registers_out``), 60 um from its
+  ``BUFx16f`` driver, beside eight leaf buffers that the builder left on
+  the tap's row at y = 208.8 um, up to 50 um below the registers that they
+  clock (read from the routed database). Run 23 read 64.1 ps on 13 pins.
+- ir::
 
-    Port-register skew is within 30 ps at every level for the first time:
-    the top's ``clk_core`` registers 23.1 ps at SS and 22.0 ps at FF (run
-    23: 25.6 and 33.3 ps), its ``clk_apb`` registers 23.4 and 14.1 ps (run
-    23: 35.3 ps), the lane copies 29.4 ps and the rebuild copy 27.4 ps.
-    The shift-mode hold miss on ``scan_in[5]`` of run 23 is gone (+14.5 ps).
-  - the scan flush passed on the lane (4 chains) and the
-  rebuild partition (4 chains) and stopped on the top with ``SCAN FLUSH
-  ERROR: no model for ICGx4_ASAP7_75t_L``. The check had models for the
-  SRAM and for ``ICGx1_ASAP7_75t_R`` only, and the top's trunk and split
-  clock gates use ICGx4. It now writes a model for every clock gate master
-  from the ICGx1 model (commit after the release); the release's result
-  stands as a failed check. Run from another checkout on the release's
-  routed top, the fixed check got past the model step (one generated
-  model, ``ICGx4_ASAP7_75t_L``), and its Verilator build of the top had
-  not finished when it was stopped for the landing.
-  - Vt mix, utilization and channel widths had not reported.
+    fail drop/VDD: 2.3903 % (at most 2), 16.7 mV at u_lane1 (252.639, 78.387)
+    fail drop/VSS: 2.3266 % (at most 2), 16.3 mV at u_lane2 (252.639, 340.107)
 
-Not run yet
------------
+  the same figures and places as run 23, under its 'tool:' row: the drop
+  lies at the single line where the analysis takes in each lane's whole
+  current.
 
-When these results were landed, the top's whole sign-off (``signoff run
-signoff/dse_top.toml --record``) had not finished its ir, routing, lvs,
-rtl, clocks, sdc, exceptions, constrained, drc, faults and the project
-checks that follow them, and ``make checks`` had not reported Vt mix,
-utilization and channel widths. The release's verdict at the top, its
-recorded figures and the time taken are therefore not known yet. The run
-is to be resumed in its folder with the targets that ``make signoff`` runs
-after the top's routing (``make top-final top-views handoff-collect``, the
-top's ``signoff run --record`` and ``make checks``), not with ``make
-signoff`` itself, whose partition view targets write the partitions' views
-again and would make the top's flow start over from synthesis. The
-``dse_top:ir`` row is to be tried again in that sign-off run, as every
-'tool:' row is at each whole run.
+Passed: size, placement, structure, crossings, equiv, design, coverage,
+bench (16 of 16), grid, macros (11 of 11: the abstracts are the partitions'
+own this time), parasitics, electrical, corners, gatesim (24 of 24),
+mutants (28 of 30 and 20 of 20, survivors 6 and 10), power (431.9 mW at
+TT on the workload), exceptions, constrained, sdc, rtl, lvs, routing, drc
+(471 of 2,352 windows), levels and goals. Not applicable: lock (the
+repository has no copy of the specification's lock), frozen, antenna (the
+kit has no antenna rules), rebuilt, faults (the release commit lists no
+``[[fault]]``; they came after it) and record, which wrote 18 figures to
+``runs/signoff.csv`` (its ``dse_top`` rows are this run's: setup
+-0.034124 ns, hold -4.5e-05 ns, power 431.893 mW, wire length 818,796 um).
+
+Own checks
+----------
+
+``make checks`` ran beside the top's sign-off, with ``make -j4``, and went
+on past failures. Three of its six checks failed:
+
+- four-state reset simulation: ``FOURSTATE ERROR: Icarus Verilog could not
+  compile the design``. Icarus rejects the result stage's reads
+  ``result_beat[result_read][...]`` and ``result_beat[sent_entry][...]``
+  (``rtl/dse_merge.sv``, "Array index expressions must be constant
+  here"). That code came with the result stage (run 18), so the check had
+  not run on the top's RTL since then, and the README's pass for it was
+  older than the result stage. It is a failed check of this release. After
+  the release the reads go through constant-index multiplexers and the
+  check passes on the top's RTL (``FOURSTATE PASS``).
+- scan flush: passed on the lane (4 chains) and the rebuild partition
+  (4 chains) and stopped on the top with ``SCAN FLUSH ERROR: no model for
+  ICGx4_ASAP7_75t_L``. The check had models for the SRAM and for
+  ``ICGx1_ASAP7_75t_R`` only, and the top's trunk and split clock gates
+  use ICGx4. It now writes a model for every clock gate master from the
+  ICGx1 model (commit after the release); the release's result stands as a
+  failed check.
+- flat timing, ``FLAT TIMING FAIL: negative slack in 1 of 4 sessions``:
+
+  ======  ======  ============  ===========  ==========  ============
+  mode    corner  setup WNS     failing      hold WNS    failing
+  ======  ======  ============  ===========  ==========  ============
+  func    SS      -34.1 ps      6            +14.0 ps    0
+  shift   SS      +246.8 ps     0            +14.5 ps    0
+  func    FF      +189.7 ps     0            -0.0 ps     1
+  shift   FF      +512.2 ps     0            -0.0 ps     1
+  ======  ======  ============  ===========  ==========  ============
+
+  Port-register skew is within 30 ps at every level for the first time:
+  the top's ``clk_core`` registers 23.1 ps at SS and 22.0 ps at FF (run
+  23: 25.6 and 33.3 ps), its ``clk_apb`` registers 23.4 and 14.1 ps (run
+  23: 35.3 ps), the lane copies 29.4 ps at SS (22.6 ps at FF) and the
+  rebuild copy 27.4 ps (16.4 ps). The shift-mode hold miss on
+  ``scan_in[5]`` of run 23 is gone (+14.5 ps).
+- ``VT MIX PASS: 3 levels, SLVT limit 28% of cells``
+- ``UTILIZATION PASS: 2 partitions, target 52% +/- 2 points``
+- ``CHANNELS PASS: 11 plain channels at most 12 um, on flow stage 6_final``
+
+Verdict and time
+----------------
+
+``make signoff`` at the release commit does not sign off: both partitions
+pass (SIGNOFF PASS), the top is open in slack, clocks and IR drop, and
+three own checks fail. Release 1.0 goes ahead from this run's routed
+database, not signed off, for the reasons above.
+
+The run took 7 h 36 min of wall time from 15:45:47 to 23:22, of which
+about 7 minutes lay between the sessions and 38 minutes of the top's
+sign-off were lost to the session's end and run again: partitions 2 h
+39 min to both sign-offs, the top's flow 2 h 52 min from synthesis to its
+GDS (detailed routing 1 h 15 min), and the top's sign-off 1 h 30 min.
+
+Not run: ``make handoff``'s views were built, but the release run has no
+check of them beyond the manifest script's own. The top's DRC ran on the
+deck's sampled windows (471 of 2,352), as every run's does. The top's own
+scan flush did not run in the release; the fixed check was run on the
+release's routed top from a later checkout (see the README's status for
+its result once it is in).

@@ -80,7 +80,8 @@ run    level        stage reached     WNS         TNS          hold      overflo
 24     dse_lane     GDS, sign-off     +48.9 ps    0            +2.0 ps   0         0      release run, same views as run 22
 24     dse_rebuild  GDS, sign-off     +149.7 ps   0            +5.8 ps   0         0      release run, same views as run 22
 24     dse_top      global route ECO  +19.6 ps    0            +7.3 ps   0         -      release run, 98 cells added, 36 resized
-24     dse_top      detailed route    -           -            -         -         0      1 h 15 min; sign-off still to run
+24     dse_top      detailed route    -           -            -         -         0      1 h 15 min
+24     dse_top      sign-off          -34.1 ps    -111 ps      -0.05 ps  -         0      release run, recorded; open: slack, clocks, ir
 25     dse_top      clock tree        -34.0 ps    -231 ps      -         -         -      trial a, select copies merged
 25     dse_top      global route ECO  +8.3 ps     0            +10.2 ps  0         -      trial a, result class +20.7 ps
 25     dse_top      clock tree        -9.5 ps     -74 ps       -         -         -      trial b, select copies kept

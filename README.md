@@ -11,49 +11,44 @@ order. It is built in ASAP7 at 1.125 GHz as an L-shaped top level, `dse_top`
 
 ![dse_top after routing, release run (run 24)](runs/dse_top_route.png)
 
-**Status: not signed off. RTL frozen.** `dse_lane` and `dse_rebuild` pass
-sign-off (SIGNOFF PASS, run 22, whose clock trees balance their port
-registers; repeated with identical views by the release run, run 24). The top was last routed in run 23, on those partitions, and
-judged by a whole `signoff run` with the partitions' sign-off runs in its
-build. Its hold, crossings, slew and capacitance limits and its own
-port-register skew check pass. It misses setup by 19.5 ps at SS in 16
-endpoints (the merge's writes into the result stage), clock slew at TT
-(64.1 ps against 60 on 13 pins) and static IR drop at the lanes' terminals
-(2.39% and 2.33% against 2%). The analysis takes in each lane's whole current
-on one line of its supply pins, so that row is open as a fault of the tool,
-and `make ir-breakdown` stands in for it: the top's own cells drop 0.95%. Flat timing reads the same setup, and
-port-register skew within 30 ps in every partition copy (29.4 ps in the
-lanes, 27.5 ps in the rebuild copy), 25.6 ps at the top's `clk_core`
-registers at SS (33.3 ps at FF) and 35.3 ps at its `clk_apb` registers.
-Run 23 kept run 21's placed top, whose database holds the partitions' older
-abstracts, so its sign-off also fails the macros check, LVS (three shorts)
-and DRC (28 markers), all at the lanes' edges, and its routed top is not for
-hand-off. A clean `make
-signoff` builds the top's floorplan from the new views. Open items stand in
-`signoff/pending`. Each figure below names the run it comes from.
+**Status: not signed off. RTL frozen.** Figures here come from the release
+run of release 1.0 (run 24: `make signoff SIGNOFF_FLAGS=--record` from a
+clean clone of commit `45a5ca1`, record in runs/24-release-1.0.rst) unless
+they name another run.
 
-**Release 1.0: commit `45a5ca1`, release run in progress, not signed off.** Its release run (run 24:
-`make signoff SIGNOFF_FLAGS=--record` from a clean clone, in a folder of its
-own) has passed both partitions (SIGNOFF PASS, the figures of run 22) and
-routed the top clean (detailed routing in 1 h 15 min after a global-route
-ECO that ended at +19.6 ps of setup and +7.3 ps of hold). The top's
-sign-off had read setup -34.1 ps at SS in 6 endpoints (the result stage's
-inputs, as in run 23) and hold -0.045 ps at FF on one scan link. Among the own checks, flat
-timing read the same setup and port-register skew within 30 ps at every
-level (the top's `clk_core` registers 23.1 ps at SS and 22.0 ps at FF,
-its `clk_apb` registers 23.4 ps), the scan flush stopped on the top for
-want of a clock gate model (fixed after the release), and the four-state
-reset simulation failed: Icarus cannot compile the result stage's indexed
-reads, so that check has not run on the top since run 18. The rest of the
-top's sign-off had not finished when these results were landed; they are to finish in the same folder,
-and runs/24-release-1.0.rst will then carry the top's verdict. Commits after
-the release carry two changes for the top's setup misses, judged so far at
-global route only (run 25): the merge's head-lane select registered in
-eight copies, and a global route that assigns layers by resistance.
+- `dse_lane` and `dse_rebuild`: **SIGNOFF PASS** (run 24, with the same
+  views as run 22).
+- `dse_top`: **SIGNOFF OPEN**, 25 checks pass and three are open, each with
+  its row in `signoff/pending`:
+  - slack: setup -34.1 ps at SS in 6 endpoints (the merge's `open_valid`
+    into the result stage, +19.6 ps at the global-route ECO), hold
+    -0.045 ps at FF on one scan link;
+  - clocks: clock slew 89.0 ps at TT against 60 ps on 13 register clock
+    pins; port-register skew passes;
+  - ir: 2.39% (VDD) and 2.33% (VSS) against 2% at the lanes' terminals, a
+    'tool:' row (the analysis takes each lane's whole current in on one
+    line); `make ir-breakdown` stands in and holds the top's own cells to
+    0.93% and 0.91%.
+- Own checks (`make checks`): Vt mix, utilization and channel widths pass.
+  Flat timing fails with the same setup and hold, and puts port-register
+  skew within 30 ps at every level (the top's `clk_core` registers 23.1 ps,
+  `clk_apb` 23.4 ps, lane copies 29.4 ps, rebuild copy 27.4 ps at SS). The
+  four-state reset simulation failed (Icarus could not compile the result
+  stage's reads) and the top's scan flush stopped for want of a clock gate
+  model; both are fixed after the release (the four-state simulation passes
+  on the top's RTL, the scan flush writes a model for every clock gate).
+
+**Release 1.0: commit `45a5ca1`, not signed off**, for the open items
+above. Its hand-off views (`make handoff`) come from run 24's routed
+database. Commits after the release carry the fixes under trial for the
+open items (runs 25 and 26): the merge's head-lane select registered in
+eight copies, a global route that assigns layers by resistance, the tree
+builder's clock buffers moved to the middle of their loads, and a 15 ps
+hold margin at the global-route ECO.
 
 The outline is frozen with the *Cornerstone-DSE interface* ("Freeze"): a die
 of 554 x 418 um with the notch from (332, 209), lanes of 158 x 150 um and a
-rebuild partition of 102 x 179 um. Four RTL changes were made after freeze,
+rebuild partition of 102 x 179 um. Five RTL changes were made after freeze,
 each for a miss in a report, and none changes a port or the function at the
 ports. The result port now leaves from a two-entry result stage beside its
 pins, so `result_tready` reaches three flops there and a copy of them beside
@@ -62,7 +57,9 @@ the merge instead of 300 flops (run 16's sign-off: -57.2 ps from
 (run 18: -69.5 ps from the rebuild partition's `rebuilt_lane`). After the
 release commit, the merge registers its head-lane select in eight copies a
 cycle ahead (run 23's sign-off: -19.5 ps into the result stage, 205 ps of
-it in the select's buffer tree). With the first
+it in the select's buffer tree), and reads the result stage and the select
+copies through constant-index multiplexers with the same logic, which the
+four-state simulation's Icarus needs (run 24). With the first
 three, run 18's second trial reached global route with no overflow, the
 flow's setup and hold met, 9,001 hold cells in the database, and sign-off's
 constraints 5.6 ps short at SS in 11 result outputs (run 16's sign-off:
@@ -82,27 +79,28 @@ estimate and the routed wires (run 23's record).
 |---|---|---|---|
 | ingest throughput, degraded stripes (die 0 failed) | at least 1.0 beat/cycle | 1.000 | bench `test=workload` |
 | ingest-to-slot latency, lanes 0 to 3 | at most 6 cycles | 6, 6, 6, 6 | bench `test=workload` |
-| bench runs on RTL | all pass | 12 of 12 | `signoff run --only bench` |
-| coverage of the top's RTL, lines and branches | 90% | 98.5%, 97.5% | run 15, CI |
-| mutants caught, default draw (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two equivalent, see doc/checks.rst) | run 15, CI |
+| bench runs on RTL | all pass | 16 of 16 | run 24 (sign-off's bench) |
+| coverage of the top's RTL, lines and branches | 90% | 98.5%, 97.5% | run 15, CI (run 24's sign-off: coverage passes) |
+| mutants caught, default draw (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two equivalent, see doc/checks.rst) | run 24, CI |
 | mutants caught, `--seed 2` (top) | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | `signoff run --only mutants --seed 2` |
 | mutants caught (lane, rebuild) | 26 of 30, 14 of 20 | 30/30 20/20, 27/30 18/20 | run 12 |
-| setup slack at SS, func (lane, rebuild, top) | >= 0 | +48.9, +149.7, -19.5 ps | runs 22, 23 |
-| hold slack at FF, func (lane, rebuild, top) | >= 0 | +2.0, +5.8 ps, top passes | runs 22, 23 |
-| static IR drop (lane, rebuild) | at most 1% | 0.41%, 0.50% | run 22 |
-| static IR drop at the top, bumps of the integration notes | at most 2% | 2.39% VDD, 2.33% VSS at the lanes' terminals (open, `tool:`), 0.95% and 0.94% at the top's own cells | run 23, `make ir-breakdown` stands in |
-| routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | run 22 |
-| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | runs 22, 23 |
-| DRC markers beyond a stock block (lane, rebuild, top on sampled windows) | 0 | 0, 0, 0 | run 16 |
-| power at TT on the workload (lane, rebuild, whole top) | - | 85.3, 68.4, 434.0 mW | run 16 |
-| scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, 6 of 6 | `make scan-flush`, run 16 |
-| flat timing, func setup at SS / hold at FF | >= 0 | -19.5 / +2.0 ps (shift hold -2.6 ps at SS, -0.1 ps at FF) | run 23, `make flat-timing` (the flow's SPEF) |
-| port-register skew, flat at SS (top clk_core and clk_apb, lane copies, rebuild copy) | at most 30 ps | 25.6, 35.3, 29.4, 27.5 ps (top clk_core 33.3 ps at FF) | run 23, `make flat-timing` |
+| setup slack at SS, func (lane, rebuild, top) | >= 0 | +48.9, +149.7, -34.1 ps (top open) | run 24 |
+| hold slack at FF, func (lane, rebuild, top) | >= 0 | +2.0, +5.8, -0.045 ps (top open) | run 24 |
+| clock slew at TT, register clock pins (top) | at most 60 ps | 89.0 ps on 13 pins (open); the partitions pass | run 24 |
+| static IR drop (lane, rebuild) | at most 1% | 0.41%, 0.50% | runs 22, 24 |
+| static IR drop at the top, bumps of the integration notes | at most 2% | 2.39% VDD, 2.33% VSS at the lanes' terminals (open, `tool:`), 0.93% and 0.91% at the top's own cells | run 24, `make ir-breakdown` stands in |
+| routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | run 22 (run 24: `make utilization` passes) |
+| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | run 24 |
+| DRC markers beyond a stock block (lane, rebuild, top on sampled windows) | 0 | 0, 0, 0 | run 24 |
+| power at TT on the workload (lane, rebuild, whole top) | - | 85.3, 68.5, 431.9 mW | run 24 |
+| scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, top failed (no clock gate model, fixed after the release) | run 24, `make scan-flush` |
+| flat timing, func setup at SS / hold at FF | >= 0 | -34.1 / -0.045 ps (shift: +246.8 / -0.045 ps) | run 24, `make flat-timing` (the flow's SPEF) |
+| port-register skew, flat at SS (top clk_core and clk_apb, lane copies, rebuild copy) | at most 30 ps | 23.1, 23.4, 29.4, 27.4 ps (top clk_core 22.0 ps at FF) | run 24, `make flat-timing` |
 | synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 35,000 planned | 22,486, 18,216, 33,676 | runs 12, 18 (buffers and ties aside) |
 
 Every timing figure rests on the typical-only SRAM model, so it is an
-estimate. The top's DRC passes on the deck's sampled windows (runs 14 to
-16), and its scan chains flush (`make scan-flush LEVEL=dse_top`, run 16).
+estimate. The top's DRC passes on the deck's sampled windows (471 of 2,352
+in run 24).
 
 ## Running it
 
