@@ -194,7 +194,16 @@ sign-off were lost to the session's end and run again: partitions 2 h
 39 min to both sign-offs, the top's flow 2 h 52 min from synthesis to its
 GDS (detailed routing 1 h 15 min), and the top's sign-off 1 h 30 min.
 
-Not run: ``make handoff``'s views were built, but the release run has no
+Not run by ``make signoff`` at the release commit: ``make ir-breakdown``,
+the stand-in for the top's 'tool:' ir row, which that commit's ``make
+signoff`` did not call (it does after the release). It was run by hand in
+the release folder, with the release's script, on this sign-off's voltage
+files: ``ir_breakdown: pass``, the top's own cells 0.93% on VDD (worst at
+``clkbuf_leaf_30_clock_west_1_registers_out``) and 0.91% on VSS (at
+``clock_registers_head``) against 2%, no top cell within 5 um of a
+partition's terminal.
+
+Also not run: ``make handoff``'s views were built, but the release run has no
 check of them beyond the manifest script's own. The top's DRC ran on the
 deck's sampled windows (471 of 2,352), as every run's does. The top's own
 scan flush did not run in the release; the fixed check was run on the
