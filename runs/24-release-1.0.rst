@@ -206,6 +206,7 @@ partition's terminal.
 Also not run: ``make handoff``'s views were built, but the release run has no
 check of them beyond the manifest script's own. The top's DRC ran on the
 deck's sampled windows (471 of 2,352), as every run's does. The top's own
-scan flush did not run in the release; the fixed check was run on the
-release's routed top from a later checkout (see the README's status for
-its result once it is in).
+scan flush did not run in the release. The fixed check (commit
+``110179a``, from a checkout of its own with its ``build`` pointing to the
+release folder) then ran on the release's routed top: ``SCAN FLUSH PASS: 6
+chains of dse_top``.

@@ -36,7 +36,8 @@ they name another run.
   four-state reset simulation failed (Icarus could not compile the result
   stage's reads) and the top's scan flush stopped for want of a clock gate
   model; both are fixed after the release (the four-state simulation passes
-  on the top's RTL, the scan flush writes a model for every clock gate).
+  on the top's RTL; the scan flush writes a model for every clock gate and
+  passes all 6 chains of the release's routed top).
 
 **Release 1.0: commit `45a5ca1`, not signed off**, for the open items
 above. Its hand-off views (`make handoff`) come from run 24's routed
@@ -93,7 +94,7 @@ estimate and the routed wires (run 23's record).
 | router faults (lane, rebuild, top) | 0 | 0, 0, 0 | run 24 |
 | DRC markers beyond a stock block (lane, rebuild, top on sampled windows) | 0 | 0, 0, 0 | run 24 |
 | power at TT on the workload (lane, rebuild, whole top) | - | 85.3, 68.5, 431.9 mW | run 24 |
-| scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, top failed (no clock gate model, fixed after the release) | run 24, `make scan-flush` |
+| scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, 6 of 6 (the top's with the check as fixed after the release; it failed in the release run for want of a clock gate model) | run 24, `make scan-flush` |
 | flat timing, func setup at SS / hold at FF | >= 0 | -34.1 / -0.045 ps (shift: +246.8 / -0.045 ps) | run 24, `make flat-timing` (the flow's SPEF) |
 | port-register skew, flat at SS (top clk_core and clk_apb, lane copies, rebuild copy) | at most 30 ps | 23.1, 23.4, 29.4, 27.4 ps (top clk_core 22.0 ps at FF) | run 24, `make flat-timing` |
 | synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 35,000 planned | 22,486, 18,216, 33,676 | runs 12, 18 (buffers and ties aside) |
