@@ -166,7 +166,10 @@ buffer heads a register trunk with arms along the spine, the hub column and
 the strip, and each of its repeaters is a tap that clocks the registers and
 clock gates nearest to it. Every branch, with a partition counted at its pin
 plus the insertion delay above, is padded with delay buffers to the slowest
-one at SS.
+one at SS. After the release, the tree builder's buffers below each tap are
+first moved to the middle of their loads and their driver
+(``flow/scripts/clock_centre.tcl``), since the builder had left many of them
+on the tap's row, up to 51 um from their registers.
 
 For the top, run 24's tree step put every branch within -6.0 to +9.1 ps of
 its 423.1 ps target at SS (sign-off's constraints, parasitics estimated from
@@ -425,6 +428,16 @@ flat timing             the same setup and hold (functional mode); port-register
 
 The release run's LVS, DRC (on the deck's sampled windows), routing,
 electrical, crossing and equivalence checks pass at the top.
+
+After the release, the flow moves the tree builder's clock buffers to the
+middle of their loads before the tree is balanced, assigns the global
+route's layers by resistance and repairs hold to 15 ps at the global-route
+ECO, and the merge registers its head-lane select in copies. Run 26 routed
+the top so on the release's partitions: its sign-off passes setup (+5.7 ps
+at SS), hold (+4.0 ps at FF) and clock slew (53.3 ps at TT), and its flat
+timing passes with port-register skew within 30 ps. Its views are not part
+of this hand-off; a hand-off built from main is to come from the clean
+``make signoff`` of main.
 
 These items of the hand-off itself are also open:
 

@@ -86,6 +86,9 @@ run    level        stage reached     WNS         TNS          hold      overflo
 25     dse_top      global route ECO  +8.3 ps     0            +10.2 ps  0         -      trial a, result class +20.7 ps
 25     dse_top      clock tree        -9.5 ps     -74 ps       -         -         -      trial b, select copies kept
 25     dse_top      global route ECO  +17.9 ps    0            +10.1 ps  0         -      trial c, layers by resistance
+26     dse_top      global route ECO  +20.5 ps    0            +15.0 ps  0         -      clock buffers centred, 1,611 hold buffers
+26     dse_top      detailed route    -           -            -         -         0      1 h 6 min
+26     dse_top      sign-off          +5.7 ps     0            +4.0 ps   -         0      slack and clocks pass; stopped by the OOM killer before ir, lvs, routing, drc
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Run 19's ECO figures and run 20's global-route figures are the ECO stage's

@@ -41,11 +41,22 @@ they name another run.
 
 **Release 1.0: commit `45a5ca1`, not signed off**, for the open items
 above. Its hand-off views (`make handoff`) come from run 24's routed
-database. Commits after the release carry the fixes under trial for the
-open items (runs 25 and 26): the merge's head-lane select registered in
-eight copies, a global route that assigns layers by resistance, the tree
-builder's clock buffers moved to the middle of their loads, and a 15 ps
-hold margin at the global-route ECO.
+database.
+
+**After the release (main).** Commits after the release register the
+merge's head-lane select in eight copies, assign the global route's layers
+by resistance, move the tree builder's clock buffers to the middle of their
+loads, and repair hold to 15 ps at the global-route ECO. Run 26 routed the
+top with them from commit `110179a` on run 22's partitions (a run by hand,
+not a clean `make signoff`; record in runs/26-clock-centring.rst). Its
+top sign-off passes slack (setup +5.7 ps at SS, hold +4.0 ps at FF) and
+clocks (worst register clock pin 53.3 ps at TT), and every check of `make
+checks` passes, flat timing among them (setup +29.4 ps at SS, hold +2.0 ps at FF,
+port-register skew at most 29.4 ps). Its ir, LVS, routing and DRC checks did
+not report: the kernel's out-of-memory killer stopped that sign-off beside
+another run's partition routing. The clean `make signoff`
+of main that closure needs (run 27, commit `797c3db`) was started and had
+not finished when these results were landed.
 
 The outline is frozen with the *Cornerstone-DSE interface* ("Freeze"): a die
 of 554 x 418 um with the notch from (332, 209), lanes of 158 x 150 um and a
