@@ -121,6 +121,12 @@ ir-breakdown`` on its partial ir files failed on exactly that ("u_lane0
 carries 0.000 mW"). The clean run (run 27) builds the partitions' runs in
 its own build.
 
+A likely cause, not confirmed: the partitions' GDS in this run's build are
+run 22's, whose bytes differ from the release run's GDS in their header
+dates (SHA-1 ``2e80e11`` against ``5366387`` for the lane; the LEF files are
+the same), so the partitions' sign-off runs that were linked in do not
+belong to these files.
+
 Own checks (``make -k checks``, on this build)::
 
   FOURSTATE PASS: no unknown control output or flop after any reset
