@@ -172,3 +172,48 @@ hold buffers at the ECO and left +4.0 ps at FF after routing. The rows
 ``dse_top:slack``, ``dse_top:clocks`` and ``flat_timing`` are removed from
 signoff/pending. This run is a run of the top by hand on reused partitions,
 not the clean ``make signoff`` that closure needs; that is run 27.
+
+Completion of the sign-off
+--------------------------
+
+The checks that the out-of-memory kill left out were run again on the
+same routed database on 26 December, alone on the machine beside run 27's
+flow. First the partitions' own sign-off runs were made in this run's
+build, on the GDS files that it links (run 22's), in place of the release
+run's that had been linked in::
+
+  SIGNOFF PASS dse_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS dse_rebuild: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+Then ``signoff run signoff/dse_top.toml --only
+power,ir,lvs,routing,drc,levels,goals,faults -j 4``, in a folder of its
+own (05:43 to 08:53):
+
+- power passes: 431.7 mW at TT on the workload, each lane counted with the
+  85.32 mW and the rebuild partition with the 68.51 mW of its own run;
+- routing passes (6 of 6, no router violation) and LVS passes (7 of 7, the
+  partitions traced to their pins);
+- DRC passes (3 of 3) on the 471 windows that the deck drew; 386,871
+  markers lie in 16 rules that stock blocks break too and are not judged;
+- levels passes (2 of 2): each partition's run says PASS on this GDS and
+  RTL;
+- faults passes (2 of 2);
+- ir is open only on its pending row, at the release run's figures::
+
+    fail drop/VDD: 2.3879 % (at most 2), 16.7 mV at u_lane1 (252.639, 78.387) [open: tool: ...]
+    fail drop/VSS: 2.3293 % (at most 2), 16.3 mV at u_lane2 (252.639, 340.107) [open: tool: ...]
+
+- goals did not run in this part: its figures come from the bench and
+  size checks, which this ``--only`` run left out, so it stopped with an
+  error on each figure ("this run measured no figure"). The first part's
+  bench passed 16 of 16.
+
+``make ir-breakdown IR_DIR=build/signoff/dse_top_rest/ir`` on these files
+passes: the top's own cells drop at most 0.88% (VDD) and 0.92% (VSS),
+against 2%; at the partitions' terminals it reads 2.39% (``u_lane1``, VDD)
+and 2.33% (``u_lane2``, VSS), as the ir check does.
+
+With the first part, every check of the top's sign-off has now reported
+on run 26's database except goals: all pass except ir, which is open on
+its 'tool:' row. These are two runs of parts of the sign-off on one
+database, not one run.

@@ -52,11 +52,21 @@ not a clean `make signoff`; record in runs/26-clock-centring.rst). Its
 top sign-off passes slack (setup +5.7 ps at SS, hold +4.0 ps at FF) and
 clocks (worst register clock pin 53.3 ps at TT), and every check of `make
 checks` passes, flat timing among them (setup +29.4 ps at SS, hold +2.0 ps at FF,
-port-register skew at most 29.4 ps). Its ir, LVS, routing and DRC checks did
-not report: the kernel's out-of-memory killer stopped that sign-off beside
-another run's partition routing. The clean `make signoff`
-of main that closure needs (run 27, commit `797c3db`) was started and had
-not finished when these results were landed.
+port-register skew at most 29.4 ps). The checks that its first sign-off
+did not reach (stopped by the kernel's out-of-memory killer) were run
+again on the same database, with sign-off runs of its own partitions:
+power, routing, LVS, DRC and levels pass, and ir is open only on its
+'tool:' row, at the release run's figures (2.39% VDD, 2.33% VSS).
+
+The clean `make signoff` of main that closure needs (run 27, commit
+`797c3db`, record in runs/27-clean-signoff.rst) is longer than a working
+session and was resumed in its own folder. Both partitions are
+**SIGNOFF PASS** in it, identical to run 22's; the top's flow is routed
+clean (the same figures as run 26 at every stage), and of its sign-off,
+which was still running when these results were landed, 18 checks had
+passed, slack among them, with no pending row, and `make checks` passed
+in full (flat timing +29.4 ps setup at SS, +2.0 ps hold at FF,
+port-register skew at most 29.4 ps).
 
 The outline is frozen with the *Cornerstone-DSE interface* ("Freeze"): a die
 of 554 x 418 um with the notch from (332, 209), lanes of 158 x 150 um and a
