@@ -165,59 +165,51 @@ Each partition was closed against the delays below, which its functional
 constraints set by port group on ``clk_core`` (``flow/constraints/dse_lane_func.sdc``
 and ``flow/constraints/dse_rebuild_func.sdc``). Every delay counts from the
 mean clock arrival at the partition's registers, and every minimum is 0. The
-last two columns give the worst slack across each boundary when the top is
+last two columns give the least slack across each boundary when the top is
 timed flat with both levels' netlists and parasitics (``make flat-timing``).
 
 ===============  ==============================  ====  =======  ===================  =====================
 partition        port group                      dir   max ps   flat setup, SS       flat hold, FF
 ===============  ==============================  ====  =======  ===================  =====================
-``dse_lane``     ``wr_*``, ``emit_*``,           in    237      no run gives it      +1.4 ps or more
-                 ``cfg_*``, ``match_ready``,                                         (run 16)
+``dse_lane``     ``wr_*``, ``emit_*``,           in    237      +29.4 ps or more     +2.0 ps or more
+                 ``cfg_*``, ``match_ready``,                    (run 27)             (run 27)
                  ``scan_in[3:0]``
-``dse_lane``     ``match_*`` outputs,            out   215      no run gives it      +1.4 ps or more
-                 ``slot_done_*``,                                                    (run 16)
+``dse_lane``     ``match_*`` outputs,            out   215      +29.4 ps or more     +2.0 ps or more
+                 ``slot_done_*``,                               (run 27)             (run 27)
                  ``scan_out[3:0]``
-``dse_lane``     ``rst_core_n``                  in    305      no run gives it      +1.4 ps or more
-                                                                                     (run 16)
+``dse_lane``     ``rst_core_n``                  in    305      +29.4 ps or more     +2.0 ps or more
+                                                                (run 27)             (run 27)
 ``dse_lane``     ``scan_enable``                 in    305      held at 0, untimed   held at 0, untimed
-``dse_rebuild``  ``copy_*`` inputs,              in    256      no run gives it      +1.4 ps or more
-                 ``scan_in[3:0]``                                                    (run 16)
-``dse_rebuild``  ``copy_credit``,                out   234      no run gives it      +1.4 ps or more
-                 ``rebuilt_*``, ``check_*``,                                         (run 16)
+``dse_rebuild``  ``copy_*`` inputs,              in    256      +29.4 ps or more     +2.0 ps or more
+                 ``scan_in[3:0]``                               (run 27)             (run 27)
+``dse_rebuild``  ``copy_credit``,                out   234      +29.4 ps or more     +2.0 ps or more
+                 ``rebuilt_*``, ``check_*``,                    (run 27)             (run 27)
                  ``scan_out[3:0]``
-``dse_rebuild``  ``rst_core_n``                  in    305      no run gives it      +1.4 ps or more
-                                                                                     (run 16)
+``dse_rebuild``  ``rst_core_n``                  in    305      +29.4 ps or more     +2.0 ps or more
+                                                                (run 27)             (run 27)
 ``dse_rebuild``  ``scan_enable``                 in    305      held at 0, untimed   held at 0, untimed
-both             every port, shift mode          both  4,000    passes (run 16)      passes (run 16)
+both             every port, shift mode          both  4,000    passes (run 27)      passes (run 27)
 ===============  ==============================  ====  =======  ===================  =====================
 
-The record of run 16 gives the flat figures of the whole block only, and its
-reports are no longer on hand. Its functional hold at FF was +1.4 ps at worst, so every
-boundary holds at least that. Its functional setup at SS was -79.5 ps in 494
-endpoints, and the record does not say how many of them cross a boundary, so
-no run gives the setup slack of a boundary. The shift mode passed at SS and FF.
-The flat check must be run again on the next routed top, with its reports
-split by boundary, to fill the setup column.
+Run 27's flat timing gives the worst slack of the whole block in each
+session, so every boundary holds at least these figures:
 
-Other runs give figures for single boundaries that are not flat or are out of
-date:
-
-- Run 15's flat timing found lane 1's ``match_*`` outputs into station 1 at
-  -10.2 ps of hold at FF, where the lane's views gave +10.4 ps. The top's flow
-  has repaired hold since then with the partitions' arcs shortened by a further
-  tenth, and run 16's flat hold passed.
-- Run 16's sign-off of the top, which times the partitions by their views,
-  found the ``rebuilt_*`` outputs into the crossbar at -25.5 ps of setup at SS
-  in 57 endpoints.
+=======================  ============  ============
+session                  setup WNS     hold WNS
+=======================  ============  ============
+functional, SS           +29.4 ps      +16.8 ps
+shift, SS                +258.6 ps     +16.8 ps
+functional, FF           +168.7 ps     +2.0 ps
+shift, FF                +541.0 ps     +2.0 ps
+=======================  ============  ============
 
 Inside each partition the same constraints closed in sign-off, at +48.9 ps of
 setup at SS and +2.0 ps of hold at FF in the lane, and +149.7 ps and +5.8 ps
 in the rebuild partition (run 22, every path of the partition). The budgets
 also assume at most 30 ps between the port registers of the two levels. Run
-16's flat timing measured 34.8 ps in each partition copy and 57.4 ps at the
-top at SS. Run 23's reads 29.4 ps in each lane copy, 27.5 ps in the rebuild
-copy and 25.6 ps at the top's ``clk_core`` registers at SS, but 33.3 ps at
-the top's at FF, so the term stays open in ``signoff/pending``.
+27's flat timing reads 26.6 ps at the top's ``clk_core`` registers, 26.4 ps
+at its ``clk_apb`` registers, 29.3 to 29.4 ps in the lane copies and 27.4 ps
+in the rebuild copy at SS, and at most 26.6 ps at FF.
 
 Top port budgets
 ----------------

@@ -279,8 +279,10 @@ reset           clock         minimum low time  ports held
 ==============  ============  ================  ==========================================
 
 Either reset may be asserted alone, and traffic in the other domain goes on.
-What each reset clears, and how the block restarts after it, is given in
-*Cornerstone-DSE interface*, section "Resets".
+At power-up, ``rst_apb_n`` must have been low for its minimum length, with
+``clk_apb`` running, before ``rst_core_n`` is released. What each reset
+clears, and how the block restarts after it, is given in *Cornerstone-DSE
+interface*, section "Resets".
 
 In functional mode each reset pin reaches only the first stage of its
 synchronizer, placed beside the pin. The constraints bound that wire by 889 ps

@@ -25,7 +25,8 @@ Every beat of a page carries the same ``ingest_tuser``:
 ============  ======  =====================================================
 field         bits    meaning
 ============  ======  =====================================================
-sequence      15:0    page sequence number, consecutive over data pages
+sequence      15:0    page sequence number, consecutive over data pages,
+                      ignored on a parity page
 stripe        31:16   stripe number, consecutive
 die           35:32   die that holds the page
 stored CRC    67:36   CRC-32C of the page as stored
@@ -51,7 +52,8 @@ The engine relies on these rules, and the testbench keeps to them.
    127. ``ingest_tvalid`` may drop between beats.
 2. Pages of a stripe arrive in any order.
 3. At most six pages of stripe ``S+1`` arrive before the last page of stripe
-   ``S``, and no page of ``S+2`` arrives before it.
+   ``S``, and no page of ``S+2`` arrives before it. Pages of ``S+1`` sent
+   before an ABORT count toward these six.
 4. The failed-die map names at most one die. In a degraded stripe the back end
    sends the 14 surviving data pages and the parity page. It need not send the
    failed die's page, and the engine drops it if it comes.
@@ -92,10 +94,11 @@ already completed is classified like a first page, with the map in force.
 
 Only pages that pass through the rebuild partition are checked against a CRC:
 the 15 survivors of a degraded stripe and its rebuilt page. The rebuilt page's
-expected CRC is the XOR of the 15 stored CRCs.
+expected CRC is the XOR of the 15 stored CRCs. A degraded stripe's parity page
+that fails its check is counted in CRC_ERRORS and gives no status beat.
 
-``ingest_tready`` is held low, and the first beat of a page waits, while any of
-these holds:
+``ingest_tready`` is held low while any of these holds, after at most the first
+three beats of the page have been taken:
 
 - the page needs a slot (two for a degraded stripe's last survivor that is a
   data page) and none is free,
@@ -103,7 +106,8 @@ these holds:
 - the page's sequence number lies 64 or more ahead of the oldest page that the
   merge has not emitted,
 - a commit that changes the map is waiting and the page would open a stripe,
-- the core has not loaded its settings since ``rst_core_n`` was released.
+- the core has not loaded its settings since ``rst_core_n`` was released, in
+  which case the first beat waits.
 
 A beat is accepted only when both of its destinations can take it, so single
 beats can also wait for the crossbar (when a rebuilt beat wants the same lane)
@@ -167,9 +171,9 @@ status         23      1 on a status beat
 
 A status beat carries the expected CRC in ``tdata[31:0]``, the computed CRC in
 ``tdata[63:32]`` and a 1 in ``tdata[64]`` when the page was rebuilt. Its other
-bits are 0. When more than four failed pages wait for their status beats at
-once, a page whose values could not be kept sends 0 in ``tdata[64:0]`` and a 1
-in ``tdata[65]``.
+bits are 0. While four failed pages' values wait for their status beats, a
+page whose check then fails sends 0 in ``tdata[64:0]`` and a 1 in
+``tdata[65]``.
 
 ``result_tvalid`` stays high until the beat is taken, and the beat does not
 change meanwhile. While ``result_tready`` is high and no page is being written
@@ -208,18 +212,27 @@ address     name                   type  description
 0x000       ID                     RO    0x44534531
 0x004       GEOMETRY               RO    [7:0] predicates, [15:8] lanes (4),
                                          [23:16] slots per lane (6)
-0x010       CONTROL                WO    [0] COMMIT, [1] ABORT (with COMMIT)
-0x014       STATUS                 RO    [0] COMMIT_BUSY, [1] CORE_READY,
-                                         [2] GENERATION in use by new stripes
+0x010       CONTROL                WO    [0] COMMIT, [1] ABORT (with COMMIT),
+                                         reads 0
+0x014       STATUS                 RO    [0] COMMIT_BUSY,
+                                         [1] CORE_READY, 1 once the core has
+                                         loaded its settings after rst_core_n,
+                                         [2] GENERATION in use by new stripes,
+                                         cleared by rst_core_n and toggled by
+                                         every load, the reload after
+                                         rst_core_n included
 0x018       FAILED_DIE_MAP         RW    [15:0] die mask, at most one bit set
 0x020       PAGES_ACCEPTED         RO    data and parity pages accepted, dropped
                                          ones included
 0x024       PAGES_DROPPED          RO    pages dropped by classification
-0x028       PAGES_REBUILT          RO    missing pages rebuilt
+0x028       PAGES_REBUILT          RO    missing pages rebuilt, also one that
+                                         takes no slot because its page was
+                                         already seen
 0x02C       CRC_ERRORS             RO    pages whose CRC check failed
 0x030       ROWS_MATCHED           RO    rows sent on the result stream
 0x034       FIRST_CRC_ERROR        RO    [15:0] sequence number of the first
-                                         failed page, [31] valid
+                                         page whose status beat was sent since
+                                         rst_core_n, [31] valid
 0x038       INGEST_STALLS          RO    cycles with ingest_tvalid high and
                                          ingest_tready low
 0x100+16p   PRED_SELECT[p]         RW    [3:0] column, [6:4] operator
@@ -230,13 +243,17 @@ address     name                   type  description
 
 ``p`` runs from 0 to NUM_PREDICATES-1 and ``w`` from 0 to
 ceil(2^NUM_PREDICATES / 32)-1. NUM_PREDICATES is 8 in this build, read back in
-GEOMETRY.
+GEOMETRY. Bits outside a register's fields read 0 and are ignored on write.
+STATUS reads 0 in a transfer that completes by the sixth ``clk_apb`` edge after
+the release of ``rst_apb_n``.
 
 Writable registers, apart from CONTROL, are a working copy that takes effect
-only at a commit. A write to FAILED_DIE_MAP with two or more bits set is
-refused. Counters are 32 bits, wrap, and are cleared by ``rst_core_n``. Their
-values reach APB through a snapshot handshake, so a read can lag the core by a
-few microseconds.
+only at a commit. A write to CONTROL without COMMIT changes nothing and
+completes without an error. A write to FAILED_DIE_MAP with two or more bits set
+is refused. Counters are 32 bits, wrap, and are cleared by ``rst_core_n``. Their
+values reach APB through a snapshot handshake, so a read can lag the core by at
+most 1 us, except while ``rst_core_n`` is low and while the core reloads after
+it.
 
 Filter
 ------
@@ -322,6 +339,9 @@ rst_apb_n     4 clk_apb cycles      Clears the working and held registers and th
                                     The core keeps filtering with the settings it
                                     has, and traffic goes on.
 ============  ====================  ================================================
+
+At power-up, ``rst_apb_n`` must have been low for its minimum length, with
+``clk_apb`` running, before ``rst_core_n`` is released.
 
 An access in the first cycle after a reset's release completes normally once
 the port's ready is high: ingest after the settings have landed, APB from the
