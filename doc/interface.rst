@@ -63,16 +63,18 @@ The engine relies on these rules, and the testbench keeps to them.
    STATUS.COMMIT_BUSY reads 0. A map commit without ABORT while a stripe is
    still open would wait for that stripe for ever.
 6. After a reset of ``rst_core_n`` the back end abandons its current stream and
-   restarts at beat 0 of a whole stripe. After a commit with abort, it resends
-   every stripe that was open, from the first page of each.
+   restarts at beat 0 of a whole stripe. Its first page after the reset belongs
+   to that stripe, and the merge starts at that stripe's first sequence number.
+   After a commit with abort, it resends every stripe that was open, from the
+   first page of each.
 
 Classification of pages
 -----------------------
 
 The stripe tracker decides what to do with a page from its first beat and the
 state of its stripe. A stripe is opened by its first page that is not dropped,
-and at that moment it latches the failed die and the settings generation in
-force. The stripe is degraded when the latched failed die holds one of its data
+and it latches the failed die and the settings generation in force when the
+first beat of that page is taken. The stripe is degraded when the latched failed die holds one of its data
 pages.
 
 ===============================================  ===========================================
@@ -214,7 +216,9 @@ address     name                   type  description
                                          [23:16] slots per lane (6)
 0x010       CONTROL                WO    [0] COMMIT, [1] ABORT (with COMMIT),
                                          reads 0
-0x014       STATUS                 RO    [0] COMMIT_BUSY,
+0x014       STATUS                 RO    [0] COMMIT_BUSY, also 1 while the
+                                         core reloads after rst_core_n, from
+                                         the sixth clk_apb edge after its fall,
                                          [1] CORE_READY, 1 once the core has
                                          loaded its settings after rst_core_n,
                                          [2] GENERATION in use by new stripes,
@@ -284,7 +288,9 @@ Commits and generations
 
 Writing CONTROL with COMMIT set copies the working registers into a held set in
 the APB domain and requests a load by the core. While the request is open,
-STATUS.COMMIT_BUSY reads 1 and a further commit is refused. The core reads only
+STATUS.COMMIT_BUSY reads 1 and a further commit without ABORT is refused. A
+commit with ABORT is never refused. It takes the place of an open request, whose
+load is dropped unless the core had already finished it. The core reads only
 the held set, so later writes to the working registers cannot reach it.
 
 The core writes the held predicates and truth table into every lane as a new
@@ -328,9 +334,11 @@ rst_core_n    4 clk_core cycles     Clears the tracker, crossbar, merge, counter
                                     result_tvalid are 0, and every other output
                                     is known from the fifth. After release the core
                                     reloads the held settings and map from the APB
-                                    domain, then raises ingest_tready. The merge
-                                    starts at the first sequence number of the
-                                    stripe of the first page it receives.
+                                    domain, then raises ingest_tready. The back
+                                    end's first page after the release belongs
+                                    to the stripe it restarts at, whatever the
+                                    page's class, and the merge starts at that
+                                    stripe's first sequence number.
 rst_apb_n     4 clk_apb cycles      Clears the working and held registers and the
                                     APB side of both handshakes. apb_pready is 0
                                     from the third clk_apb edge after the fall. A

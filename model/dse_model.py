@@ -255,8 +255,11 @@ class Engine:
         return True
 
     def commit(self, abort=False):
-        """Write CONTROL.COMMIT; returns False when refused."""
-        if self.commit_busy:
+        """Write CONTROL.COMMIT; returns False when refused.
+
+        A commit with ABORT replaces a load that still waits.
+        """
+        if self.commit_busy and not abort:
             return False
         self.held = self.working
         if abort:

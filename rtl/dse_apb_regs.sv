@@ -108,10 +108,12 @@ module dse_apb_regs
   assign read_only = hit_id || hit_geometry || hit_status || hit_counter;
   assign mapped = read_only || hit_control || hit_map || hit_pred || hit_truth;
 
-  // Refuse a map with more than one die and a commit while one is open
+  // Refuse a map with more than one die and a plain commit while one is open
+  // A commit with ABORT is taken at any time, because a load that waits for
+  // an open stripe can only be freed by the abort.
   assign map_refused = hit_map && (apb_pwdata[NUM_DIES-1:0] & (apb_pwdata[NUM_DIES-1:0] - 1'b1)) != '0;
   assign commit_requested = hit_control && apb_pwdata[0];
-  assign commit_refused = commit_requested && commit_busy;
+  assign commit_refused = commit_requested && !apb_pwdata[1] && commit_busy;
   assign access_error = !mapped || (apb_pwrite && (read_only || map_refused || commit_refused));
 
   // Select read data
@@ -282,6 +284,10 @@ module dse_apb_regs
   // the commit would then overwrite the held set under an open request. The
   // held ABORT is cleared once its load is acknowledged, so a reload after a
   // core reset does not abort again.
+  // A commit with ABORT under an open request withdraws that request in the
+  // cycle that it changes the held set, as an APB reset does. The core then
+  // drops the load, or puts in force the set that it had finished before
+  // the change, and answers the new request after that.
   assign commit_busy = commit_pending || load_req || load_ack_sync;
   assign commit_setup = apb_psel && !apb_penable && apb_pwrite && commit_requested;
 
@@ -290,18 +296,16 @@ module dse_apb_regs
       commit_pending <= 1'b0;
       load_req <= 1'b0;
       held_abort <= 1'b0;
-    end else begin
-      if (commit_write) begin
-        commit_pending <= 1'b1;
-        held_abort <= apb_pwdata[1];
-      end
-      if (load_req && load_ack_sync) begin
-        load_req <= 1'b0;
-        held_abort <= 1'b0;
-      end else if (!load_req && !load_ack_sync && settled && !commit_setup && (commit_pending || reload_sync)) begin
-        load_req <= 1'b1;
-        commit_pending <= 1'b0;
-      end
+    end else if (commit_write) begin
+      commit_pending <= 1'b1;
+      load_req <= 1'b0;
+      held_abort <= apb_pwdata[1];
+    end else if (load_req && load_ack_sync) begin
+      load_req <= 1'b0;
+      held_abort <= 1'b0;
+    end else if (!load_req && !load_ack_sync && settled && !commit_setup && (commit_pending || reload_sync)) begin
+      load_req <= 1'b1;
+      commit_pending <= 1'b0;
     end
   end
 

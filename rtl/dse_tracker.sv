@@ -94,6 +94,7 @@ module dse_tracker
   logic [DATA_W-1:0]     hold_data;
   logic [BEAT_W-1:0]     hold_beat;
   logic [CRC_W-1:0]      hold_crc;
+  logic                  hold_gen;
 
   // Page state, set when a page is decided
   logic                  page_discard;
@@ -197,6 +198,9 @@ module dse_tracker
   logic [LANE_W-1:0]     miss_write_lane;
   logic [SLOT_W-1:0]     miss_write_slot;
   logic                  started;
+  logic                  restart_seen;
+  logic [STRIPE_W-1:0]   restart_stripe;
+  logic                  start_next_stripe;
   logic                  pipeline_empty;
   logic [CREDIT_W-1:0]   credits;
   logic [CREDIT_W-1:0]   credits_kept;
@@ -328,7 +332,7 @@ module dse_tracker
     end else begin
       class_failed = failed_map[class_die];
       class_degraded = class_fdie_valid && !failed_map[class_stripe[DIE_W-1:0]];
-      class_gen = current_gen;
+      class_gen = hold_undecided ? hold_gen : current_gen;
       class_acc = table_free_acc;
     end
   end
@@ -417,9 +421,13 @@ module dse_tracker
     hold_beat <= beat_count;
   end
 
+  // Keep the generation in force when the first beat was taken
+  // A page that waits opens its stripe with this generation, not with one
+  // committed during the wait.
   always_ff @(posedge clk) begin
     if (first_fire) begin
       hold_crc <= in_user[TUSER_CRC_LSB +: CRC_W];
+      hold_gen <= current_gen;
     end
   end
 
@@ -580,7 +588,26 @@ module dse_tracker
     miss_write_slot <= decision_miss_slot;
   end
 
-  // Start the merge at the first stripe's base after reset
+  // Note the stripe of the first page after reset
+  // It may be a parity page or a dropped page, which carry no usable
+  // sequence number, so the merge start waits for the first data page.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_seen <= 1'b0;
+    end else if (decision_valid) begin
+      restart_seen <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (decision_valid && !restart_seen) begin
+      restart_stripe <= decision_stripe;
+    end
+  end
+
+  // Start the merge at the restart stripe's base
+  // A first data page from the next stripe gives its own base less one
+  // stripe of data pages.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       started <= 1'b0;
@@ -593,8 +620,11 @@ module dse_tracker
     end
   end
 
+  assign start_next_stripe = restart_seen && decision_stripe != restart_stripe;
+
   always_ff @(posedge clk) begin
-    start_seq <= decision_seq - SEQ_W'(data_index(decision_die, decision_stripe[DIE_W-1:0]));
+    start_seq <= decision_seq - SEQ_W'(data_index(decision_die, decision_stripe[DIE_W-1:0]))
+                 - (start_next_stripe ? SEQ_W'(NUM_DIES - 1) : SEQ_W'(0));
   end
 
   // Discard the open stripes once nothing is left in the pipeline
@@ -618,8 +648,10 @@ module dse_tracker
     if (!rst_n) begin
       gen_busy <= '0;
     end else begin
-      gen_busy[0] <= |(table_open & ~table_gen_of) || slot_gen_busy[0];
-      gen_busy[1] <= |(table_open & table_gen_of) || slot_gen_busy[1];
+      gen_busy[0] <= |(table_open & ~table_gen_of) || slot_gen_busy[0]
+                     || (hold_undecided && !hold_gen) || (decision_valid && decision_opens && !decision_gen);
+      gen_busy[1] <= |(table_open & table_gen_of) || slot_gen_busy[1]
+                     || (hold_undecided && hold_gen) || (decision_valid && decision_opens && decision_gen);
     end
   end
 

@@ -372,6 +372,34 @@ def test_abort_with_new_predicates_splits_the_resent_stripe():
     assert order == [tags.sequence for tags, _ in stripe[:4]]
 
 
+def test_abort_replaces_a_waiting_commit():
+    rng = random.Random(16)
+    engine = engine_with()
+    stripe = random_stripe(rng, 1, 0)
+    failed = 12
+    send(engine, [pair for die, pair in enumerate(stripe) if die < 5])
+
+    # A map commit waits for the open stripe, and a plain commit is refused
+    engine.set_failed_map(1 << 3)
+    assert engine.commit()
+    assert engine.commit_busy
+    assert not engine.commit()
+
+    # The die fails before its page is read, and the abort takes the load over
+    engine.set_failed_map(1 << failed)
+    assert engine.commit(abort=True)
+    assert not engine.commit_busy
+    assert engine.in_force.failed_die == failed
+    send(engine, [pair for die, pair in enumerate(stripe) if die != failed])
+
+    pages, order = pages_out(engine)
+    assert order == list(range(15))
+    missing_tags, missing_page = stripe[failed]
+    assert rows_of(pages[missing_tags.sequence]) == missing_page
+    assert engine.counters["pages_rebuilt"] == 1
+    assert engine.pending_pages == []
+
+
 # Ingest contract
 
 def test_tlast_must_close_beat_127():
