@@ -2034,6 +2034,12 @@ module dse_tb;
       int stripe_d;
       int stripe_e;
       int stripe_f;
+      int stripe_g;
+      int stripe_h;
+      int set_a;
+      int set_b;
+      int set_c;
+      int missing;
       int list[$];
       int resend[$];
       logic [31:0] status;
@@ -2124,6 +2130,71 @@ module dse_tb;
       plan_flush();
       ingest_pause = 1'b0;
       wait_results_done();
+      check_counters(1'b1);
+
+      // Open stripe G under set A with five pages, then load set B
+      stage = "abort over a waiting commit";
+      set_a = new_settings(20, 50);
+      set_b = new_settings(20, 50);
+      set_c = new_settings(20, 50);
+      commit(set_a, 16'h0, 1'b0, 1'b1);
+      stripe_g = next_stripe(set_a, 1, ROWS_PER_PAGE);
+      stripe_h = next_stripe(set_a, 1, ROWS_PER_PAGE);
+      missing = page_of(stripe_g, data_die_near(stripe_g, 12));
+      stripe_pages(stripe_g, -1, 1'b1, 1'b0, list);
+      foreach (list[i])
+        if (list[i] == missing) begin
+          list.delete(i);
+          break;
+        end
+      for (int i = 0; i < 5; i++)
+        send_queue.push_back(list.pop_front());
+      wait_all_sent();
+      if (!stripes[stripe_g].open)
+        fail("stripe G is not open after its first five pages");
+      progress($sformatf("stripe %h open under settings set %0d with five pages, back end paused",
+                         stripes[stripe_g].number, set_a));
+      commit(set_b, 16'h0, 1'b0, 1'b0);
+
+      // Commit set C, whose load waits for stripe G under the older set A
+      commit_start(set_c, 16'h0, 1'b0, 1'b0);
+      wait_cycles(200);
+      read_status(status);
+      if (!status[STATUS_COMMIT_BUSY])
+        fail("COMMIT_BUSY is 0 although the load of set C waits for stripe G");
+      apb_write_refused(REG_CONTROL, CONTROL_COMMIT);
+      progress($sformatf("commit of set %0d waits for stripe %h, a second COMMIT without ABORT was refused", set_c,
+                         stripes[stripe_g].number));
+
+      // Fail the die of the missing page and send the rest of stripe G
+      foreach (list[i])
+        send_queue.push_back(list[i]);
+      wait_all_sent();
+      ingest_pause = 1'b1;
+      wait_cycles(100);
+      read_status(status);
+      if (!status[STATUS_COMMIT_BUSY] || !stripes[stripe_g].open)
+        fail($sformatf("the load of set C no longer waits for stripe G (STATUS %h)", status));
+      progress($sformatf("die %0d fails with its page of stripe %h unread, FAILED_DIE_MAP then COMMIT with ABORT",
+                         pages[missing].die, stripes[stripe_g].number));
+      apb_write(REG_FAILED_DIE_MAP, {16'd0, die_mask(pages[missing].die)});
+      commit_request(set_c, die_mask(pages[missing].die), 1'b1, 1'b0);
+      commit_finish();
+
+      // Resend G from its first page, then H, under set C and the new map
+      stage = "resend after abort over a waiting commit";
+      stripe_pages(stripe_g, pages[missing].die, 1'b0, 1'b0, list);
+      plan_append(list, 0);
+      stripe_pages(stripe_h, pages[missing].die, 1'b0, 1'b0, list);
+      plan_append(list, 6);
+      plan_flush();
+      ingest_pause = 1'b0;
+      wait_results_done();
+      if (stripes[stripe_g].set_id != set_c || stripes[stripe_h].set_id != set_c)
+        fail($sformatf("bench model stamped the resent stripes with sets %0d and %0d, set C is %0d",
+                       stripes[stripe_g].set_id, stripes[stripe_h].set_id, set_c));
+      progress($sformatf("stripe %h rebuilt, its rebuilt page filtered with set %0d, earlier pages with set %0d",
+                         stripes[stripe_g].number, set_c, set_a));
       check_counters(1'b1);
     endtask
 
@@ -2234,6 +2305,70 @@ module dse_tb;
           if (list[i] != next_page)
             send_queue.push_back(list[i]);
         wait_results_done();
+      end
+      check_counters(1'b1);
+
+      // Stall the opening page of a stripe after its first beats
+      stage = "opening page waits for a slot";
+      begin
+        int set_a;
+        int set_b;
+        int opener;
+        int stalled_beat;
+        int rest[$];
+        set_a = new_settings(30, 60);
+        set_b = new_settings(30, 60);
+        commit(set_a, 16'h0, 1'b0, 1'b1);
+        ready_mode = READY_LOW;
+        first = stripes.size();
+        for (int k = 0; k < 4; k++)
+          void'(next_stripe(set_a, 8, ROWS_PER_PAGE));
+
+        // Fill the 24 slots with the first stripe and nine pages of the second
+        stripe_pages(first, -1, 1'b0, 1'b0, list);
+        foreach (list[i])
+          send_queue.push_back(list[i]);
+        stripe_pages(first + 1, -1, 1'b0, 1'b0, rest);
+        for (int i = 0; i < 9; i++)
+          send_queue.push_back(rest.pop_front());
+        wait_all_sent();
+        if (entries_created - entries_consumed != SLOTS_TOTAL)
+          fail($sformatf("%0d pages wait in slots, %0d planned", entries_created - entries_consumed, SLOTS_TOTAL));
+
+        // Offer a page of the third stripe, which stalls after its first beats
+        stripe_pages(first + 2, -1, 1'b0, 1'b0, list);
+        opener = list.pop_front();
+        send_queue.push_back(opener);
+        wait_cycles(400);
+        stalled_beat = drive_page == opener ? drive_beat : -1;
+        if (stalled_beat < 1 || stalled_beat > 3 || !ingest_tvalid || ingest_tready)
+          fail($sformatf("page seq %h of stripe %h is not stalled after its first beats with every slot full %s",
+                         pages[opener].seq, stripes[first + 2].number,
+                         $sformatf("(beat %0d, tready %b)", stalled_beat, ingest_tready)));
+        else if (!stripes[first + 2].open || stripes[first + 2].set_id != set_a)
+          fail("bench model did not open the third stripe under set A at its first beat");
+        progress($sformatf("stripe %h opened by seq %h, ingest_tready low at beat %0d, commit of set %0d",
+                           stripes[first + 2].number, pages[opener].seq, stalled_beat, set_b));
+        commit(set_b, 16'h0, 1'b0, 1'b0);
+        if (drive_page != opener || drive_beat != stalled_beat)
+          fail("the opening page took more beats during the commit, so a slot was free");
+
+        // Drain the slots and send the rest, then one stripe under set B
+        foreach (rest[i])
+          send_queue.push_back(rest[i]);
+        foreach (list[i])
+          send_queue.push_back(list[i]);
+        stripe_pages(first + 3, -1, 1'b0, 1'b0, list);
+        plan_append(list, 0);
+        plan_flush();
+        ready_mode = READY_RANDOM;
+        ready_percent = 90;
+        wait_results_done();
+        if (stripes[first + 2].set_id != set_a || stripes[first + 3].set_id != set_b)
+          fail($sformatf("bench model stamped stripes with sets %0d and %0d, planned %0d and %0d",
+                         stripes[first + 2].set_id, stripes[first + 3].set_id, set_a, set_b));
+        progress($sformatf("stripe %h filtered with set %0d, stripe %h with set %0d", stripes[first + 2].number,
+                           set_a, stripes[first + 3].number, set_b));
       end
       check_counters(1'b1);
     endtask
@@ -2516,6 +2651,73 @@ module dse_tb;
         fail($sformatf("first beat after the reset accepted at %0.3f ns, ingest_tready rose at %0.3f ns",
                        first_accept_time, first_ready_time));
       wait_results_done();
+      check_counters(1'b0);
+
+      // Fail die 7 and send two stripes after a reset
+      stage = "restart stripe, parity page first";
+      commit(set_id, die_mask(7), 1'b0, 1'b1);
+      pulse_core_reset();
+      next_number = 16'(rand32()) & 16'hFFF0;
+      next_base = 16'(rand32());
+      first = stripes.size();
+      for (int k = 0; k < 4; k++)
+        void'(next_stripe(set_id, 1, ROWS_PER_PAGE));
+      plan_stripes(first, 2, 7, 6, 0, 50);
+      begin_stream(stripes[first].base);
+      progress($sformatf("die 7 failed, stripes %h and %h from seq %h", stripes[first].number,
+                         stripes[first + 1].number, stripes[first].base));
+      wait_results_done();
+      restart_without_slot(first + 2, page_of(first + 2, stripes[first + 2].parity_die), 7,
+                           "parity page of a degraded stripe");
+
+      // Restart on the failed die's page, with new stripe numbers
+      stage = "restart stripe, failed die's page first";
+      next_number = 16'(rand32());
+      skip_parity_die(7);
+      next_base = 16'(rand32());
+      first = stripes.size();
+      for (int k = 0; k < 2; k++)
+        void'(next_stripe(set_id, 1, ROWS_PER_PAGE));
+      restart_without_slot(first, page_of(first, 7), 7, "page of failed die 7");
+
+      // Restart on a healthy stripe's parity page
+      stage = "restart stripe, healthy parity page first";
+      commit(set_id, 16'h0, 1'b0, 1'b1);
+      next_number = 16'(rand32());
+      next_base = 16'(rand32());
+      first = stripes.size();
+      for (int k = 0; k < 2; k++)
+        void'(next_stripe(set_id, 1, ROWS_PER_PAGE));
+      restart_without_slot(first, page_of(first, stripes[first].parity_die), -1, "parity page of a healthy stripe");
+    endtask
+
+    // Reset the core, then restart at a stripe whose first page takes no
+    // slot, with a data page of the next stripe second. The merge must still
+    // start at the first sequence number of the restart stripe.
+    task restart_without_slot(int stripe, int first_page, int failed, string what);
+      int list[$];
+      int later[$];
+      int early;
+      stage = {stage, ", core reset"};
+      pulse_core_reset();
+      stripe_pages(stripe, failed, 1'b1, 1'b1, list);
+      move_page(list, first_page, 0);
+      stripe_pages(stripe + 1, failed, 1'b0, 1'b0, later);
+      do
+        early = rand_below(later.size() - 1);
+      while (pages[later[early]].parity);
+      list.insert(1, later[early]);
+      later.delete(early);
+      foreach (list[i])
+        send_queue.push_back(list[i]);
+      foreach (later[i])
+        send_queue.push_back(later[i]);
+      begin_stream(stripes[stripe].base);
+      progress($sformatf("restart at stripe %h with the %s, then seq %h of stripe %h; merge expected from seq %h",
+                         stripes[stripe].number, what, pages[list[1]].seq, stripes[stripe + 1].number,
+                         stripes[stripe].base));
+      wait_results_done();
+      progress($sformatf("pages from seq %h on left in sequence order", stripes[stripe].base));
       check_counters(1'b0);
     endtask
 
