@@ -31,7 +31,11 @@ A rule is one message or one decision, at page level:
 - the merge asks a lane for the head page or the page after it, and takes the
   head page's end beat, which frees the slot,
 - the host commits settings, or pauses the back end and commits a map, with or
-  without ABORT, and the back end resumes once COMMIT_BUSY falls,
+  without ABORT, and the back end resumes once COMMIT_BUSY falls. A commit with
+  ABORT while COMMIT_BUSY is 1 takes the place of the open request, and its
+  load is dropped,
+- a die of a healthy engine fails, and the back end sends none of its pages
+  after that,
 - the core loader discards open stripes on ABORT, waits for the older
   generation to drain, writes the new generation to the lanes and switches the
   map when no stripe is open.
@@ -86,17 +90,25 @@ last page
 settings generations       2            2
 =========================  ===========  =========
 
-Three runs cover the commits, because all of them together ran past five
+Four runs cover the commits, because all of them together ran past five
 minutes. Every run starts from each failed-die map unless stated. The figures
 in both tables come from ``make model`` with Rumur v2025.02.02 on three threads.
 
-==============  ==================================================  ===========  ======
-run             commits                                             states       time
-==============  ==================================================  ===========  ======
-order_settings  two settings commits, map fixed                     10,536,012   130 s
-order_map       one map commit                                      4,336,212    45 s
-order_abort     one commit with ABORT, from a healthy start         5,512,225    57 s
-==============  ==================================================  ===========  ======
+===================  ================================================  ===========  ======
+run                  commits                                           states       time
+===================  ================================================  ===========  ======
+order_settings       two settings commits, map fixed                   10,536,012   157 s
+order_map            one map commit                                    4,336,212    57 s
+order_abort          one commit with ABORT, from a healthy start       5,512,225    70 s
+order_abort_waiting  two settings commits, and one commit with ABORT   3,842,570    44 s
+                     after a die fails, from a healthy start, two
+                     stripes
+===================  ================================================  ===========  ======
+
+In order_abort_waiting the second settings commit can wait for a stripe of the
+older generation when the die fails, so the commit with ABORT meets a load that
+is still waiting. The run has two stripes and four sequence numbers, because
+with three it had passed 22 million states at five minutes.
 
 Pipeline model
 --------------
@@ -199,9 +211,19 @@ C6    ``BEATS`` 2, pipeline_loop           With pages shorter than the loop, bea
                                            write: stale read.
 C7    ``WRITE_DELAY`` 2, pipeline_loop     With an even distance between read and write,
                                            a write meets a read in one bank.
+C8    ``ABORT_WHEN_BUSY`` 0,               Healthy start. Stripe 1's page from die 0 and
+      order_abort_waiting                  stripe 0's page from die 2 open both stripes in
+                                           generation 0, and die 1 fails. The first settings
+                                           commit loads generation 1, and the second waits
+                                           for generation 0 to drain. Neither stripe can
+                                           close without die 1's page, and the commit with
+                                           ABORT is refused while COMMIT_BUSY is 1:
+                                           deadlock.
 ====  ===================================  ===================================================
 
-C1, C6 and C7 confirm rules that the specification already has. C2 to C5 show
+C1, C6 and C7 confirm rules that the specification already has, and C8
+confirms that a commit with ABORT is never refused (*Cornerstone-DSE
+interface*, "Commits and generations"). C2 to C5 show
 gaps in the specification, which the checked runs close:
 
 - Before a map commit without ABORT, the back end pauses at a stripe boundary:
@@ -231,6 +253,9 @@ Testbench cases
   resend: the page comes out once, and the rebuilt copy is dropped.
 - Back-to-back survivors to one accumulator with ``ingest_tvalid`` dropping
   between beats (C6, C7).
+- A settings commit that waits for an open stripe of the older generation, a
+  die of that stripe that fails, and a commit with ABORT and the new map: the
+  commit is accepted, the stripe is resent and COMMIT_BUSY falls (C8).
 
 What is left out
 ----------------
@@ -242,7 +267,11 @@ covers every latency. CRC failures and status beats, counters, both resets, the
 APB clock crossing and the lane's emit bank avoidance are left out. Lanes are
 chosen by the tracker's rule (the lane with the most free slots, the missing
 page away from its survivor's lane) without the emit-bank preference. A run has
-three stripes and at most two commits. Commits with ABORT start from a healthy
-map and occur once, and map commits occur once. The pipeline model has four-beat
+three stripes and at most two commits, except order_abort_waiting with two
+stripes and three. Commits with ABORT start from a healthy map and occur once,
+and map commits occur once. The core finishes a load in the same step that
+clears COMMIT_BUSY, so a commit with ABORT that arrives after the core has
+finished a load but before COMMIT_BUSY falls is not modelled, and no run
+withdraws a load that waits to switch the map. The pipeline model has four-beat
 pages and six pages in a run, and its table half leaves out the stripe table
 and the merge window, which only the tracker writes.

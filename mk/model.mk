@@ -9,7 +9,7 @@ MODEL_CC ?= cc
 MODEL_CFLAGS := -O2 -mcx16 -std=c11
 
 # Each run is a model with some constants changed, given as a sed script.
-MODEL_RUNS := order_settings order_map order_abort pipeline_loop pipeline_tables
+MODEL_RUNS := order_settings order_map order_abort order_abort_waiting pipeline_loop pipeline_tables
 
 order_settings_SOURCE := order
 order_settings_EDIT :=
@@ -22,6 +22,10 @@ order_map_DEADLOCK := stuttering
 order_abort_SOURCE := order
 order_abort_EDIT := s/SETTINGS_COMMITS: 2;/SETTINGS_COMMITS: 0;/;s/ABORT_COMMITS: 0;/ABORT_COMMITS: 1;/;s/FIRST_MAP: 0;/FIRST_MAP: DIES;/
 order_abort_DEADLOCK := stuttering
+
+order_abort_waiting_SOURCE := order
+order_abort_waiting_EDIT := s/STRIPES: 3;/STRIPES: 2;/;s/SEQS: 6;/SEQS: 4;/;s/ABORT_COMMITS: 0;/ABORT_COMMITS: 1;/;s/DIE_FAILURES: 0;/DIE_FAILURES: 1;/;s/FIRST_MAP: 0;/FIRST_MAP: DIES;/
+order_abort_waiting_DEADLOCK := stuttering
 
 pipeline_loop_SOURCE := pipeline
 pipeline_loop_EDIT :=

@@ -13,6 +13,7 @@ const
   SETTINGS_COMMITS: 2;
   MAP_COMMITS: 0;
   ABORT_COMMITS: 0;
+  DIE_FAILURES: 0;
   COMMITS: SETTINGS_COMMITS + MAP_COMMITS + ABORT_COMMITS;
   SEQ_WRAP: 65536;
   FIRST_MAP: 0;
@@ -23,6 +24,7 @@ const
   WINDOW_BEHIND_HEAD: 1;
   PAUSE_RULE: 2;
   STAMP_PER_STRIPE: 0;
+  ABORT_WHEN_BUSY: 1;
 
 type
   die_t: 0..DIES-1;
@@ -94,6 +96,7 @@ var
   offer_stripe: stripe_t;
   offer_die: die_t;
   paused: boolean;
+  failing_die: map_t;
   commits: 0..COMMITS;
   settings_commits: 0..SETTINGS_COMMITS;
   map_commits: 0..MAP_COMMITS;
@@ -369,6 +372,7 @@ end;
 ruleset d: die_t do
   rule "back end offers a page of the oldest stripe"
     !offer_valid & !paused & oldest() < STRIPES & !sent[oldest()][d]
+    & d != failing_die
   ==>
   begin
     offer_valid := true;
@@ -379,11 +383,21 @@ ruleset d: die_t do
   rule "back end offers a page of the next stripe"
     !offer_valid & !paused & oldest() + 1 < STRIPES
     & sent_count(oldest() + 1) < OVERLAP & !sent[oldest() + 1][d]
+    & d != failing_die
   ==>
   begin
     offer_valid := true;
     offer_stripe := oldest() + 1;
     offer_die := d;
+  end;
+
+  -- The back end sends no page of the die from now on, so a stripe that still
+  -- needs one stays open until the host commits the new map with ABORT.
+  rule "a die fails"
+    DIE_FAILURES = 1 & failing_die = DIES & failed_map = DIES
+  ==>
+  begin
+    failing_die := d;
   end;
 end;
 
@@ -665,9 +679,20 @@ ruleset m: map_t do
   end;
 
   rule "host pauses the back end and commits a map with abort"
-    !held_busy & abort_commits < ABORT_COMMITS & !offer_valid
+    (ABORT_WHEN_BUSY = 1 | !held_busy) & abort_commits < ABORT_COMMITS & !offer_valid
+    & (DIE_FAILURES = 0 | (failing_die != DIES & m = failing_die))
   ==>
   begin
+    -- Withdraw an open request
+    -- A load finishes in the same step that clears held_busy, so any load
+    -- still in progress here is dropped.
+    if held_busy then
+      if load = MAP_WAIT then
+        map_pending := false;
+      end;
+      load := IDLE;
+    end;
+
     abort_commits := abort_commits + 1;
     commits := commits + 1;
     host_version := commits;
@@ -756,6 +781,7 @@ begin
   end;
   offer_valid := false;
   paused := false;
+  failing_die := DIES;
   commits := 0;
   settings_commits := 0;
   map_commits := 0;
