@@ -46,20 +46,44 @@ if {$::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# Replace a file only when its text changes
+# The top's synthesis depends on the partitions' views by date, so views
+# written again from the same database must keep their dates, or a resumed
+# make signoff would synthesize the top again.
+proc keep_view {path} {
+  set channel [open $path.new r]
+  set text [read $channel]
+  close $channel
+  set same 0
+  if {[file exists $path]} {
+    set channel [open $path r]
+    set same [expr {[read $channel] eq $text}]
+    close $channel
+  }
+  if {$same} {
+    file delete $path.new
+    puts "write_views: $path unchanged"
+  } else {
+    file rename -force $path.new $path
+    puts "write_views: wrote $path"
+  }
+}
+
 # Record the mean register latency for the top's clock tree
 set latency [mean_clock_arrival clk_core]
-set channel [open $results/${level}_${corner}.latency w]
+set channel [open $results/${level}_${corner}.latency.new w]
 puts $channel [format %.1f $latency]
 close $channel
+keep_view $results/${level}_${corner}.latency
 puts "write_views: mean register latency at $corner [format %.1f $latency] ps"
 
 # Write the view, and the abstract once
-write_timing_model -library_name $level $results/${level}_${corner}.lib
-puts "write_views: wrote $results/${level}_${corner}.lib"
+write_timing_model -library_name $level $results/${level}_${corner}.lib.new
+keep_view $results/${level}_${corner}.lib
 if {$corner == "slow"} {
   # The bloated abstract covers the whole block on every used layer, its
   # edge pins too, and the top's pin access then found no access point
   # (DRT-0073), so the abstract keeps the layout's own shapes.
-  write_abstract_lef $results/$level.lef
-  puts "write_views: wrote $results/$level.lef"
+  write_abstract_lef $results/$level.lef.new
+  keep_view $results/$level.lef
 }

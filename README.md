@@ -150,7 +150,7 @@ Other targets:
 | `make pictures` | placement and routing pictures of every level in runs/ |
 | `make top-triage TRIAGE_STAGE=5_1_grt` | setup misses of the top at a stage, grouped by unit, with sign-off's constraints |
 | `scripts/unit_sizes.sh` | cells and flops of each unit of the top's own logic |
-| `make signoff` | every level from a clean checkout to GDS, with `signoff run` of each level as soon as its views exist and the own checks beside the top's; `SIGNOFF_FLAGS=--record` records the figures |
+| `make signoff` | every level from a clean checkout to GDS, with `signoff run` of each level as soon as its views exist and the own checks beside the top's; `SIGNOFF_FLAGS=--record` records the figures. Started again in the same folder after a stop, it goes on from the last finished flow step and runs the sign-off runs and own checks again whole |
 | `make utilization channels` | routed utilization of each partition and the top's channel widths |
 | `make fourstate` | four-state Icarus reset simulation of the top |
 | `make scan-flush LEVEL=dse_lane` | shifts a pattern through every chain of a level |
