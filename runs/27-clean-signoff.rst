@@ -125,3 +125,12 @@ commands that ``make signoff`` runs for them, as in the release run's
 resume (run 24): ``make signoff`` itself is not run again, since its
 partition view targets would write the partitions' Liberty files again
 and the top's flow would start over from synthesis.
+
+Not completed
+-------------
+
+Run 27 was not resumed. Before the next working session the machine was
+replaced, and the run's folder went with it, so the top's sign-off and
+``make ir-breakdown`` were never run on its database. Its figures above stand
+as measured. The closure run of the design moved to run 29, on the RTL that
+mends three faults at the ports of ``dse_top`` (runs/29-fault-mends.rst).

@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with placement parasitics and ideal clocks, in
 functional mode for WNS and TNS, with the constraints as sign-off reads them
 (scan held off), and hold is the worst hold slack before the clock tree. From
 run 08 on, clocks are propagated; the figures of runs 10, 12, 14, 15, 16, 17, 19,
-20, 21, 22, 23, 24, 26 and 27 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
+20, 21, 22, 23, 24, 26, 27 and 29 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
 at FF, and those at the clock tree are the flow's own after repair, with both
 corners loaded. Overflow is the global
 router's, DRC the router's fault count. Area is the utilization (cells,
@@ -94,6 +94,10 @@ run    level        stage reached     WNS         TNS          hold      overflo
 27     dse_rebuild  sign-off          +149.7 ps   0            +5.8 ps   -         0      clean run of 797c3db; PASS, as run 22
 27     dse_top      global route ECO  +20.5 ps    0            +15.0 ps  0         -      clean run; as run 26
 27     dse_top      detailed route    -           -            -         -         0      1 h 18 min; sign-off not finished at landing
+29     dse_lane     sign-off          +48.9 ps    0            +2.0 ps   -         0      clean run of 1fd5bbf (three faults mended); PASS, as run 22
+29     dse_rebuild  sign-off          +149.7 ps   0            +5.8 ps   -         0      clean run of 1fd5bbf; PASS, as run 22
+29     dse_top      clock tree        +6.7 ps     0            +12.0 ps  -         -      5,269 hold buffers; target 423.1 ps
+29     dse_top      global route ECO  +20.2 ps    0            +14.9 ps  0         -      1,651 hold buffers; routing stopped at landing
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Run 19's ECO figures and run 20's global-route figures are the ECO stage's

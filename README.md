@@ -58,21 +58,33 @@ again on the same database, with sign-off runs of its own partitions:
 power, routing, LVS, DRC and levels pass, and ir is open only on its
 'tool:' row, at the release run's figures (2.39% VDD, 2.33% VSS).
 
-The clean `make signoff` of main that closure needs (run 27, commit
-`797c3db`, record in runs/27-clean-signoff.rst) is longer than a working
-session and was resumed in its own folder. Both partitions are
-**SIGNOFF PASS** in it, identical to run 22's; the top's flow is routed
-clean (the same figures as run 26 at every stage), and of its sign-off,
-which was still running when these results were landed, 18 checks had
-passed, slack among them, with no pending row, and `make checks` passed
-in full (flat timing +29.4 ps setup at SS, +2.0 ps hold at FF,
-port-register skew at most 29.4 ps).
+**Three faults mended (main).** Commit `1fd5bbf` changes the top's RTL
+(`dse_tracker`, `dse_apb_regs`) to mend three faults at its ports (listed
+below with the other changes after freeze), and the
+bench has a failing test for each (runs `core_reset`, `map_change` and
+`settings_midstripe`, 12 of 12 passing after the mend). Its layout and
+sign-off is run 29, a clean `make signoff SIGNOFF_FLAGS=--record` of that
+commit in its own folder (record in runs/29-fault-mends.rst), which is
+longer than a working session. When these results were landed, both
+partitions were **SIGNOFF PASS** in it with run 22's figures, and the top
+had passed its global route with no overflow and its ECO at setup +20.2 ps
+(SS) and hold +14.9 ps (FF) by the flow's own timing, and was in detailed
+routing. Every figure of the top above
+and in the table below comes from the RTL before the mends, until run 29
+has finished. Run 27, the clean `make signoff` of the RTL before the
+mends, was not finished: its folder was lost with the machine that ran it
+(runs/27-clean-signoff.rst).
 
 The outline is frozen with the *Cornerstone-DSE interface* ("Freeze"): a die
 of 554 x 418 um with the notch from (332, 209), lanes of 158 x 150 um and a
-rebuild partition of 102 x 179 um. Five RTL changes were made after freeze,
-each for a miss in a report, and none changes a port or the function at the
-ports. The result port now leaves from a two-entry result stage beside its
+rebuild partition of 102 x 179 um. Six RTL changes were made after freeze.
+The last (commit `1fd5bbf`) mends three faults at the ports of `dse_top`,
+each shown by a bench run that failed before it: the merge now starts at the
+restart stripe after `rst_core_n` whatever the class of its first page, a
+commit with ABORT is taken while another commit's load waits, and a stripe
+takes the generation in force when its opening page's first beat is taken.
+The other five were each made for a miss in a report, and none changes a
+port or the function at the ports. The result port now leaves from a two-entry result stage beside its
 pins, so `result_tready` reaches three flops there and a copy of them beside
 the merge instead of 300 flops (run 16's sign-off: -57.2 ps from
 `result_tready`), and each lane's crossbar gate opens on any rebuilt beat
