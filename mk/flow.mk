@@ -97,6 +97,10 @@ ECO_HOLD_MARGIN ?= 15
 # the result stage), so setup is repaired to 20 ps at this stage.
 ECO_SETUP_MARGIN ?= 20
 ECO_CLOCK_SLEW ?= 75
+# The timing part buffers data nets slower than the flow's 260 ps on its own
+# global route, which can put a long net on other layers than the flow's did
+# (run 29: 349 ps at SS in sign-off on a net that the flow had on M6 and M5).
+ECO_DATA_SLEW ?= 260
 # The top's global route assigns layers by resistance (flow/dse_top/config.mk),
 # and the ECO's global route must do the same.
 ECO_RESISTANCE_AWARE ?= 1
@@ -104,7 +108,8 @@ top_eco_part = DSE_WORK=$(FLOW_WORK) DSE_LEVEL=dse_top DSE_ECO_STAGE=grt DSE_ECO
     DSE_ECO_FROM=$(2) DSE_ECO_TO=$(3) \
     DSE_ECO_THREADS=$(dse_top_CORES) DSE_ECO_REPORT=$(TOP_ECO_REPORT) \
     DSE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DSE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
-    DSE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) DSE_ECO_RESISTANCE_AWARE=$(ECO_RESISTANCE_AWARE) \
+    DSE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) DSE_ECO_DATA_SLEW=$(ECO_DATA_SLEW) \
+    DSE_ECO_RESISTANCE_AWARE=$(ECO_RESISTANCE_AWARE) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)' \
     $(OPENROAD) -exit -no_init flow/scripts/eco.tcl > $(TOP_ECO_REPORT)/eco_$(1).log 2>&1 || \
       { echo "top-eco: the $(1) part failed, see $(TOP_ECO_REPORT)/eco_$(1).log"; \

@@ -16,14 +16,17 @@
 # again. The detailed router then works through the whole level however few
 # nets changed (a trial on the rebuild partition with 101 changed nets read
 # 284,434 violations at three tenths of its first pass, after 14 minutes of
-# pin access), so the flow runs the stage at global route, where it costs
-# minutes.
+# pin access; on the top of run 29, with 6 changed nets for 3 slew buffers,
+# 168,996 violations at a tenth of the first pass, after 15 minutes of pin
+# access on 8 threads), so the flow runs the stage at global route, where it
+# costs minutes.
 #
 # Environment: DSE_WORK, DSE_LEVEL, DSE_ECO_STAGE, DSE_ECO_PART, DSE_ECO_FROM and
 # DSE_ECO_TO (databases), DSE_ECO_THREADS, DSE_ECO_REPORT (folder),
 # DSE_ECO_HOLD_MARGIN and DSE_ECO_SETUP_MARGIN (ps), DSE_ECO_CLOCK_SLEW (ps
-# at SS, optional), DSE_ECO_RESISTANCE_AWARE (1: layer assignment by
-# resistance at global route), DETAILED_ROUTE_END_ITERATION (route stage),
+# at SS, optional), DSE_ECO_DATA_SLEW (ps at SS, optional, timing part),
+# DSE_ECO_RESISTANCE_AWARE (1: layer assignment by resistance at global
+# route), DETAILED_ROUTE_END_ITERATION (route stage),
 # DONT_USE_CELLS, FLOW_HOME.
 
 set root [file normalize [file join [file dirname [info script]] .. ..]]
@@ -197,8 +200,36 @@ proc ::clock_slow_pins {} {
   utl::info FLW 957 "$slow_pins clock pins are slower than $::env(DSE_ECO_CLOCK_SLEW) ps at SS."
 }
 
+# Data pins slower than DSE_ECO_DATA_SLEW at SS
+# Each part routes the level globally again, and its layer assignment can
+# differ from the flow's, which repaired slew on its own route: in run 29 the
+# global route of both parts took a 185 um repeater net of the merge's path
+# into the result stage from M6 and M5 onto M2 and M3, and its far pin read
+# 349 ps at SS in sign-off against 320 ps. The timing part therefore buffers
+# every data net whose pins are slower than the limit on its own route, ahead
+# of the timing repair (on run 29's database: that pin at 321.6 ps among 12
+# pins over 260 ps, 7 buffers in 7 nets). The limit applies to every net;
+# clock pins stay far below it.
+set slew_before 0
+proc ::data_slow_pins {label} {
+  if {$::eco_data_slew == ""} {
+    return 0
+  }
+  set count [sta::max_slew_violation_count]
+  utl::info FLW 958 "$label, $count pins are slower than $::eco_data_slew ps."
+  return $count
+}
+set ::eco_data_slew ""
+if {$part == "timing" && [info exists ::env(DSE_ECO_DATA_SLEW)] && $::env(DSE_ECO_DATA_SLEW) != ""} {
+  set ::eco_data_slew $::env(DSE_ECO_DATA_SLEW)
+  set_max_transition $::eco_data_slew [current_design]
+  set slew_before [::data_slow_pins "Before the ECO"]
+  report_check_types -max_slew -violators > $report/slew_before.rpt
+}
+
 if {$part == "clock" && ![llength $clock_upsize] ||
-    $part == "timing" && $setup_before >= $setup_margin && $hold_before >= $hold_margin} {
+    $part == "timing" && $setup_before >= $setup_margin && $hold_before >= $hold_margin &&
+    $slew_before == 0} {
   utl::info FLW 953 "Nothing to repair: the database is written unchanged."
   write_db $to
   exit
@@ -253,6 +284,13 @@ if {[llength $clock_upsize]} {
   }
   lassign [::eco_report "After the clock cells' sizing"] setup_before hold_before
 }
+if {$slew_before > 0} {
+  repair_design -slew_margin 0 -cap_margin 0
+  if {$stage == "grt"} {
+    estimate_parasitics -global_routing
+  }
+  lassign [::eco_report "After the slew repair"] setup_before hold_before
+}
 if {$part == "timing" && $setup_before < $setup_margin} {
   repair_timing -setup -setup_margin $setup_margin -skip_pin_swap -skip_gate_cloning
 }
@@ -290,6 +328,7 @@ if {$stage == "grt"} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   ::eco_report "After the ECO, at global route"
+  ::data_slow_pins "After the ECO, at global route"
   report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
     -format end > $report/hold_after.rpt
   report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
@@ -337,5 +376,6 @@ check_placement
 # Time the result on its own extracted wires
 ::eco_extract $report/eco_after.spef
 ::eco_report "After the ECO, extracted"
+::data_slow_pins "After the ECO, extracted"
 ::clock_slow_pins
 write_db $to
