@@ -171,45 +171,48 @@ timed flat with both levels' netlists and parasitics (``make flat-timing``).
 ===============  ==============================  ====  =======  ===================  =====================
 partition        port group                      dir   max ps   flat setup, SS       flat hold, FF
 ===============  ==============================  ====  =======  ===================  =====================
-``dse_lane``     ``wr_*``, ``emit_*``,           in    237      +29.4 ps or more     +2.0 ps or more
-                 ``cfg_*``, ``match_ready``,                    (run 27)             (run 27)
+``dse_lane``     ``wr_*``, ``emit_*``,           in    237      +0.3 ps or more      +2.0 ps or more
+                 ``cfg_*``, ``match_ready``,                    (run 29)             (run 29)
                  ``scan_in[3:0]``
-``dse_lane``     ``match_*`` outputs,            out   215      +29.4 ps or more     +2.0 ps or more
-                 ``slot_done_*``,                               (run 27)             (run 27)
+``dse_lane``     ``match_*`` outputs,            out   215      +0.3 ps or more      +2.0 ps or more
+                 ``slot_done_*``,                               (run 29)             (run 29)
                  ``scan_out[3:0]``
-``dse_lane``     ``rst_core_n``                  in    305      +29.4 ps or more     +2.0 ps or more
-                                                                (run 27)             (run 27)
+``dse_lane``     ``rst_core_n``                  in    305      +0.3 ps or more      +2.0 ps or more
+                                                                (run 29)             (run 29)
 ``dse_lane``     ``scan_enable``                 in    305      held at 0, untimed   held at 0, untimed
-``dse_rebuild``  ``copy_*`` inputs,              in    256      +29.4 ps or more     +2.0 ps or more
-                 ``scan_in[3:0]``                               (run 27)             (run 27)
-``dse_rebuild``  ``copy_credit``,                out   234      +29.4 ps or more     +2.0 ps or more
-                 ``rebuilt_*``, ``check_*``,                    (run 27)             (run 27)
+``dse_rebuild``  ``copy_*`` inputs,              in    256      +0.3 ps or more      +2.0 ps or more
+                 ``scan_in[3:0]``                               (run 29)             (run 29)
+``dse_rebuild``  ``copy_credit``,                out   234      +0.3 ps or more      +2.0 ps or more
+                 ``rebuilt_*``, ``check_*``,                    (run 29)             (run 29)
                  ``scan_out[3:0]``
-``dse_rebuild``  ``rst_core_n``                  in    305      +29.4 ps or more     +2.0 ps or more
-                                                                (run 27)             (run 27)
+``dse_rebuild``  ``rst_core_n``                  in    305      +0.3 ps or more      +2.0 ps or more
+                                                                (run 29)             (run 29)
 ``dse_rebuild``  ``scan_enable``                 in    305      held at 0, untimed   held at 0, untimed
-both             every port, shift mode          both  4,000    passes (run 27)      passes (run 27)
+both             every port, shift mode          both  4,000    passes (run 29)      passes (run 29)
 ===============  ==============================  ====  =======  ===================  =====================
 
-Run 27's flat timing gives the worst slack of the whole block in each
-session, so every boundary holds at least these figures:
+Run 29's flat timing gives the worst slack of the whole block in each
+session, so every boundary holds at least these figures. The functional
+setup figure at SS belongs to a path inside the top (the merge's head-lane
+select into the result stage), not to a boundary; the boundaries' own
+slacks were not listed one by one in this run.
 
 =======================  ============  ============
 session                  setup WNS     hold WNS
 =======================  ============  ============
-functional, SS           +29.4 ps      +16.8 ps
-shift, SS                +258.6 ps     +16.8 ps
-functional, FF           +168.7 ps     +2.0 ps
-shift, FF                +541.0 ps     +2.0 ps
+functional, SS           +0.3 ps       +16.0 ps
+shift, SS                +280.4 ps     +16.8 ps
+functional, FF           +177.4 ps     +2.0 ps
+shift, FF                +565.2 ps     +2.0 ps
 =======================  ============  ============
 
 Inside each partition the same constraints closed in sign-off, at +48.9 ps of
 setup at SS and +2.0 ps of hold at FF in the lane, and +149.7 ps and +5.8 ps
 in the rebuild partition (run 22, every path of the partition). The budgets
 also assume at most 30 ps between the port registers of the two levels. Run
-27's flat timing reads 26.6 ps at the top's ``clk_core`` registers, 26.4 ps
-at its ``clk_apb`` registers, 29.3 to 29.4 ps in the lane copies and 27.4 ps
-in the rebuild copy at SS, and at most 26.6 ps at FF.
+29's flat timing reads 14.0 ps at the top's ``clk_core`` registers, 29.7 ps
+at its ``clk_apb`` registers, 29.4 ps in each lane copy and 27.4 ps in the
+rebuild copy at SS, and at most 25.4 ps at FF.
 
 Top port budgets
 ----------------

@@ -101,30 +101,139 @@ against 834. The clock part of the ECO found nothing to repair, where run
 at +20.2 ps and +14.9 ps with 1,651 hold buffers, against run 27's +20.5 ps,
 +15.0 ps and 1,611.
 
-State when these results were landed
-------------------------------------
+Resumed run
+-----------
 
-The top's detailed route started at 22:04 and was in its first pass when
-these results were landed. The end of the working session stops it.
-The routed database, the GDS, the views, the top's sign-off, ``make
-checks`` and ``make ir-breakdown`` are still to come. The run is to be
-resumed in its folder, and since ``1fd5bbf`` still writes the partitions'
-views with new dates, by the targets that ``make signoff`` runs for the top
-rather than by ``make signoff`` itself (``make -j4 -o lane-views -o
-rebuild-views signoff-dse_top signoff-checks signoff-ir``, with the same
-environment and ``SIGNOFF_FLAGS``); the flow then goes on from the ECO'd
-global route. Later commits keep unchanged views' dates, so a later run can
-be resumed with ``make signoff``.
+The working session's end stopped the top's detailed route at 22:04 on its
+first pass. The run was resumed in its folder at 22:43:53 by the targets
+that ``make signoff`` runs for the top, with the same environment and
+``SIGNOFF_FLAGS``, so that the partitions' views kept their dates (``make
+-j4 -o lane-views -o rebuild-views signoff-dse_top signoff-checks
+signoff-ir``). The flow went on from the ECO'd global route. At 22:50, while
+the top's detailed route ran, the run's tree was moved from ``1fd5bbf`` to
+``97fb420``. The commits between them change the bench (the three new
+tests), the reference model, the protocol model, ``write_views.tcl`` (views
+keep their dates when unchanged) and documents; the RTL, constraints and
+flow scripts that the top's layout reads are those of ``1fd5bbf``. The top's
+sign-off therefore ran the bench with the three new tests.
+
+=================  ========  ===================================================
+stage              ended     figures
+=================  ========  ===================================================
+detailed route     00:46     2 h 1 min on 12 threads, 24.1 GB; violations by
+                             pass 15,638, 2,057, 1,172, 35, 9, 9, 0;
+                             830,793 um of wire and 558,191 vias
+fill, final        00:59     the flow's final report took 11 min 46 s
+report, GDS
+views              01:05     LEF and the SS, FF and TT Liberty views, one
+                             session a corner
+top sign-off       03:19     2 h 14 min from 01:05; the DRC deck's 471
+                             windows ended 2 h 7 min in
+own checks         01:30     ``make checks``, beside the sign-off
+ir-breakdown       03:20     after the sign-off
+=================  ========  ===================================================
+
+Top sign-off
+------------
+
+The run's sign-off line for the top::
+
+  SIGNOFF FAIL dse_top (not signed off): 27 passed; failed: electrical; open: ir; not applicable: lock, frozen, antenna, rebuilt, record
+
+============  ==================================================================
+check         result
+============  ==================================================================
+slack         passes: setup +0.317 ps at SS (functional,
+              ``u_merge.forward_select[1]`` to ``u_merge.result_beat[302]``),
+              hold +2.7 ps at FF (``ingest_tuser[63]`` to
+              ``u_ingest.spare_beat[319]``); shift mode +270.0 ps and +2.7 ps
+clocks        passes: worst register clock pin 41.5 ps at TT against 60 ps;
+              port-register skew 7.5 ps on ``clk_core`` and 13.9 ps on
+              ``clk_apb`` at SS
+electrical    **fails**: one pin, ``wire20338/A``, 349.1 ps at SS, 341.7 ps
+              at TT and 340.1 ps at FF against 320 ps (below)
+ir            open on its 'tool:' row: 2.391% VDD at ``u_lane1``, 2.329% VSS
+              at ``u_lane2`` against 2%, as in runs 23 and 24
+bench         passes: 12 runs, with ``core_reset``, ``map_change`` and
+              ``settings_midstripe``
+gatesim       passes: the 12 runs on the synthesized and the routed netlists,
+              each from four initial states (24 of 24)
+coverage      lines 98.5%, branches 97.6%
+mutants       28 of 30 (survivors 10 and 27, as documented), control 20 of 20
+faults        both planted faults caught by the bench
+power         431.8 mW at TT on the workload
+routing, lvs  pass; 0 router violations, 0 opens, 0 shorts
+drc           passes on 471 of the die's 2,352 windows
+============  ==================================================================
+
+The other checks (design, equiv, structure, crossings, size, placement,
+macros, grid, parasitics, corners, sdc, constrained, exceptions, rtl,
+levels, goals) pass. ``--record`` wrote the top's figures into
+``runs/signoff.csv``.
+
+The slew miss
+~~~~~~~~~~~~~
+
+``wire20338`` and ``wire20339`` are BUFx12f repeaters that placement put on
+the merge's path into the result stage. The net between them runs 185 um,
+from (252.9, 156.6) above ``u_lane1`` to (333.8, 52.1) beside its right
+edge. The flow's global route had it on M6 and M5, and the flow repaired
+slew on that route. Both parts of the top's ECO route the level globally
+again, and their route took the net onto M2 along ``u_lane1``'s top edge and
+M3 along its right edge (80 and 104 um). The ECO repaired setup and hold on
+that route, and nothing checked slew after it. The wire's own delay is
+116 ps at SS, and the far pin's slew 349 ps.
+
+Two mends were tried on this run's databases, outside the run:
+
+- An ECO of the routed database that buffers data nets over 290 ps at SS on
+  its extracted wires found four pins (349.1, 309.6, 305.8 and 296.2 ps, the
+  first the sign-off figure to the tenth), inserted 3 buffers in 4 nets and
+  routed 6 nets again. Its detailed route read 168,996 violations at a tenth
+  of the first pass, after 15 minutes of pin access on 8 threads, and was
+  stopped: the detailed router works through the whole top however few nets
+  changed, as the ECO script's header records for the rebuild partition.
+- The ECO's timing part now counts data pins over 260 ps (the flow's own
+  limit) on its own global route and buffers their nets ahead of the timing
+  repair. Run on this run's clock-part database, it read ``wire20338/A`` at
+  321.6 ps among 12 pins over 260 ps, and inserted 7 buffers in 7 nets with
+  setup and hold unchanged (+2.4 ps and +8.6 ps).
+
+The second is in the flow. Its result needs a new route of the top from its
+global route and a new sign-off, which this run does not have, so the miss
+stands in ``signoff/pending``.
+
+Own checks
+----------
+
+``make checks`` passes:
+
+- four-state reset simulation: no unknown control output or flop after any
+  reset;
+- scan flush: 4 chains of each partition and 6 of the top;
+- flat timing (4 sessions): setup +0.3 ps at SS and +177.4 ps at FF in
+  functional mode, +280.4 and +565.2 ps in shift mode, hold +16.0 ps at SS
+  and +2.0 ps at FF; port-register skew at SS 14.0 ps at the top's
+  ``clk_core`` registers, 29.7 ps at its ``clk_apb`` registers, 29.4 ps in
+  each lane copy and 27.4 ps in the rebuild copy (at most 25.4 ps at FF);
+- Vt mix: SLVT 2.6% of the top's cells, 7.6% of the lane's, 0% of the
+  rebuild partition's, against 28%;
+- utilization: lane 53.1%, rebuild 52.7%;
+- channels: 11 plain channels, at most 11.8 um.
+
+``make ir-breakdown``, the stand-in for the 'tool:' ir row, passes: the
+top's own cells drop at most 1.03% on VDD (a clock tree buffer at
+(242.1, 160.7)) and 1.45% on VSS (the clock trunk's head buffer at
+(334.8, 208.4), beside the notch's corner), against 2%. Runs 23 and 24 read
+0.95% and 0.94%, and 0.93% and 0.91%. The lanes' terminals read 1.42% to
+2.39% on VDD and 1.54% to 2.33% on VSS, the rebuild partition's 1.70% and
+1.44%.
 
 What this run does not cover
 ----------------------------
 
-- The run's tree is commit ``1fd5bbf``, whose bench does not yet have the
-  three new tests (they came with the next commit). Its sign-off's bench,
-  gate-level simulation, coverage and mutants therefore run the older bench.
-  The new tests pass on the RTL (CI of ``7b6d26d``); on the routed netlist
-  they are to be run by ``signoff run signoff/dse_top.toml --only
-  bench,gatesim,coverage,mutants`` from the later tree against this run's
-  build.
-- The top's figures above are the flow's and the ECO's own, with global
-  route parasitics. Sign-off's figures come only with the resumed run.
+- The slew miss above: the flow's mend is not yet laid out.
+- The top's figures before detailed routing are the flow's and the ECO's
+  own, with global route parasitics.
+- The DRC deck ran on a fifth of the die's windows, as every top sign-off.
+- The run's tree was not one commit from start to end (see "Resumed run").

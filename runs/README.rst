@@ -97,7 +97,10 @@ run    level        stage reached     WNS         TNS          hold      overflo
 29     dse_lane     sign-off          +48.9 ps    0            +2.0 ps   -         0      clean run of 1fd5bbf (three faults mended); PASS, as run 22
 29     dse_rebuild  sign-off          +149.7 ps   0            +5.8 ps   -         0      clean run of 1fd5bbf; PASS, as run 22
 29     dse_top      clock tree        +6.7 ps     0            +12.0 ps  -         -      5,269 hold buffers; target 423.1 ps
-29     dse_top      global route ECO  +20.2 ps    0            +14.9 ps  0         -      1,651 hold buffers; routing stopped at landing
+29     dse_top      global route ECO  +20.2 ps    0            +14.9 ps  0         -      1,651 hold buffers
+29     dse_top      detailed route    -           -            -         -         0      2 h 1 min, resumed in the run's folder
+29     dse_top      sign-off          +0.3 ps     0            +2.7 ps   -         0      FAIL: one pin 349 ps against 320 (slew); ir open (tool:); 27 pass
+29     dse_top      ECO trials        -           -            -         -         -      routed slew ECO stopped (168,996 DRC at 10%); slew at GR ECO: 7 buffers
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Run 19's ECO figures and run 20's global-route figures are the ECO stage's
@@ -112,10 +115,11 @@ Shift mode at placement: lane +5,774 ps, rebuild +5,788 ps and top +591 ps of
 setup slack.
 
 Placed levels: ``dse_lane_place.png`` and ``dse_rebuild_place.png`` (run 17,
-the partitions of run 16), ``dse_top_place.png`` (run 18, second trial), and
-the top's congestion map ``dse_top_grt_congestion.png``. Routed partitions:
-``dse_lane_route.png`` and ``dse_rebuild_route.png`` (run 22), and the routed
-top of run 24, the release run, ``dse_top_route.png``. ``make
+the partitions of run 16), ``dse_top_place.png`` (run 29), and the top's
+congestion map ``dse_top_grt_congestion.png`` (run 05). Routed
+partitions: ``dse_lane_route.png`` and ``dse_rebuild_route.png`` (run 22, and
+drawn again byte for byte from run 29's), and the routed top of run 29,
+``dse_top_route.png``. ``make
 pictures`` draws every level's pictures from the build.
 ``signoff.csv`` holds the figures of the recorded
 sign-off runs, written by ``signoff run --record``.

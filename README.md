@@ -9,71 +9,56 @@ order. It is built in ASAP7 at 1.125 GHz as an L-shaped top level, `dse_top`
 (554 x 418 um), with two hardened partitions: `dse_lane`, placed four times, and
 `dse_rebuild`.
 
-![dse_top after routing, release run (run 24)](runs/dse_top_route.png)
+![dse_top after routing, run 29](runs/dse_top_route.png)
 
-**Status: not signed off. RTL frozen.** Figures here come from the release
-run of release 1.0 (run 24: `make signoff SIGNOFF_FLAGS=--record` from a
-clean clone of commit `45a5ca1`, record in runs/24-release-1.0.rst) unless
+**Status: not signed off. RTL frozen.** Figures here come from run 29, a
+clean `make signoff SIGNOFF_FLAGS=--record` of commit `1fd5bbf` (the RTL
+with three faults at the top's ports mended), resumed once in its folder
+after a working session's end (record in runs/29-fault-mends.rst), unless
 they name another run.
 
-- `dse_lane` and `dse_rebuild`: **SIGNOFF PASS** (run 24, with the same
-  views as run 22).
-- `dse_top`: **SIGNOFF OPEN**, 25 checks pass and three are open, each with
-  its row in `signoff/pending`:
-  - slack: setup -34.1 ps at SS in 6 endpoints (the merge's `open_valid`
-    into the result stage, +19.6 ps at the global-route ECO), hold
-    -0.045 ps at FF on one scan link;
-  - clocks: clock slew 89.0 ps at TT against 60 ps on 13 register clock
-    pins; port-register skew passes;
-  - ir: 2.39% (VDD) and 2.33% (VSS) against 2% at the lanes' terminals, a
-    'tool:' row (the analysis takes each lane's whole current in on one
-    line); `make ir-breakdown` stands in and holds the top's own cells to
-    0.93% and 0.91%.
-- Own checks (`make checks`): Vt mix, utilization and channel widths pass.
-  Flat timing fails with the same setup and hold, and puts port-register
-  skew within 30 ps at every level (the top's `clk_core` registers 23.1 ps,
-  `clk_apb` 23.4 ps, lane copies 29.4 ps, rebuild copy 27.4 ps at SS). The
-  four-state reset simulation failed (Icarus could not compile the result
-  stage's reads) and the top's scan flush stopped for want of a clock gate
-  model; both are fixed after the release (the four-state simulation passes
-  on the top's RTL; the scan flush writes a model for every clock gate and
-  passes all 6 chains of the release's routed top).
+- `dse_lane` and `dse_rebuild`: **SIGNOFF PASS** (run 29, with run 22's
+  figures).
+- `dse_top`: **SIGNOFF FAIL** in run 29 on one check, 27 checks pass and
+  one is open on its 'tool:' row:
+  - electrical (fails; now listed in `signoff/pending`): one pin,
+    `wire20338/A`, reads 349 ps of slew at SS against 320 ps. The top's ECO
+    routed its 185 um net again on M2 and M3, where the flow had it on M6
+    and M5, and checked only setup and hold. The ECO now also buffers data
+    nets slower than 260 ps on its own global route (on run 29's database:
+    this pin at 321.6 ps, 7 nets buffered). That mend is not laid out yet;
+    it needs a new route of the top from its global route.
+  - ir (open, 'tool:'): 2.39% (VDD) and 2.33% (VSS) against 2% at the
+    lanes' terminals; the analysis takes each lane's whole current in on
+    one line. `make ir-breakdown` stands in and holds the top's own cells
+    to 1.03% and 1.45%.
+  - slack passes with setup +0.3 ps at SS and hold +2.7 ps at FF; clocks
+    pass (worst register clock pin 41.5 ps at TT); bench, gate-level
+    simulation of the routed netlist (the 12 bench runs, the three new ones
+    among them), coverage, mutants, power, routing, LVS and DRC pass.
+- Own checks (`make checks`): all pass in run 29. Flat timing passes
+  (setup +0.3 ps at SS, hold +2.0 ps at FF) with port-register skew at
+  most 29.7 ps at SS; the four-state reset simulation, the scan flush of
+  every chain (4, 4 and 6), Vt mix, utilization and channel widths pass.
 
-**Release 1.0: commit `45a5ca1`, not signed off**, for the open items
-above. Its hand-off views (`make handoff`) come from run 24's routed
-database.
+**Release 1.0: commit `45a5ca1`, not signed off**, from run 24 (record in
+runs/24-release-1.0.rst): both partitions passed, and the top was open in
+slack (setup -34.1 ps at SS), clocks (89.0 ps of clock slew at TT) and ir.
+Its hand-off views (`make handoff`) come from run 24's routed database.
+Run 26 (a run by hand of commit `110179a`, record in
+runs/26-clock-centring.rst) took the commits after the release that close
+those slack and clock misses through sign-off; run 29 is the first clean
+run with them.
 
-**After the release (main).** Commits after the release register the
-merge's head-lane select in eight copies, assign the global route's layers
-by resistance, move the tree builder's clock buffers to the middle of their
-loads, and repair hold to 15 ps at the global-route ECO. Run 26 routed the
-top with them from commit `110179a` on run 22's partitions (a run by hand,
-not a clean `make signoff`; record in runs/26-clock-centring.rst). Its
-top sign-off passes slack (setup +5.7 ps at SS, hold +4.0 ps at FF) and
-clocks (worst register clock pin 53.3 ps at TT), and every check of `make
-checks` passes, flat timing among them (setup +29.4 ps at SS, hold +2.0 ps at FF,
-port-register skew at most 29.4 ps). The checks that its first sign-off
-did not reach (stopped by the kernel's out-of-memory killer) were run
-again on the same database, with sign-off runs of its own partitions:
-power, routing, LVS, DRC and levels pass, and ir is open only on its
-'tool:' row, at the release run's figures (2.39% VDD, 2.33% VSS).
-
-**Three faults mended (main).** Commit `1fd5bbf` changes the top's RTL
-(`dse_tracker`, `dse_apb_regs`) to mend three faults at its ports (listed
-below with the other changes after freeze), and the
-bench has a failing test for each (runs `core_reset`, `map_change` and
-`settings_midstripe`, 12 of 12 passing after the mend). Its layout and
-sign-off is run 29, a clean `make signoff SIGNOFF_FLAGS=--record` of that
-commit in its own folder (record in runs/29-fault-mends.rst), which is
-longer than a working session. When these results were landed, both
-partitions were **SIGNOFF PASS** in it with run 22's figures, and the top
-had passed its global route with no overflow and its ECO at setup +20.2 ps
-(SS) and hold +14.9 ps (FF) by the flow's own timing, and was in detailed
-routing. Every figure of the top above
-and in the table below comes from the RTL before the mends, until run 29
-has finished. Run 27, the clean `make signoff` of the RTL before the
-mends, was not finished: its folder was lost with the machine that ran it
-(runs/27-clean-signoff.rst).
+**Three faults mended.** Commit `1fd5bbf` changes the top's RTL
+(`dse_tracker`, `dse_apb_regs`) to mend three faults at its ports, each
+shown by a bench run that fails before the mend and passes after it
+(`core_reset`, `map_change` and `settings_midstripe`). They pass in run
+29's sign-off on the RTL and on the routed netlist. The mends were laid out
+by a new run of the flow (run 29), not by an ECO, so no ECO script or patch
+for an earlier layout is kept. Run 27, the clean `make signoff` of the RTL
+before the mends, was not finished: its folder was lost with the machine
+that ran it (runs/27-clean-signoff.rst).
 
 The outline is frozen with the *Cornerstone-DSE interface* ("Freeze"): a die
 of 554 x 418 um with the notch from (332, 209), lanes of 158 x 150 um and a
@@ -113,28 +98,30 @@ estimate and the routed wires (run 23's record).
 |---|---|---|---|
 | ingest throughput, degraded stripes (die 0 failed) | at least 1.0 beat/cycle | 1.000 | bench `test=workload` |
 | ingest-to-slot latency, lanes 0 to 3 | at most 6 cycles | 6, 6, 6, 6 | bench `test=workload` |
-| bench runs on RTL | all pass | 16 of 16 | run 24 (sign-off's bench) |
-| coverage of the top's RTL, lines and branches | 90% | 98.5%, 97.5% | run 15, CI (run 24's sign-off: coverage passes) |
-| mutants caught, default draw (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two equivalent, see doc/checks.rst) | run 24, CI |
+| bench runs on RTL | all pass | 12 of 12 runs (16 of 16 items) | run 29 (sign-off's bench) |
+| bench runs on the routed netlist | all pass | 24 of 24 (12 runs on the synthesized and on the routed netlist) | run 29 (sign-off's gatesim) |
+| coverage of the top's RTL, lines and branches | 90% | 98.5%, 97.6% | run 29 |
+| mutants caught, default draw (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two equivalent, see doc/checks.rst) | run 29, CI |
 | mutants caught, `--seed 2` (top) | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | `signoff run --only mutants --seed 2` |
 | mutants caught (lane, rebuild) | 26 of 30, 14 of 20 | 30/30 20/20, 27/30 18/20 | run 12 |
-| setup slack at SS, func (lane, rebuild, top) | >= 0 | +48.9, +149.7, -34.1 ps (top open) | run 24 |
-| hold slack at FF, func (lane, rebuild, top) | >= 0 | +2.0, +5.8, -0.045 ps (top open) | run 24 |
-| clock slew at TT, register clock pins (top) | at most 60 ps | 89.0 ps on 13 pins (open); the partitions pass | run 24 |
-| static IR drop (lane, rebuild) | at most 1% | 0.41%, 0.50% | runs 22, 24 |
-| static IR drop at the top, bumps of the integration notes | at most 2% | 2.39% VDD, 2.33% VSS at the lanes' terminals (open, `tool:`), 0.93% and 0.91% at the top's own cells | run 24, `make ir-breakdown` stands in |
-| routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | run 22 (run 24: `make utilization` passes) |
-| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | run 24 |
-| DRC markers beyond a stock block (lane, rebuild, top on sampled windows) | 0 | 0, 0, 0 | run 24 |
-| power at TT on the workload (lane, rebuild, whole top) | - | 85.3, 68.5, 431.9 mW | run 24 |
-| scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, 6 of 6 (the top's with the check as fixed after the release; it failed in the release run for want of a clock gate model) | run 24, `make scan-flush` |
-| flat timing, func setup at SS / hold at FF | >= 0 | -34.1 / -0.045 ps (shift: +246.8 / -0.045 ps) | run 24, `make flat-timing` (the flow's SPEF) |
-| port-register skew, flat at SS (top clk_core and clk_apb, lane copies, rebuild copy) | at most 30 ps | 23.1, 23.4, 29.4, 27.4 ps (top clk_core 22.0 ps at FF) | run 24, `make flat-timing` |
+| setup slack at SS, func (lane, rebuild, top) | >= 0 | +48.9, +149.7, +0.3 ps | run 29 |
+| hold slack at FF, func (lane, rebuild, top) | >= 0 | +2.0, +5.8, +2.7 ps | run 29 |
+| clock slew at TT, register clock pins (top) | at most 60 ps | 41.5 ps; the partitions pass | run 29 |
+| data slew, every pin (top) | at most 320 ps | 349 ps at SS on one pin, `wire20338/A` (fails, pending); the partitions pass | run 29 |
+| static IR drop (lane, rebuild) | at most 1% | 0.41%, 0.50% | runs 22, 29 |
+| static IR drop at the top, bumps of the integration notes | at most 2% | 2.39% VDD, 2.33% VSS at the lanes' terminals (open, `tool:`), 1.03% and 1.45% at the top's own cells | run 29, `make ir-breakdown` stands in |
+| routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | run 29, `make utilization` |
+| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | run 29 |
+| DRC markers beyond a stock block (lane, rebuild, top on sampled windows) | 0 | 0, 0, 0 | run 29 |
+| power at TT on the workload (lane, rebuild, whole top) | - | 85.3, 68.5, 431.8 mW | run 29 |
+| scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, 6 of 6 | run 29, `make scan-flush` |
+| flat timing, func setup at SS / hold at FF | >= 0 | +0.3 / +2.0 ps (shift: +280.4 / +2.0 ps) | run 29, `make flat-timing` (the flow's SPEF) |
+| port-register skew, flat at SS (top clk_core and clk_apb, lane copies, rebuild copy) | at most 30 ps | 14.0, 29.7, 29.4, 27.4 ps (at most 25.4 ps at FF) | run 29, `make flat-timing` |
 | synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 35,000 planned | 22,486, 18,216, 33,676 | runs 12, 18 (buffers and ties aside) |
 
 Every timing figure rests on the typical-only SRAM model, so it is an
 estimate. The top's DRC passes on the deck's sampled windows (471 of 2,352
-in run 24).
+in run 29).
 
 ## Running it
 
@@ -157,7 +144,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make model` | Murphi checks of the ordering protocol and the rebuild loop (outside CI) |
-| `make lane-final rebuild-final top-final` | each level from synthesis to GDS; the top takes a timing ECO with sign-off's constraints between global and detailed routing (`flow/scripts/eco.tcl`) |
+| `make lane-final rebuild-final top-final` | each level from synthesis to GDS; the top takes an ECO with sign-off's constraints between global and detailed routing, for clock slew, data slew, setup and hold (`flow/scripts/eco.tcl`) |
 | `make handoff` | GDS of the assembled engine, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode of every level in build/handoff, with a manifest of sizes and checksums (`make handoff-collect` takes the views already built) |
 | `make pictures` | placement and routing pictures of every level in runs/ |
 | `make top-triage TRIAGE_STAGE=5_1_grt` | setup misses of the top at a stage, grouped by unit, with sign-off's constraints |
