@@ -101,6 +101,7 @@ run    level        stage reached     WNS         TNS          hold      overflo
 29     dse_top      detailed route    -           -            -         -         0      2 h 1 min, resumed in the run's folder
 29     dse_top      sign-off          +0.3 ps     0            +2.7 ps   -         0      FAIL: one pin 349 ps against 320 (slew); ir open (tool:); 27 pass
 29     dse_top      ECO trials        -           -            -         -         -      routed slew ECO stopped (168,996 DRC at 10%); slew at GR ECO: 7 buffers
+30     dse_top      global route ECO  +20.2 ps    0            +14.9 ps  0         -      run 29's top with the slew step: 7 slew buffers, 1,658 cells; routing stopped at landing
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Run 19's ECO figures and run 20's global-route figures are the ECO stage's

@@ -26,8 +26,10 @@ they name another run.
     routed its 185 um net again on M2 and M3, where the flow had it on M6
     and M5, and checked only setup and hold. The ECO now also buffers data
     nets slower than 260 ps on its own global route (on run 29's database:
-    this pin at 321.6 ps, 7 nets buffered). That mend is not laid out yet;
-    it needs a new route of the top from its global route.
+    this pin at 321.6 ps, 7 nets buffered). That mend is not laid out yet.
+    Run 30 routes run 29's top again from its global route with it; its
+    ECO has run, and its detailed route was stopped by the end of the
+    working session (runs/30-grt-slew-repair.rst).
   - ir (open, 'tool:'): 2.39% (VDD) and 2.33% (VSS) against 2% at the
     lanes' terminals; the analysis takes each lane's whole current in on
     one line. `make ir-breakdown` stands in and holds the top's own cells
