@@ -79,6 +79,7 @@ module dse_apb_regs
   logic       write_strobe;
   logic       commit_write;
   logic [1:0] settle_count;
+  logic [1:0] withdraw_count;
   logic       settled;
   logic       snapshot_copy;
   logic       held_enable;
@@ -288,6 +289,10 @@ module dse_apb_regs
   // cycle that it changes the held set, as an APB reset does. The core then
   // drops the load, or puts in force the set that it had finished before
   // the change, and answers the new request after that.
+  // After a commit write the request stays low for four cycles. An
+  // acknowledgement of the withdrawn request that was on its way has then
+  // passed the synchronizer and fallen, since the core drops it within four
+  // clk_core cycles of the fall, so it is never taken for the new request's.
   assign commit_busy = commit_pending || load_req || load_ack_sync;
   assign commit_setup = apb_psel && !apb_penable && apb_pwrite && commit_requested;
 
@@ -296,10 +301,14 @@ module dse_apb_regs
       commit_pending <= 1'b0;
       load_req <= 1'b0;
       held_abort <= 1'b0;
+      withdraw_count <= '0;
     end else if (commit_write) begin
       commit_pending <= 1'b1;
       load_req <= 1'b0;
       held_abort <= apb_pwdata[1];
+      withdraw_count <= 2'd3;
+    end else if (withdraw_count != 2'd0) begin
+      withdraw_count <= withdraw_count - 1'b1;
     end else if (load_req && load_ack_sync) begin
       load_req <= 1'b0;
       held_abort <= 1'b0;

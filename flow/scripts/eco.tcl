@@ -328,7 +328,9 @@ if {$stage == "grt"} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   ::eco_report "After the ECO, at global route"
-  ::data_slow_pins "After the ECO, at global route"
+  if {[::data_slow_pins "After the ECO, at global route"] > 0} {
+    report_check_types -max_slew -violators > $report/slew_after.rpt
+  }
   report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
     -format end > $report/hold_after.rpt
   report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
