@@ -257,7 +257,8 @@ completes without an error. A write to FAILED_DIE_MAP with two or more bits set
 is refused. Counters are 32 bits, wrap, and are cleared by ``rst_core_n``. Their
 values reach APB through a snapshot handshake, so a read can lag the core by at
 most 1 us, except while ``rst_core_n`` is low and while the core reloads after
-it.
+it, and in the first microsecond after the release of ``rst_apb_n``, when a
+read can return 0.
 
 Filter
 ------
@@ -288,10 +289,11 @@ Commits and generations
 
 Writing CONTROL with COMMIT set copies the working registers into a held set in
 the APB domain and requests a load by the core. While the request is open,
-STATUS.COMMIT_BUSY reads 1 and a further commit without ABORT is refused. A
-commit with ABORT is never refused. It takes the place of an open request, whose
-load is dropped unless the core had already finished it. The core reads only
-the held set, so later writes to the working registers cannot reach it.
+STATUS.COMMIT_BUSY reads 1. While COMMIT_BUSY reads 1, the reload after
+``rst_core_n`` included, a commit without ABORT is refused. A commit with ABORT
+is never refused. It takes the place of an open request, whose load is dropped
+unless the core had already finished it. The core reads only the held set, so
+later writes to the working registers cannot reach it.
 
 The core writes the held predicates and truth table into every lane as a new
 generation. A lane keeps two generations, and each stripe is filtered with the
