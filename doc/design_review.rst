@@ -46,8 +46,8 @@ R11   minor     The page after a last survivor, placed in the    That page avoid
 R12   minor     A page that failed its CRC check with no         A status beat for every failed page and a       ``test=crc_errors``
                 matching row left no trace on the result         register holding the first failed sequence
                 stream.                                          number.
-D1    serious   A die that fails while its stripe is open        COMMIT with ABORT discards the open stripes;    ``test=map_change``, order model
-                leaves the stripe without an accumulator, and    the back end resends them, and pages already
+D1    serious   A die that fails while its stripe is open        COMMIT with ABORT discards the open stripes;    ``test=map_change``, ``test=abort_race``,
+                leaves the stripe without an accumulator, and    the back end resends them, and pages already    order model
                 the merge waits forever for the missing page.    held or sent feed only the rebuild.
 D2    serious   After a core reset alone the tracker took a      The back end restarts at beat 0 of a whole      ``test=core_reset``
                 page's later beat as beat 0, and the merge       stripe after a core reset, and the merge

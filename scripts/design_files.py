@@ -14,10 +14,12 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 PACKAGE = "rtl/dse_pkg.sv"
 
+# Sign-off's design check takes at most twelve runs, so the stripes run holds
+# the four-stripe, late-failure, wrap and abort-race tests in turn
 TOP_RUNS = [
     "+test=workload", "+test=healthy", "+test=random_settings +seed=3", "+test=backpressure",
     "+test=crc_errors", "+test=map_change", "+test=settings_midstripe", "+test=shared_lane",
-    "+test=core_reset", "+test=apb_reset", "+test=resets +seed=5", "+test=wrap",
+    "+test=core_reset", "+test=apb_reset", "+test=resets +seed=5", "+test=stripes",
 ]
 BENCH_FILES = [
     "tb/fakeram_256x64.sv", "tb/dse_tb_model_pkg.sv",
@@ -59,7 +61,7 @@ def design(level, table):
     bench = {"top": "dse_tb", "inc": [], "data": [], "seconds": 40, "timescale": "1ns/1ps", "plusargs": TOP_RUNS}
     if config["instance"]:
         rest = [path for path in hierarchy("dse_top", table) if path not in own]
-        bench |= {"files": rest + BENCH_FILES, "instance": config["instance"], "plusargs": ["+test=workload"]}
+        bench |= {"files": rest + BENCH_FILES, "instance": config["instance"]}
     else:
         bench["files"] = BENCH_FILES
     return {

@@ -53,6 +53,14 @@ module dse_tb;
   localparam int HOLD_CYCLES = 300;
   localparam int DRAIN_LIMIT = 4000;
 
+  // Dies and clk_apb offsets of the abort race
+  localparam int RACE_PARITY_DIE = 4;
+  localparam int RACE_OLD_DIE = 14;
+  localparam int RACE_NEW_DIE = 10;
+  localparam int RACE_COMMIT_FIRST = 6;
+  localparam int RACE_COMMIT_LAST = 16;
+  localparam int RACE_RELOAD_LAST = 16;
+
   // Ports of the design
   logic                     clk_core;
   logic                     rst_core_n;
@@ -2198,6 +2206,164 @@ module dse_tb;
       check_counters(1'b1);
     endtask
 
+    // Replace the open request by a COMMIT with ABORT and a new map
+    task abort_commit(int set_id, logic [15:0] map);
+      held_set = set_id;
+      held_map = map;
+      model_set = set_id;
+      model_map = map;
+      apb_write(REG_CONTROL, CONTROL_COMMIT | CONTROL_ABORT);
+      commit_time = $realtime - APB_PERIOD;
+      discard_open_stripes();
+    endtask
+
+    // Reset the core, then commit the old map with the working predicates
+    task race_start(int set_id);
+      pulse_core_reset();
+      wait_core_ready();
+      apb_write(REG_FAILED_DIE_MAP, {16'd0, die_mask(RACE_OLD_DIE)});
+      commit_request(set_id, die_mask(RACE_OLD_DIE), 1'b0, 1'b0);
+      commit_finish();
+      next_number = (16'(rand32()) & 16'hFFF0) | 16'(RACE_PARITY_DIE);
+      next_base = 16'(rand32());
+    endtask
+
+    // Wait for COMMIT_BUSY, then check a stripe that needs the new map
+    task race_finish(int stripe, int offset, string origin, int errors);
+      realtime busy_ns;
+      int list[$];
+      string verdict;
+      wait_status_bit(STATUS_COMMIT_BUSY, 1'b0, 4000.0, "COMMIT with ABORT did not complete");
+      busy_ns = $realtime - commit_time;
+      stripe_pages(stripe, RACE_NEW_DIE, 1'b0, 1'b0, list);
+      plan_append(list, 0);
+      plan_flush();
+      ingest_pause = 1'b0;
+      wait_results_done();
+      if (error_count == errors)
+        check_counters(1'b0);
+      verdict = error_count == errors ? "rebuilt, every page in order" : "failed";
+      progress($sformatf("ABORT %0d clk_apb cycles after %s: COMMIT_BUSY read 0 after %0.1f ns, stripe %h %s",
+                         offset, origin, busy_ns, stripes[stripe].number, verdict));
+    endtask
+
+    // Commit new predicates with the same map under an open stripe, then
+    // replace that commit by one with ABORT and a new map. The plain commit
+    // and the map write are queued together, so the CONTROL write with
+    // ABORT completes exactly offset clk_apb cycles after the plain one.
+    // The APB master takes three cycles a transfer, so with the map write
+    // between them the offset is six at the least.
+    task race_after_commit(int offset, int set_old, int set_new);
+      int stripe;
+      int list[$];
+      int errors;
+      errors = error_count;
+      stage = $sformatf("ABORT %0d cycles after a commit", offset);
+      race_start(set_old);
+
+      // Seven pages of a stripe degraded by the old die, then a pause
+      stripe = next_stripe(set_old, 0, ROWS_PER_PAGE);
+      stripe_pages(stripe, RACE_OLD_DIE, 1'b0, 1'b0, list);
+      foreach (list[i])
+        if (list[i] == page_of(stripe, RACE_NEW_DIE)) begin
+          list.delete(i);
+          break;
+        end
+      for (int i = 0; i < 7; i++)
+        send_queue.push_back(list[i]);
+      begin_stream(stripes[stripe].base);
+      wait_all_sent();
+      ingest_pause = 1'b1;
+      if (!stripes[stripe].open)
+        fail($sformatf("stripe %h is not open after seven pages", stripes[stripe].number));
+
+      // Plain commit, new map, then ABORT
+      write_settings(set_new, die_mask(RACE_OLD_DIE));
+      held_set = set_new;
+      model_set = set_new;
+      @(posedge clk_apb);
+      #0.1;
+      fork
+        apb_write(REG_CONTROL, CONTROL_COMMIT);
+        begin
+          #0.01;
+          apb_write(REG_FAILED_DIE_MAP, {16'd0, die_mask(RACE_NEW_DIE)});
+        end
+      join_none
+      repeat (offset) @(posedge clk_apb);
+      #0.1;
+      abort_commit(set_new, die_mask(RACE_NEW_DIE));
+      race_finish(stripe, offset, "the plain commit", errors);
+    endtask
+
+    // Write the new set and map, pulse rst_core_n for its minimum time, and
+    // commit them with ABORT while the core reloads the old set. The
+    // release comes about 4 ns after a clk_apb edge, and the CONTROL write
+    // completes at the offset-th clk_apb edge after it.
+    task race_after_reset(int offset, int set_old, int set_new);
+      int stripe;
+      int errors;
+      errors = error_count;
+      stage = $sformatf("ABORT %0d cycles after rst_core_n", offset);
+      race_start(set_old);
+      write_settings(set_new, die_mask(RACE_NEW_DIE));
+      @(posedge clk_apb);
+      fork
+        begin
+          repeat (2) @(posedge clk_apb);
+          #0.3;
+          pulse_core_reset();
+        end
+      join_none
+      repeat (offset - 1) @(posedge clk_apb);
+      #0.1;
+      abort_commit(set_new, die_mask(RACE_NEW_DIE));
+      stripe = next_stripe(set_new, 0, ROWS_PER_PAGE);
+      begin_stream(stripes[stripe].base);
+      race_finish(stripe, offset, "the release of rst_core_n", errors);
+    endtask
+
+    // COMMIT with ABORT and a new map in every clk_apb cycle across a load
+    // and across the reload after rst_core_n, each followed by a stripe
+    // whose failed die is the new one
+    task test_abort_race();
+      int sets[2];
+      int point;
+      string failed;
+      stage = "setup";
+      sets[0] = new_settings(20, 50);
+      sets[1] = new_settings(20, 50);
+      write_settings(sets[1], die_mask(RACE_OLD_DIE));
+      dse_tb_probe_pkg::enable = 1'b1;
+      probe_strict = 1'b1;
+      ready_mode = READY_ALWAYS;
+      gap_percent = 0;
+      count_stalls = 1'b0;
+      point = 0;
+      failed = "";
+      progress($sformatf("die %0d failed, then die %0d with ABORT %0d to %0d clk_apb cycles after a commit",
+                         RACE_OLD_DIE, RACE_NEW_DIE, RACE_COMMIT_FIRST, RACE_COMMIT_LAST));
+      for (int offset = RACE_COMMIT_FIRST; offset <= RACE_COMMIT_LAST; offset++) begin
+        int errors;
+        errors = error_count;
+        race_after_commit(offset, sets[(point + 1) % 2], sets[point % 2]);
+        if (error_count != errors)
+          failed = {failed, $sformatf(" commit+%0d", offset)};
+        point++;
+      end
+      progress($sformatf("ABORT 1 to %0d clk_apb cycles after the release of rst_core_n", RACE_RELOAD_LAST));
+      for (int offset = 1; offset <= RACE_RELOAD_LAST; offset++) begin
+        int errors;
+        errors = error_count;
+        race_after_reset(offset, sets[(point + 1) % 2], sets[point % 2]);
+        if (error_count != errors)
+          failed = {failed, $sformatf(" reset+%0d", offset)};
+        point++;
+      end
+      if (failed != "")
+        progress($sformatf("offsets that failed:%s", failed));
+    endtask
+
     // New settings in mid-stripe under degraded traffic
     task test_settings_midstripe();
       int set_one;
@@ -3125,8 +3291,8 @@ module dse_tb;
       check_counters(1'b1);
     endtask
 
-    // Four open stripes, a die that fails late and wrapping numbers, with a
-    // core reset between them
+    // Four open stripes, a die that fails late, wrapping numbers and the
+    // abort race, with a core reset between them
     task test_stripes();
       test_four_stripes();
       stage = "reset between";
@@ -3135,6 +3301,7 @@ module dse_tb;
       stage = "reset between";
       pulse_core_reset();
       test_wrap();
+      test_abort_race();
     endtask
 
     // Sequence and stripe numbers wrapping at 2^16
@@ -3378,7 +3545,8 @@ module dse_tb;
       "workload":           watchdog_ns = 60000.0;
       "resets":             watchdog_ns = 200000.0;
       "random_settings":    watchdog_ns = 120000.0;
-      "stripes":            watchdog_ns = 120000.0;
+      "stripes":            watchdog_ns = 300000.0;
+      "abort_race":         watchdog_ns = 200000.0;
       default:              watchdog_ns = 60000.0;
     endcase
     fork
@@ -3409,6 +3577,7 @@ module dse_tb;
       "resets":             steps.test_resets();
       "wrap":               steps.test_wrap();
       "stripes":            steps.test_stripes();
+      "abort_race":         steps.test_abort_race();
       default:              steps.fail($sformatf("unknown test %s", test_name));
     endcase
 
