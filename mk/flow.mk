@@ -101,6 +101,9 @@ ECO_CLOCK_SLEW ?= 75
 # global route, which can put a long net on other layers than the flow's did
 # (run 29: 349 ps at SS in sign-off on a net that the flow had on M6 and M5).
 ECO_DATA_SLEW ?= 260
+# and every signal net longer than 140 um, which the detailed router can
+# still lay on M2 and M3 (run 31: 352.6 ps on a 183 um net, flow/scripts/eco.tcl)
+ECO_MAX_WIRE_LENGTH ?= 140
 # The top's global route assigns layers by resistance (flow/dse_top/config.mk),
 # and the ECO's global route must do the same.
 ECO_RESISTANCE_AWARE ?= 1
@@ -109,6 +112,7 @@ top_eco_part = DSE_WORK=$(FLOW_WORK) DSE_LEVEL=dse_top DSE_ECO_STAGE=grt DSE_ECO
     DSE_ECO_THREADS=$(dse_top_CORES) DSE_ECO_REPORT=$(TOP_ECO_REPORT) \
     DSE_ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) DSE_ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) \
     DSE_ECO_CLOCK_SLEW=$(ECO_CLOCK_SLEW) DSE_ECO_DATA_SLEW=$(ECO_DATA_SLEW) \
+    DSE_ECO_MAX_WIRE_LENGTH=$(ECO_MAX_WIRE_LENGTH) \
     DSE_ECO_RESISTANCE_AWARE=$(ECO_RESISTANCE_AWARE) \
     DONT_USE_CELLS='$(FLOW_DONT_USE)' \
     $(OPENROAD) -exit -no_init flow/scripts/eco.tcl > $(TOP_ECO_REPORT)/eco_$(1).log 2>&1 || \

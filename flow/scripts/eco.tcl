@@ -25,6 +25,7 @@
 # DSE_ECO_TO (databases), DSE_ECO_THREADS, DSE_ECO_REPORT (folder),
 # DSE_ECO_HOLD_MARGIN and DSE_ECO_SETUP_MARGIN (ps), DSE_ECO_CLOCK_SLEW (ps
 # at SS, optional), DSE_ECO_DATA_SLEW (ps at SS, optional, timing part),
+# DSE_ECO_MAX_WIRE_LENGTH (um, optional, timing part),
 # DSE_ECO_RESISTANCE_AWARE (1: layer assignment by resistance at global
 # route), DETAILED_ROUTE_END_ITERATION (route stage),
 # DONT_USE_CELLS, FLOW_HOME.
@@ -227,9 +228,43 @@ if {$part == "timing" && [info exists ::env(DSE_ECO_DATA_SLEW)] && $::env(DSE_EC
   report_check_types -max_slew -violators > $report/slew_before.rpt
 }
 
+# Signal nets longer than DSE_ECO_MAX_WIRE_LENGTH
+# The detailed router can still take a long net onto M2 and M3: in run 31
+# net20640, 183 um between two BUFx12f repeaters, read under 260 ps on the
+# ECO's route, went 103 um on M3 and 28 um on M2, and read 352.6 ps at SS in
+# sign-off. Its wire makes most of that slew and grows with the square of
+# the length, so the same net of 140 um reads about 290 ps even wholly on
+# M2. The timing part therefore buffers every net longer than the limit.
+proc ::long_nets {label} {
+  if {$::eco_max_wire == ""} {
+    return 0
+  }
+  set block [ord::get_db_block]
+  set span [expr {$::eco_max_wire * [$block getDbUnitsPerMicron]}]
+  set count 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] != "SIGNAL"} {
+      continue
+    }
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > $span} {
+      incr count
+    }
+  }
+  utl::info FLW 959 "$label, $count signal nets span more than $::eco_max_wire um."
+  return $count
+}
+set ::eco_max_wire ""
+set wire_options {}
+if {$part == "timing" && [info exists ::env(DSE_ECO_MAX_WIRE_LENGTH)] && $::env(DSE_ECO_MAX_WIRE_LENGTH) != ""} {
+  set ::eco_max_wire $::env(DSE_ECO_MAX_WIRE_LENGTH)
+  set wire_options [list -max_wire_length $::eco_max_wire]
+}
+set long_nets [::long_nets "Before the ECO"]
+
 if {$part == "clock" && ![llength $clock_upsize] ||
     $part == "timing" && $setup_before >= $setup_margin && $hold_before >= $hold_margin &&
-    $slew_before == 0} {
+    $slew_before == 0 && $long_nets == 0} {
   utl::info FLW 953 "Nothing to repair: the database is written unchanged."
   write_db $to
   exit
@@ -284,8 +319,8 @@ if {[llength $clock_upsize]} {
   }
   lassign [::eco_report "After the clock cells' sizing"] setup_before hold_before
 }
-if {$slew_before > 0} {
-  repair_design -slew_margin 0 -cap_margin 0
+if {$slew_before > 0 || $long_nets > 0} {
+  repair_design -slew_margin 0 -cap_margin 0 {*}$wire_options
   if {$stage == "grt"} {
     estimate_parasitics -global_routing
   }
@@ -331,6 +366,7 @@ if {$stage == "grt"} {
   if {[::data_slow_pins "After the ECO, at global route"] > 0} {
     report_check_types -max_slew -violators > $report/slew_after.rpt
   }
+  ::long_nets "After the ECO, at global route"
   report_checks -path_delay min -corner fast -group_path_count 20 -endpoint_path_count 1 \
     -format end > $report/hold_after.rpt
   report_checks -path_delay max -corner slow -group_path_count 20 -endpoint_path_count 1 \
