@@ -49,11 +49,12 @@ inputs of the tie cells' repeaters (``constant_repeater_0_1/A`` and
 ``constant_repeater_1_1/A``, 317.8 ps) were among the 12. They are constant
 nets, which the repair does not buffer.
 
-State when these results were landed
-------------------------------------
+Not finished
+------------
 
 The top's detailed route started at 04:19 and was in its first pass when
-these results were landed. The end of the working session stops it. The
-routed top, its sign-off, ``make checks`` and ``make ir-breakdown`` are still
-to come. The run is to be resumed in its folder with the same command. Until
-then the slew row in ``signoff/pending`` stands, with run 29's figure.
+the working session ended, which stopped it. The run was not resumed: the
+next change of the top's RTL (commit ``27d9c72``, a COMMIT with ABORT kept
+behind the acknowledgement of the load that it replaces) had to be laid out
+together with the slew step, so run 31 takes both from the top's synthesis
+(runs/31-abort-race.rst). Run 30 has no routed top and no sign-off.

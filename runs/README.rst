@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with placement parasitics and ideal clocks, in
 functional mode for WNS and TNS, with the constraints as sign-off reads them
 (scan held off), and hold is the worst hold slack before the clock tree. From
 run 08 on, clocks are propagated; the figures of runs 10, 12, 14, 15, 16, 17, 19,
-20, 21, 22, 23, 24, 26, 27 and 29 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
+20, 21, 22, 23, 24, 26, 27, 29 and 31 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
 at FF, and those at the clock tree are the flow's own after repair, with both
 corners loaded. Overflow is the global
 router's, DRC the router's fault count. Area is the utilization (cells,
@@ -101,7 +101,13 @@ run    level        stage reached     WNS         TNS          hold      overflo
 29     dse_top      detailed route    -           -            -         -         0      2 h 1 min, resumed in the run's folder
 29     dse_top      sign-off          +0.3 ps     0            +2.7 ps   -         0      FAIL: one pin 349 ps against 320 (slew); ir open (tool:); 27 pass
 29     dse_top      ECO trials        -           -            -         -         -      routed slew ECO stopped (168,996 DRC at 10%); slew at GR ECO: 7 buffers
-30     dse_top      global route ECO  +20.2 ps    0            +14.9 ps  0         -      run 29's top with the slew step: 7 slew buffers, 1,658 cells; routing stopped at landing
+30     dse_top      global route ECO  +20.2 ps    0            +14.9 ps  0         -      run 29's top with the slew step: 7 slew buffers, 1,658 cells; routing stopped at the session's end, not resumed
+31     dse_lane     sign-off          +48.9 ps    0            +2.0 ps   -         0      run 29's layout on the mended RTL (27d9c72); PASS
+31     dse_rebuild  sign-off          +149.7 ps   0            +5.8 ps   -         0      run 29's layout on the mended RTL; PASS
+31     dse_top      global route ECO  +20.2 ps    0            +15.0 ps  0         -      from synthesis; 6 slew buffers, 1,659 cells added
+31     dse_top      detailed route    -           -            -         -         0      1 h 42 min on 12 threads
+31     dse_top      sign-off          -0.8 ps     -0.8 ps      +6.4 ps   -         0      no drc; FAIL slack; electrical 352.6 ps (pending); ir open (tool:); 25 pass
+32     dse_top      global route ECO  -           -            -         -         -      run 31's route with long nets buffered (107 nets); routing not ended at landing
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Run 19's ECO figures and run 20's global-route figures are the ECO stage's
@@ -116,10 +122,10 @@ Shift mode at placement: lane +5,774 ps, rebuild +5,788 ps and top +591 ps of
 setup slack.
 
 Placed levels: ``dse_lane_place.png`` and ``dse_rebuild_place.png`` (run 17,
-the partitions of run 16), ``dse_top_place.png`` (run 29), and the top's
+the partitions of run 16), ``dse_top_place.png`` (run 31), and the top's
 congestion map ``dse_top_grt_congestion.png`` (run 05). Routed
 partitions: ``dse_lane_route.png`` and ``dse_rebuild_route.png`` (run 22, and
-drawn again byte for byte from run 29's), and the routed top of run 29,
+drawn again byte for byte from run 31's), and the routed top of run 31,
 ``dse_top_route.png``. ``make
 pictures`` draws every level's pictures from the build.
 ``signoff.csv`` holds the figures of the recorded

@@ -11,7 +11,7 @@ dse_lane,excepted_endpoints,0
 dse_lane,exceptions,2
 dse_lane,hold_slack_ns,0.001994
 dse_lane,period_ns,0.889
-dse_lane,power_mw,85.3184
+dse_lane,power_mw,85.3163
 dse_lane,setup_slack_ns,0.048939
 dse_lane,synth_cells,22486
 dse_lane,timed_endpoints,19932
@@ -28,7 +28,7 @@ dse_rebuild,excepted_endpoints,0
 dse_rebuild,exceptions,2
 dse_rebuild,hold_slack_ns,0.005805
 dse_rebuild,period_ns,0.889
-dse_rebuild,power_mw,68.5065
+dse_rebuild,power_mw,68.5043
 dse_rebuild,setup_slack_ns,0.149712
 dse_rebuild,synth_cells,18216
 dse_rebuild,timed_endpoints,20396

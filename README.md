@@ -9,38 +9,44 @@ order. It is built in ASAP7 at 1.125 GHz as an L-shaped top level, `dse_top`
 (554 x 418 um), with two hardened partitions: `dse_lane`, placed four times, and
 `dse_rebuild`.
 
-![dse_top after routing, run 29](runs/dse_top_route.png)
+![dse_top after routing, run 31](runs/dse_top_route.png)
 
-**Status: not signed off. RTL frozen.** Figures here come from run 29, a
-clean `make signoff SIGNOFF_FLAGS=--record` of commit `1fd5bbf` (the RTL
-with three faults at the top's ports mended), resumed once in its folder
-after a working session's end (record in runs/29-fault-mends.rst), unless
-they name another run.
+**Status: not signed off. RTL frozen.** The RTL is that of commit `27d9c72`,
+with four faults at the top's ports mended. Its layout is run 31 (record in
+runs/31-abort-race.rst): the partitions of run 29 and the top laid out again
+from synthesis. Figures here come from run 31 unless they name another run.
 
-- `dse_lane` and `dse_rebuild`: **SIGNOFF PASS** (run 29, with run 22's
-  figures).
-- `dse_top`: **SIGNOFF FAIL** in run 29 on one check, 27 checks pass and
-  one is open on its 'tool:' row:
-  - electrical (fails; now listed in `signoff/pending`): one pin,
-    `wire20338/A`, reads 349 ps of slew at SS against 320 ps. The top's ECO
-    routed its 185 um net again on M2 and M3, where the flow had it on M6
-    and M5, and checked only setup and hold. The ECO now also buffers data
-    nets slower than 260 ps on its own global route (on run 29's database:
-    this pin at 321.6 ps, 7 nets buffered). That mend is not laid out yet.
-    Run 30 routes run 29's top again from its global route with it; its
-    ECO has run, and its detailed route was stopped by the end of the
-    working session (runs/30-grt-slew-repair.rst).
+- `dse_lane` and `dse_rebuild`: **SIGNOFF PASS** in run 31. Their layouts
+  are run 29's, signed off again because their sign-off runs the top's
+  bench on the mended RTL.
+- `dse_top`: run 31's sign-off ran every check but drc, which takes over two
+  hours and did not fit in the working session, and read `SIGNOFF FAIL
+  dse_top: 25 passed; failed: slack; open: ir, electrical; not run: drc`.
+  - electrical (listed in `signoff/pending`): two pins of the repeater
+    chain from the merge into the result stage read 352.6 ps and 324.0 ps
+    of slew at SS against 320 ps (`wire20640/A`, `wire20684/A`). Their input
+    nets span about 183 um, and the detailed router laid most of
+    `net20640` on M3 and M2, although the ECO's global route read it under
+    260 ps.
+  - slack (listed in `signoff/pending`): setup -0.8 ps at SS at one
+    endpoint, whose path takes 195 ps in that same net. Hold passes at
+    +6.4 ps at FF.
+  - The top's ECO now buffers every signal net longer than 140 um (commit
+    `87c84f2`). Run 32 lays that out on run 31's global route. Its ECO
+    buffered 107 long nets. Its detailed route had not ended when these
+    results were landed.
   - ir (open, 'tool:'): 2.39% (VDD) and 2.33% (VSS) against 2% at the
-    lanes' terminals; the analysis takes each lane's whole current in on
-    one line. `make ir-breakdown` stands in and holds the top's own cells
-    to 1.03% and 1.45%.
-  - slack passes with setup +0.3 ps at SS and hold +2.7 ps at FF; clocks
-    pass (worst register clock pin 41.5 ps at TT); bench, gate-level
-    simulation of the routed netlist (the 12 bench runs, the three new ones
-    among them), coverage, mutants, power, routing, LVS and DRC pass.
-- Own checks (`make checks`): all pass in run 29. Flat timing passes
-  (setup +0.3 ps at SS, hold +2.0 ps at FF) with port-register skew at
-  most 29.7 ps at SS; the four-state reset simulation, the scan flush of
+    lanes' terminals, as in run 29; the analysis takes each lane's whole
+    current in on one line. `make ir-breakdown` stands in and holds the
+    top's own cells to 0.94% and 1.38%.
+  - Every other check that ran passes: bench and gate-level simulation of
+    the routed netlist (the 12 bench runs, the abort race among them),
+    coverage, mutants, power, clocks (worst register clock pin 43.3 ps at
+    TT), routing and LVS. DRC last passed on run 29's top (471 of 2,352
+    windows).
+- Own checks (`make checks`, run 31): flat timing fails with the same
+  setup miss (-0.8 ps at SS, hold +2.0 ps at FF); port-register skew is at
+  most 29.4 ps at SS. The four-state reset simulation, the scan flush of
   every chain (4, 4 and 6), Vt mix, utilization and channel widths pass.
 
 **Release 1.0: commit `45a5ca1`, not signed off**, from run 24 (record in
@@ -52,25 +58,32 @@ runs/26-clock-centring.rst) took the commits after the release that close
 those slack and clock misses through sign-off; run 29 is the first clean
 run with them.
 
-**Three faults mended.** Commit `1fd5bbf` changes the top's RTL
-(`dse_tracker`, `dse_apb_regs`) to mend three faults at its ports, each
-shown by a bench run that fails before the mend and passes after it
-(`core_reset`, `map_change` and `settings_midstripe`). They pass in run
-29's sign-off on the RTL and on the routed netlist. The mends were laid out
-by a new run of the flow (run 29), not by an ECO, so no ECO script or patch
-for an earlier layout is kept. Run 27, the clean `make signoff` of the RTL
+**Four faults mended.** Commit `1fd5bbf` changes the top's RTL
+(`dse_tracker`, `dse_apb_regs`) to mend three faults at its ports (bench
+runs `core_reset`, `map_change` and `settings_midstripe`), and commit
+`27d9c72` (`dse_apb_regs`) mends a fourth, a COMMIT with ABORT lost behind
+the acknowledgement of the load that it replaces (the abort race, which the
+bench run `stripes` ends with). Each run fails before its mend and passes
+after it, and all pass in run 31's sign-off on the RTL and on the routed
+netlist. The mends were laid out by new runs of the flow (runs 29 and 31),
+not by an ECO. The route stage of `flow/scripts/eco.tcl`
+(`DSE_ECO_STAGE=route`, an ECO of the routed database) is not used by
+`make`; it was run on run 29's routed top at commit `2296e50` and stopped
+(runs/29-fault-mends.rst). Run 27, the clean `make signoff` of the RTL
 before the mends, was not finished: its folder was lost with the machine
 that ran it (runs/27-clean-signoff.rst).
 
 The outline is frozen with the *Cornerstone-DSE interface* ("Freeze"): a die
 of 554 x 418 um with the notch from (332, 209), lanes of 158 x 150 um and a
-rebuild partition of 102 x 179 um. Six RTL changes were made after freeze.
-The last (commit `1fd5bbf`) mends three faults at the ports of `dse_top`,
-each shown by a bench run that failed before it: the merge now starts at the
-restart stripe after `rst_core_n` whatever the class of its first page, a
-commit with ABORT is taken while another commit's load waits, and a stripe
-takes the generation in force when its opening page's first beat is taken.
-The other five were each made for a miss in a report, and none changes a
+rebuild partition of 102 x 179 um. Seven RTL changes were made after freeze.
+The last two (commits `1fd5bbf` and `27d9c72`) mend four faults at the ports
+of `dse_top`, each shown by a bench run that failed before it: the merge now
+starts at the restart stripe after `rst_core_n` whatever the class of its
+first page, a commit with ABORT is taken while another commit's load waits,
+a stripe takes the generation in force when its opening page's first beat is
+taken, and the load request stays low for four `clk_apb` cycles after a
+commit write, so that an acknowledgement of a withdrawn request is never
+taken for the new one's. The other five were each made for a miss in a report, and none changes a
 port or the function at the ports. The result port now leaves from a two-entry result stage beside its
 pins, so `result_tready` reaches three flops there and a copy of them beside
 the merge instead of 300 flops (run 16's sign-off: -57.2 ps from
@@ -100,30 +113,30 @@ estimate and the routed wires (run 23's record).
 |---|---|---|---|
 | ingest throughput, degraded stripes (die 0 failed) | at least 1.0 beat/cycle | 1.000 | bench `test=workload` |
 | ingest-to-slot latency, lanes 0 to 3 | at most 6 cycles | 6, 6, 6, 6 | bench `test=workload` |
-| bench runs on RTL | all pass | 12 of 12 runs (16 of 16 items) | run 29 (sign-off's bench) |
-| bench runs on the routed netlist | all pass | 24 of 24 (12 runs on the synthesized and on the routed netlist) | run 29 (sign-off's gatesim) |
-| coverage of the top's RTL, lines and branches | 90% | 98.5%, 97.6% | run 29 |
-| mutants caught, default draw (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two equivalent, see doc/checks.rst) | run 29, CI |
+| bench runs on RTL | all pass | 12 of 12 runs (16 of 16 items) | run 31 (sign-off's bench) |
+| bench runs on the routed netlist | all pass | 24 of 24 (12 runs on the synthesized and on the routed netlist) | run 31 (sign-off's gatesim) |
+| coverage of the top's RTL, lines and branches | 90% | 98.8%, 98.0% | run 31 |
+| mutants caught, default draw (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two equivalent, see doc/checks.rst) | run 31, CI |
 | mutants caught, `--seed 2` (top) | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | `signoff run --only mutants --seed 2` |
-| mutants caught (lane, rebuild) | 26 of 30, 14 of 20 | 30/30 20/20, 27/30 18/20 | run 12 |
-| setup slack at SS, func (lane, rebuild, top) | >= 0 | +48.9, +149.7, +0.3 ps | run 29 |
-| hold slack at FF, func (lane, rebuild, top) | >= 0 | +2.0, +5.8, +2.7 ps | run 29 |
-| clock slew at TT, register clock pins (top) | at most 60 ps | 41.5 ps; the partitions pass | run 29 |
-| data slew, every pin (top) | at most 320 ps | 349 ps at SS on one pin, `wire20338/A` (fails, pending); the partitions pass | run 29 |
-| static IR drop (lane, rebuild) | at most 1% | 0.41%, 0.50% | runs 22, 29 |
-| static IR drop at the top, bumps of the integration notes | at most 2% | 2.39% VDD, 2.33% VSS at the lanes' terminals (open, `tool:`), 1.03% and 1.45% at the top's own cells | run 29, `make ir-breakdown` stands in |
-| routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | run 29, `make utilization` |
-| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | run 29 |
-| DRC markers beyond a stock block (lane, rebuild, top on sampled windows) | 0 | 0, 0, 0 | run 29 |
-| power at TT on the workload (lane, rebuild, whole top) | - | 85.3, 68.5, 431.8 mW | run 29 |
-| scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, 6 of 6 | run 29, `make scan-flush` |
-| flat timing, func setup at SS / hold at FF | >= 0 | +0.3 / +2.0 ps (shift: +280.4 / +2.0 ps) | run 29, `make flat-timing` (the flow's SPEF) |
-| port-register skew, flat at SS (top clk_core and clk_apb, lane copies, rebuild copy) | at most 30 ps | 14.0, 29.7, 29.4, 27.4 ps (at most 25.4 ps at FF) | run 29, `make flat-timing` |
+| mutants caught (lane, rebuild) | 26 of 30, 14 of 20 | 30/30 20/20, 27/30 18/20 | run 31 |
+| setup slack at SS, func (lane, rebuild, top) | >= 0 | +48.9, +149.7, -0.8 ps (top fails, pending) | run 31 |
+| hold slack at FF, func (lane, rebuild, top) | >= 0 | +2.0, +5.8, +6.4 ps | run 31 |
+| clock slew at TT, register clock pins (top) | at most 60 ps | 43.3 ps; the partitions pass | run 31 |
+| data slew, every pin (top) | at most 320 ps | 352.6 ps at SS on `wire20640/A` and 324.0 ps on `wire20684/A` (fail, pending); the partitions pass | run 31 |
+| static IR drop (lane, rebuild) | at most 1% | 0.41%, 0.50% | run 31 |
+| static IR drop at the top, bumps of the integration notes | at most 2% | 2.39% VDD, 2.33% VSS at the lanes' terminals (open, `tool:`), 0.94% and 1.38% at the top's own cells | run 31, `make ir-breakdown` stands in |
+| routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | run 31, `make utilization` |
+| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | run 31 |
+| DRC markers beyond a stock block (lane, rebuild, top on sampled windows) | 0 | 0, 0 (run 31), 0 (run 29's top; not run on run 31's) | runs 31, 29 |
+| power at TT on the workload (lane, rebuild, whole top) | - | 85.3, 68.5, 431.9 mW | run 31 |
+| scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, 6 of 6 | run 31, `make scan-flush` |
+| flat timing, func setup at SS / hold at FF | >= 0 | -0.8 / +2.0 ps (fails; shift: +226.7 / +2.0 ps) | run 31, `make flat-timing` (the flow's SPEF) |
+| port-register skew, flat at SS (top clk_core and clk_apb, lane copies, rebuild copy) | at most 30 ps | 20.9, 21.7, 29.4, 27.5 ps (at most 22.6 ps at FF) | run 31, `make flat-timing` |
 | synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 35,000 planned | 22,486, 18,216, 33,676 | runs 12, 18 (buffers and ties aside) |
 
 Every timing figure rests on the typical-only SRAM model, so it is an
 estimate. The top's DRC passes on the deck's sampled windows (471 of 2,352
-in run 29).
+in run 29). Run 31's sign-off did not run drc.
 
 ## Running it
 
@@ -146,7 +159,7 @@ Other targets:
 | target | what it does |
 |---|---|
 | `make model` | Murphi checks of the ordering protocol and the rebuild loop (outside CI) |
-| `make lane-final rebuild-final top-final` | each level from synthesis to GDS; the top takes an ECO with sign-off's constraints between global and detailed routing, for clock slew, data slew, setup and hold (`flow/scripts/eco.tcl`) |
+| `make lane-final rebuild-final top-final` | each level from synthesis to GDS; the top takes an ECO with sign-off's constraints between global and detailed routing, for clock slew, data slew, nets longer than 140 um, setup and hold (`flow/scripts/eco.tcl`) |
 | `make handoff` | GDS of the assembled engine, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC by mode of every level in build/handoff, with a manifest of sizes and checksums (`make handoff-collect` takes the views already built) |
 | `make pictures` | placement and routing pictures of every level in runs/ |
 | `make top-triage TRIAGE_STAGE=5_1_grt` | setup misses of the top at a stage, grouped by unit, with sign-off's constraints |
