@@ -42,3 +42,38 @@ ECO
 
 The clock part (ended 09:54) sized the same three clock buffers as run 31's,
 with the same figures.
+The timing part (ended 10:35), from its log::
+
+  [INFO FLW-0951] Before the ECO, at stage grt: setup WNS -7.1 ps in 6 endpoints, hold WNS 10.7 ps in 0 endpoints
+  [INFO FLW-0958] Before the ECO, 17 pins are slower than 260 ps.
+  [INFO FLW-0959] Before the ECO, 83 signal nets span more than 140 um.
+  [INFO RSZ-0037] Found 107 long wires.
+  [INFO RSZ-0038] Inserted 108 buffers in 108 nets.
+  [INFO FLW-0954] The repair added 1761 cells and resized 114.
+  [INFO FLW-0951] After the ECO, at global route: setup WNS 20.4 ps in 0 endpoints, hold WNS 15.0 ps in 0 endpoints
+  [INFO FLW-0958] After the ECO, at global route, 5 pins are slower than 260 ps.
+  [INFO FLW-0959] After the ECO, at global route, 27 signal nets span more than 140 um.
+  [INFO FLW-0957] 22 clock pins are slower than 75 ps at SS.
+
+The repair warned that a limit under 151 um makes wires slower
+(RSZ-0065), since it plans buffers with the platform's mean wire
+resistance. Against run 31's ECO, it added 102 cells more (1,761 against
+1,659) and ended at the same setup and hold at global route. The five pins
+over 260 ps are run 31's: the two constant ports' first repeaters and the
+net of ``_30162_``, which read 241 and 235 ps on run 29's extracted wires.
+
+The 27 nets that still span more than 140 um (bounding box of their pins,
+read from the ECO's database) are 14 three-pin nets of ``copy_data`` (140
+to 176 um, driven by INVx3), the 24-pin ``u_tracker.hold_load`` (160 um),
+and 12 nets between two of the ECO's new BUFx16f repeaters (140 to 151
+um), which legalization moved apart. They are left as they are, and the
+routed sign-off will show whether any of them reads over the limit.
+
+State when these results were landed
+------------------------------------
+
+The detailed route started at 10:35 and was in its pin access when these
+results were landed, which stops it. The ECO's database
+(``5_1_grt.odb``) is kept in the run's folder, so the run resumes at the
+detailed route with the same command. The top's sign-off, ``make checks``
+and ``make ir-breakdown`` are still to come.

@@ -107,7 +107,7 @@ run    level        stage reached     WNS         TNS          hold      overflo
 31     dse_top      global route ECO  +20.2 ps    0            +15.0 ps  0         -      from synthesis; 6 slew buffers, 1,659 cells added
 31     dse_top      detailed route    -           -            -         -         0      1 h 42 min on 12 threads
 31     dse_top      sign-off          -0.8 ps     -0.8 ps      +6.4 ps   -         0      no drc; FAIL slack; electrical 352.6 ps (pending); ir open (tool:); 25 pass
-32     dse_top      global route ECO  -           -            -         -         -      run 31's route with long nets buffered (107 nets); routing not ended at landing
+32     dse_top      global route ECO  +20.4 ps    0            +15.0 ps  0         -      run 31's route, long nets buffered (108 buffers, 1,761 cells); routing stopped at landing
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Run 19's ECO figures and run 20's global-route figures are the ECO stage's

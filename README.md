@@ -32,9 +32,10 @@ from synthesis. Figures here come from run 31 unless they name another run.
     endpoint, whose path takes 195 ps in that same net. Hold passes at
     +6.4 ps at FF.
   - The top's ECO now buffers every signal net longer than 140 um (commit
-    `87c84f2`). Run 32 lays that out on run 31's global route. Its ECO
-    buffered 107 long nets. Its detailed route had not ended when these
-    results were landed.
+    `87c84f2`). Run 32 lays that out on run 31's global route
+    (runs/32-long-nets.rst). Its ECO put 108 buffers on 107 long wires and
+    read setup +20.4 ps and hold +15.0 ps at global route. Its detailed
+    route had not ended when these results were landed.
   - ir (open, 'tool:'): 2.39% (VDD) and 2.33% (VSS) against 2% at the
     lanes' terminals, as in run 29; the analysis takes each lane's whole
     current in on one line. `make ir-breakdown` stands in and holds the
