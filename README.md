@@ -21,7 +21,8 @@ from synthesis. Figures here come from run 31 unless they name another run.
   bench on the mended RTL.
 - `dse_top`: run 31's sign-off ran every check but drc, which takes over two
   hours and did not fit in the working session, and read `SIGNOFF FAIL
-  dse_top: 25 passed; failed: slack; open: ir, electrical; not run: drc`.
+  dse_top (not signed off): 25 passed; failed: slack; open: ir, electrical;
+  not applicable: lock, frozen, antenna, rebuilt; not run: drc, record`.
   - electrical (listed in `signoff/pending`): two pins of the repeater
     chain from the merge into the result stage read 352.6 ps and 324.0 ps
     of slew at SS against 320 ps (`wire20640/A`, `wire20684/A`). Their input
@@ -41,7 +42,7 @@ from synthesis. Figures here come from run 31 unless they name another run.
     current in on one line. `make ir-breakdown` stands in and holds the
     top's own cells to 0.94% and 1.38%.
   - Every other check that ran passes: bench and gate-level simulation of
-    the routed netlist (the 12 bench runs, the abort race among them),
+    the routed netlist (the 12 bench runs, with the abort race in `stripes`),
     coverage, mutants, power, clocks (worst register clock pin 43.3 ps at
     TT), routing and LVS. DRC last passed on run 29's top (471 of 2,352
     windows).
