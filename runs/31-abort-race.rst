@@ -40,6 +40,17 @@ run fails at offset 9 after the commit ("no beat taken in 4000 cycles with
 result_tready high") and at offset 11 after the reset (pages filtered with
 the old set). On the mended RTL all 27 points pass.
 
+The test has these limits. Offsets 1 to 5 after a plain commit are not
+reached, because the bench's APB master takes three cycles a transfer and
+the map write comes between the two commits (the load is acknowledged near
+offset 8, so the early offsets only replace a load still running). Each
+sweep runs at one phase of ``clk_core`` against ``clk_apb``. On the RTL
+before the mend, the run stops at its limit of 10 errors at reset offset 11,
+so offsets 12 to 16 after the reset were seen to pass there only with that
+limit raised, outside the committed bench. The map in force is not read
+back. A lost commit shows only through the stripe that follows, and as a
+stall rather than wrong data when the commit changes only the map.
+
 Partitions
 ----------
 
