@@ -69,11 +69,100 @@ and 12 nets between two of the ECO's new BUFx16f repeaters (140 to 151
 um), which legalization moved apart. They are left as they are, and the
 routed sign-off will show whether any of them reads over the limit.
 
-State when these results were landed
-------------------------------------
+Detailed route and hand-off
+---------------------------
 
-The detailed route started at 10:35 and was in its pin access when these
-results were landed, which stops it. The ECO's database
-(``5_1_grt.odb``) is kept in the run's folder, so the run resumes at the
-detailed route with the same command. The top's sign-off, ``make checks``
-and ``make ir-breakdown`` are still to come.
+The detailed route started at 10:35 and was stopped by the landing of that
+session, in its pin access. It was resumed in the run's folder at 11:20 with
+the same command, which found synthesis, floorplan, placement and the ECO
+up to date (``top-eco: the globally routed top has its ECO already``). From
+the flow's logs:
+
+- detailed route: 1 h 39 min on 12 threads, 23.0 GB at its peak; 15,604
+  violations after the first pass, 0 after the sixth;
+- 830,711 um of wire and 557,061 vias (run 31: 830.7 mm and 556,868);
+- ``handoff: HANDOFF PASS`` at 13:21.
+
+Sign-off of the top
+-------------------
+
+The tree was moved to ``db9e150`` (text only after ``87c84f2``), and the
+partitions' sign-off results of run 31 were copied in, since their layouts,
+RTL and bench are the same. The top's whole sign-off::
+
+  signoff run signoff/dse_top.toml --out build/signoff/dse_top --record
+
+ran from 13:21 to 14:58 and read::
+
+  SIGNOFF FAIL dse_top (not signed off): 26 passed; failed: slack, electrical; open: ir; not applicable: lock, frozen, antenna, rebuilt, record
+
+The two failures are the rows of ``signoff/pending`` that listed run 31's
+misses: every slack and electrical item passed, and the check failed only on
+``nothing fails under the pending row dse_top:electrical:slew/*: remove the
+row`` and the same line for ``dse_top:slack:setup/func/SS``. From that run's
+report:
+
+- slack: setup +10.9 ps at SS (``u_lane0/match_valid`` to the output gate of
+  station 0), +179.9 ps at TT, +225.6 ps at FF; hold +14.7 ps at SS, +9.5
+  ps at TT, +6.9 ps at FF (``scan_in[5]`` to ``held_truth[144]``); outputs
+  +50.3 ps setup and +47.7 ps hold; shift mode passes at every corner.
+- electrical: 0 pins over the slew limit; the worst data pin is
+  ``u_merge.g_record[2].values_q[30]$_DFF_P_/D``, 247.3 ps at SS, 225.9 ps
+  at TT and 216.5 ps at FF, against 320 ps, so run 31's two misses on the
+  merge's repeater chain (352.6 and 324.0 ps) are gone. The worst load is
+  11.6 fF at SS against 23.04.
+- clocks: register clock pins at most 43.0 ps at TT; port-register skew at
+  most 14.1 ps (clk_core, SS).
+- ir (open, 'tool:'): 2.388% VDD at ``u_lane1`` and 2.329% VSS at
+  ``u_lane2``, the figures of runs 29 and 31, with signoff 1.6d.
+- drc: pass on 471 of the die's 2,352 windows (5,286 s); 384,896 markers lie
+  in 16 rules that stock blocks break too, which the check does not judge.
+- bench 16 of 16, gate-level simulation 24 of 24, coverage 98.76% of lines
+  and 97.96% of branches, mutants 28 of 30 and 20 of 20 (survivors 10 and
+  27, as in run 31), power 431.9 mW, routing, LVS, equivalence, crossings:
+  pass.
+
+Commit ``c3f6861`` removes the two rows from ``signoff/pending`` and gives
+the ir row run 32's ``make ir-breakdown`` figures. The whole sign-off ran
+again with the tree at that commit, from 14:59 to 16:31, with the same
+command, and read::
+
+  SIGNOFF OPEN dse_top (not signed off): 28 passed; open: ir; not applicable: lock, frozen, antenna, rebuilt, record
+
+with electrical (13 of 13 items) and slack (30 of 30) passing and every
+figure of ``runs/signoff.csv`` equal to the first run's (setup +10.9 ps,
+hold +6.9 ps, 431.9 mW, 830,712 um of wire). Its ir check read the same
+2.388% and 2.329%, and its drc passed on the same 471 windows (5,205 s).
+``runs/signoff.csv`` holds its figures.
+
+Own checks
+----------
+
+``make -k checks`` ran beside the sign-off, with the tree at ``db9e150``:
+
+- flat timing passes (both netlists, the flow's SPEF): func setup +15.9 ps
+  and hold +14.7 ps at SS, setup +175.5 ps and hold +2.0 ps at FF; shift
+  +226.9 / +16.8 ps at SS and +521.8 / +2.0 ps at FF. Port-register skew is
+  at most 29.4 ps at SS (the lanes' copies; 20.9 and 21.2 ps at the top's
+  own clk_core and clk_apb registers, 27.4 ps at the rebuild's) and 22.6 ps
+  at FF, against 30.
+- the four-state reset simulation, the scan flush of every chain (4, 4 and
+  6), Vt mix, utilization (53.1%, 52.7%) and channel widths pass.
+
+``make ir-breakdown`` on the first sign-off's drop maps holds the top's own
+cells to 0.93% (VDD) and 1.38% (VSS) against 2%; the lanes' terminals read
+up to 2.33% (VSS, ``u_lane2``), as in the sign-off's ir check.
+
+Pictures: ``runs/dse_top_route.png`` is drawn from this run's
+``6_final.odb``; the placed top is run 31's placement, which this run
+kept.
+
+Weaknesses
+----------
+
+- 27 nets still span more than 140 um by the bounding box of their pins (up
+  to 176 um); none of them reads over 247.3 ps of slew at SS in sign-off.
+- The run is by hand, from run 31's global route, and not a clean ``make
+  signoff``.
+- Flat hold at FF is +2.0 ps (the lanes' copies, ``make flat-timing``),
+  and the top's sign-off hold +6.9 ps at FF: thin margins.

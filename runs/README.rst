@@ -6,7 +6,7 @@ corner (SS, 0.63 V, 100 C) with placement parasitics and ideal clocks, in
 functional mode for WNS and TNS, with the constraints as sign-off reads them
 (scan held off), and hold is the worst hold slack before the clock tree. From
 run 08 on, clocks are propagated; the figures of runs 10, 12, 14, 15, 16, 17, 19,
-20, 21, 22, 23, 24, 26, 27, 29 and 31 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
+20, 21, 22, 23, 24, 26, 27, 29, 31 and 32 at sign-off are sign-off's, with extracted parasitics, setup at SS and hold
 at FF, and those at the clock tree are the flow's own after repair, with both
 corners loaded. Overflow is the global
 router's, DRC the router's fault count. Area is the utilization (cells,
@@ -107,7 +107,10 @@ run    level        stage reached     WNS         TNS          hold      overflo
 31     dse_top      global route ECO  +20.2 ps    0            +15.0 ps  0         -      from synthesis; 6 slew buffers, 1,659 cells added
 31     dse_top      detailed route    -           -            -         -         0      1 h 42 min on 12 threads
 31     dse_top      sign-off          -0.8 ps     -0.8 ps      +6.4 ps   -         0      no drc; FAIL slack; electrical 352.6 ps (pending); ir open (tool:); 25 pass
-32     dse_top      global route ECO  +20.4 ps    0            +15.0 ps  0         -      run 31's route, long nets buffered (108 buffers, 1,761 cells); routing stopped at landing
+32     dse_top      global route ECO  +20.4 ps    0            +15.0 ps  0         -      run 31's route, long nets buffered (108 buffers, 1,761 cells); routing resumed after a landing
+32     dse_top      detailed route    -           -            -         -         0      1 h 39 min on 12 threads
+32     dse_top      sign-off          +10.9 ps    0            +6.9 ps   -         0      FAIL only on the two stale pending rows; slew 247.3 ps; ir open (tool:); 26 pass
+32     dse_top      sign-off, again   +10.9 ps    0            +6.9 ps   -         0      stale rows removed (c3f6861): OPEN, ir only (tool:); 28 pass
 =====  ===========  ================  ==========  ===========  ========  ========  =====  =================
 
 Run 19's ECO figures and run 20's global-route figures are the ECO stage's
@@ -122,10 +125,10 @@ Shift mode at placement: lane +5,774 ps, rebuild +5,788 ps and top +591 ps of
 setup slack.
 
 Placed levels: ``dse_lane_place.png`` and ``dse_rebuild_place.png`` (run 17,
-the partitions of run 16), ``dse_top_place.png`` (run 31), and the top's
+the partitions of run 16), ``dse_top_place.png`` (run 31, whose placement run 32 kept), and the top's
 congestion map ``dse_top_grt_congestion.png`` (run 05). Routed
 partitions: ``dse_lane_route.png`` and ``dse_rebuild_route.png`` (run 22, and
-drawn again byte for byte from run 31's), and the routed top of run 31,
+drawn again byte for byte from run 31's), and the routed top of run 32,
 ``dse_top_route.png``. ``make
 pictures`` draws every level's pictures from the build.
 ``signoff.csv`` holds the figures of the recorded

@@ -38,16 +38,16 @@ dse_top,bench_slot_latency_lane0_cycles,6
 dse_top,bench_slot_latency_lane1_cycles,6
 dse_top,bench_slot_latency_lane2_cycles,6
 dse_top,bench_slot_latency_lane3_cycles,6
-dse_top,cell_area_um2,8140.86
+dse_top,cell_area_um2,8187.62
 dse_top,core_area_um2,230495
 dse_top,die_area_um2,231572
-dse_top,excepted_endpoints,4532
+dse_top,excepted_endpoints,4498
 dse_top,exceptions,25
-dse_top,hold_slack_ns,0.002737
+dse_top,hold_slack_ns,0.006879
 dse_top,max_delays_ns,7.889
 dse_top,period_ns,0.889
-dse_top,power_mw,431.827
-dse_top,setup_slack_ns,0.000317
-dse_top,synth_cells,35697
-dse_top,timed_endpoints,50300
-dse_top,wire_length_um,830793
+dse_top,power_mw,431.914
+dse_top,setup_slack_ns,0.010943
+dse_top,synth_cells,35814
+dse_top,timed_endpoints,50312
+dse_top,wire_length_um,830712

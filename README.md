@@ -9,47 +9,39 @@ order. It is built in ASAP7 at 1.125 GHz as an L-shaped top level, `dse_top`
 (554 x 418 um), with two hardened partitions: `dse_lane`, placed four times, and
 `dse_rebuild`.
 
-![dse_top after routing, run 31](runs/dse_top_route.png)
+![dse_top after routing, run 32](runs/dse_top_route.png)
 
-**Status: not signed off. RTL frozen.** The RTL is that of commit `27d9c72`,
-with four faults at the top's ports mended. Its layout is run 31 (record in
-runs/31-abort-race.rst): the partitions of run 29 and the top laid out again
-from synthesis. Figures here come from run 31 unless they name another run.
+**Status: not signed off; the top is open only in ir ('tool:'). RTL
+frozen.** The RTL is that of commit `27d9c72`, with four faults at the
+top's ports mended. Its layout is run 32 (record in runs/32-long-nets.rst):
+the partitions of run 29 and the top of run 31 from its global route, with
+the ECO's long-net step (commit `87c84f2`) and a new detailed route.
+Figures here come from run 32 unless they name another run.
 
 - `dse_lane` and `dse_rebuild`: **SIGNOFF PASS** in run 31. Their layouts
   are run 29's, signed off again because their sign-off runs the top's
-  bench on the mended RTL.
-- `dse_top`: run 31's sign-off ran every check but drc, which takes over two
-  hours and did not fit in the working session, and read `SIGNOFF FAIL
-  dse_top (not signed off): 25 passed; failed: slack; open: ir, electrical;
-  not applicable: lock, frozen, antenna, rebuilt; not run: drc, record`.
-  - electrical (listed in `signoff/pending`): two pins of the repeater
-    chain from the merge into the result stage read 352.6 ps and 324.0 ps
-    of slew at SS against 320 ps (`wire20640/A`, `wire20684/A`). Their input
-    nets span about 183 um, and the detailed router laid most of
-    `net20640` on M3 and M2, although the ECO's global route read it under
-    260 ps.
-  - slack (listed in `signoff/pending`): setup -0.8 ps at SS at one
-    endpoint, whose path takes 195 ps in that same net. Hold passes at
-    +6.4 ps at FF.
-  - The top's ECO now buffers every signal net longer than 140 um (commit
-    `87c84f2`). Run 32 lays that out on run 31's global route
-    (runs/32-long-nets.rst). Its ECO put 108 buffers on 107 long wires and
-    read setup +20.4 ps and hold +15.0 ps at global route. Its detailed
-    route had not ended when these results were landed.
-  - ir (open, 'tool:'): 2.39% (VDD) and 2.33% (VSS) against 2% at the
-    lanes' terminals, as in run 29; the analysis takes each lane's whole
-    current in on one line. `make ir-breakdown` stands in and holds the
-    top's own cells to 0.94% and 1.38%.
-  - Every other check that ran passes: bench and gate-level simulation of
-    the routed netlist (the 12 bench runs, with the abort race in `stripes`),
-    coverage, mutants, power, clocks (worst register clock pin 43.3 ps at
-    TT), routing and LVS. DRC last passed on run 29's top (471 of 2,352
-    windows).
-- Own checks (`make checks`, run 31): flat timing fails with the same
-  setup miss (-0.8 ps at SS, hold +2.0 ps at FF); port-register skew is at
-  most 29.4 ps at SS. The four-state reset simulation, the scan flush of
-  every chain (4, 4 and 6), Vt mix, utilization and channel widths pass.
+  bench on the mended RTL; run 32 did not change them.
+- `dse_top`: run 32's whole sign-off, drc included, reads `SIGNOFF OPEN
+  dse_top (not signed off): 28 passed; open: ir; not applicable: lock,
+  frozen, antenna, rebuilt, record`.
+  - ir (open, 'tool:', in `signoff/pending`): 2.39% (VDD) and 2.33% (VSS)
+    against 2% at the lanes' terminals, as in runs 29 and 31, tried again
+    with signoff 1.6d; the analysis takes each lane's whole current in on
+    one line. `make ir-breakdown` stands in and holds the top's own cells
+    to 0.93% and 1.38%.
+  - slack: setup +10.9 ps at SS, hold +6.9 ps at FF.
+  - electrical: no pin over the slew limit; the worst data pin reads
+    247.3 ps at SS against 320 ps. Run 31's two pins over it (352.6 and
+    324.0 ps on the repeater chain from the merge into the result stage)
+    are gone, since the ECO buffers every signal net longer than 140 um.
+  - Every other check passes: drc (471 of 2,352 windows), bench and
+    gate-level simulation of the routed netlist (the 12 bench runs, with
+    the abort race in `stripes`), coverage, mutants, power, clocks (worst
+    register clock pin 43.0 ps at TT), routing and LVS.
+- Own checks (`make checks`, run 32): flat timing passes (func setup +15.9
+  ps at SS, hold +2.0 ps at FF) and port-register skew is at most 29.4 ps
+  at SS. The four-state reset simulation, the scan flush of every chain (4,
+  4 and 6), Vt mix, utilization and channel widths pass.
 
 **Release 1.0: commit `45a5ca1`, not signed off**, from run 24 (record in
 runs/24-release-1.0.rst): both partitions passed, and the top was open in
@@ -66,9 +58,10 @@ runs `core_reset`, `map_change` and `settings_midstripe`), and commit
 `27d9c72` (`dse_apb_regs`) mends a fourth, a COMMIT with ABORT lost behind
 the acknowledgement of the load that it replaces (the abort race, which the
 bench run `stripes` ends with). Each run fails before its mend and passes
-after it, and all pass in run 31's sign-off on the RTL and on the routed
-netlist. The mends were laid out by new runs of the flow (runs 29 and 31),
-not by an ECO. The route stage of `flow/scripts/eco.tcl`
+after it, and all pass in the sign-off of runs 31 and 32 on the RTL and on
+the routed netlist. The mends were laid out by new runs of the flow (runs
+29 and 31, and run 32 from run 31's global route), not by an ECO of a
+routed database. The route stage of `flow/scripts/eco.tcl`
 (`DSE_ECO_STAGE=route`, an ECO of the routed database) is not used by
 `make`; it was run on run 29's routed top at commit `2296e50` and stopped
 (runs/29-fault-mends.rst). Run 27, the clean `make signoff` of the RTL
@@ -115,30 +108,30 @@ estimate and the routed wires (run 23's record).
 |---|---|---|---|
 | ingest throughput, degraded stripes (die 0 failed) | at least 1.0 beat/cycle | 1.000 | bench `test=workload` |
 | ingest-to-slot latency, lanes 0 to 3 | at most 6 cycles | 6, 6, 6, 6 | bench `test=workload` |
-| bench runs on RTL | all pass | 12 of 12 runs (16 of 16 items) | run 31 (sign-off's bench) |
-| bench runs on the routed netlist | all pass | 24 of 24 (12 runs on the synthesized and on the routed netlist) | run 31 (sign-off's gatesim) |
-| coverage of the top's RTL, lines and branches | 90% | 98.8%, 98.0% | run 31 |
-| mutants caught, default draw (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two equivalent, see doc/checks.rst) | run 31, CI |
+| bench runs on RTL | all pass | 12 of 12 runs (16 of 16 items) | run 32 (sign-off's bench) |
+| bench runs on the routed netlist | all pass | 24 of 24 (12 runs on the synthesized and on the routed netlist) | run 32 (sign-off's gatesim) |
+| coverage of the top's RTL, lines and branches | 90% | 98.8%, 98.0% | run 32 |
+| mutants caught, default draw (top) | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 (two equivalent, see doc/checks.rst) | run 32, CI |
 | mutants caught, `--seed 2` (top) | 26 of 30, 14 of 20 | 28 of 30, 14 of 20 | `signoff run --only mutants --seed 2` |
 | mutants caught (lane, rebuild) | 26 of 30, 14 of 20 | 30/30 20/20, 27/30 18/20 | run 31 |
-| setup slack at SS, func (lane, rebuild, top) | >= 0 | +48.9, +149.7, -0.8 ps (top fails, pending) | run 31 |
-| hold slack at FF, func (lane, rebuild, top) | >= 0 | +2.0, +5.8, +6.4 ps | run 31 |
-| clock slew at TT, register clock pins (top) | at most 60 ps | 43.3 ps; the partitions pass | run 31 |
-| data slew, every pin (top) | at most 320 ps | 352.6 ps at SS on `wire20640/A` and 324.0 ps on `wire20684/A` (fail, pending); the partitions pass | run 31 |
+| setup slack at SS, func (lane, rebuild, top) | >= 0 | +48.9, +149.7, +10.9 ps | runs 31, 31, 32 |
+| hold slack at FF, func (lane, rebuild, top) | >= 0 | +2.0, +5.8, +6.9 ps | runs 31, 31, 32 |
+| clock slew at TT, register clock pins (top) | at most 60 ps | 43.0 ps; the partitions pass | run 32 |
+| data slew, every pin (top) | at most 320 ps | 247.3 ps at SS (`u_merge.g_record[2].values_q[30]`); the partitions pass | run 32 |
 | static IR drop (lane, rebuild) | at most 1% | 0.41%, 0.50% | run 31 |
-| static IR drop at the top, bumps of the integration notes | at most 2% | 2.39% VDD, 2.33% VSS at the lanes' terminals (open, `tool:`), 0.94% and 1.38% at the top's own cells | run 31, `make ir-breakdown` stands in |
-| routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | run 31, `make utilization` |
-| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | run 31 |
-| DRC markers beyond a stock block (lane, rebuild, top on sampled windows) | 0 | 0, 0 (run 31), 0 (run 29's top; not run on run 31's) | runs 31, 29 |
-| power at TT on the workload (lane, rebuild, whole top) | - | 85.3, 68.5, 431.9 mW | run 31 |
-| scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, 6 of 6 | run 31, `make scan-flush` |
-| flat timing, func setup at SS / hold at FF | >= 0 | -0.8 / +2.0 ps (fails; shift: +226.7 / +2.0 ps) | run 31, `make flat-timing` (the flow's SPEF) |
-| port-register skew, flat at SS (top clk_core and clk_apb, lane copies, rebuild copy) | at most 30 ps | 20.9, 21.7, 29.4, 27.5 ps (at most 22.6 ps at FF) | run 31, `make flat-timing` |
+| static IR drop at the top, bumps of the integration notes | at most 2% | 2.39% VDD, 2.33% VSS at the lanes' terminals (open, `tool:`), 0.93% and 1.38% at the top's own cells | run 32, `make ir-breakdown` stands in |
+| routed utilization (lane, rebuild) | 52% | 53.1%, 52.7% | run 32, `make utilization` |
+| router faults (lane, rebuild, top) | 0 | 0, 0, 0 | runs 31, 31, 32 |
+| DRC markers beyond a stock block (lane, rebuild, top on sampled windows) | 0 | 0, 0, 0 | runs 31, 31, 32 |
+| power at TT on the workload (lane, rebuild, whole top) | - | 85.3, 68.5, 431.9 mW | runs 31, 31, 32 |
+| scan flush of every chain (lane, rebuild, top) | all chains | 4 of 4, 4 of 4, 6 of 6 | run 32, `make scan-flush` |
+| flat timing, func setup at SS / hold at FF | >= 0 | +15.9 / +2.0 ps (shift: +226.9 / +2.0 ps) | run 32, `make flat-timing` (the flow's SPEF) |
+| port-register skew, flat at SS (top clk_core and clk_apb, lane copies, rebuild copy) | at most 30 ps | 20.9, 21.2, 29.4, 27.4 ps (at most 22.6 ps at FF) | run 32, `make flat-timing` |
 | synthesized cells (lane, rebuild, top's own) | 22,000, 18,000, 35,000 planned | 22,486, 18,216, 33,676 | runs 12, 18 (buffers and ties aside) |
 
 Every timing figure rests on the typical-only SRAM model, so it is an
 estimate. The top's DRC passes on the deck's sampled windows (471 of 2,352
-in run 29). Run 31's sign-off did not run drc.
+in run 32).
 
 ## Running it
 
