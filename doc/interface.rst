@@ -249,7 +249,7 @@ address     name                   type  description
 ceil(2^NUM_PREDICATES / 32)-1. NUM_PREDICATES is 8 in this build, read back in
 GEOMETRY. Bits outside a register's fields read 0 and are ignored on write.
 STATUS reads 0 in a transfer that completes by the sixth ``clk_apb`` edge after
-the release of ``rst_apb_n``.
+the release of ``rst_apb_n``, and COMMIT_BUSY by the seventh.
 
 Writable registers, apart from CONTROL, are a working copy that takes effect
 only at a commit. A write to CONTROL without COMMIT changes nothing and
